@@ -1,0 +1,251 @@
+Foshan-ADP interface
+====================
+
+This page gives everything that can be seen at the ports and registers of one ``adp`` macro. The testbench is
+written from it. Internal structure is in the plan (Foshan-ADP plan and specification), which this page does not
+repeat.
+
+Ports
+-----
+
+======================  =====  =====  =====  ====================================================
+port                    dir    width  edge   clock and use
+======================  =====  =====  =====  ====================================================
+``clk``                 in     1      north  core clock, 941 ps
+``rst_n``               in     1      north  core reset, active low, asynchronous assertion
+``apb_pclk``            in     1      north  APB clock, 5 ns, asynchronous to ``clk``
+``apb_presetn``         in     1      north  APB reset, active low, asynchronous assertion
+``apb_paddr``           in     8      north  APB address (``apb_pclk``)
+``apb_psel``            in     1      north  APB select
+``apb_penable``         in     1      north  APB enable
+``apb_pwrite``          in     1      north  APB write
+``apb_pwdata``          in     32     north  APB write data
+``apb_prdata``          out    32     north  APB read data
+``apb_pready``          out    1      north  APB ready
+``apb_pslverr``         out    1      north  APB error
+``est_in_valid``        in     1      west   estimate chain in (``clk``)
+``est_in_data``         in     64     west
+``est_in_side``         in     20     west
+``est_out_valid``       out    1      east   estimate chain out (``clk``)
+``est_out_data``        out    64     east
+``est_out_side``        out    20     east
+``pred_in_valid``       in     1      west   prediction chain in (``clk``)
+``pred_in_data``        in     64     west
+``pred_in_side``        in     20     west
+``pred_out_valid``      out    1      east   prediction chain out (``clk``)
+``pred_out_data``       out    64     east
+``pred_out_side``       out    20     east
+``scan_en``             in     1      north  scan shift enable, 0 in functional mode
+``scan_mode``           in     1      north  test mode, 0 in functional mode
+``scan_in``             in     8      north  scan chain inputs
+``scan_out``            out    8      north  scan chain outputs
+======================  =====  =====  =====  ====================================================
+
+Every chain port is registered at the pin. Chain inputs are sampled on the rising edge of ``clk`` and chain outputs
+change after it. ``scan_en`` and ``scan_mode`` must be low in functional operation.
+
+Samples
+-------
+
+A sample is a complex number of two 16-bit two's complement Q1.15 values, packed as ``{Q[15:0], I[15:0]}`` in 32
+bits, with I in the low half. A 64-bit data beat holds two samples, the first in bits 31:0.
+
+Estimate chain
+--------------
+
+Every beat that enters ``est_in_*`` leaves ``est_out_*`` exactly three cycles later, unchanged in all 85 bits,
+whether the copy uses it or not. Only the valid bit matters for a beat with ``est_in_valid`` low, but its data and
+sideband are passed on as well.
+
+An estimate beat holds subcarriers 2p and 2p+1 of antenna a of one user:
+
+=============  ===========================================
+bits           estimate beat
+=============  ===========================================
+data[31:0]     sample of antenna a, subcarrier 2p
+data[63:32]    sample of antenna a, subcarrier 2p+1
+side[4:0]      antenna a (0 to 31)
+side[9:5]      subcarrier pair p (0 to 31)
+side[14:10]    user u (0 to 31)
+side[17:15]    carrier c (0 to 7)
+side[19:18]    not used, passed on
+=============  ===========================================
+
+A user's grid is 32 antennas by 64 subcarriers, sent as 1,024 beats in the order n = 32p + a, that is subcarrier
+pair by subcarrier pair and, within a pair, antenna 0 to 31. The copy takes the beats whose carrier field equals
+its carrier ID (an own beat). Other carriers' beats pass by untouched.
+
+The tap opens a user on an own beat with n = 0 and then expects beats n = 1, 2 and so on of the same user, in that
+order, with any number of cycles between them. A user is complete after beat 1,023, and then waits for the
+transform engine. The tap handles the other cases as follows.
+
+==============================================  ============================================================
+case                                            outcome
+==============================================  ============================================================
+own beat with n not 0 while no user is open     ignored, not counted
+own beat that is not the next one expected      the open user is dropped and counted as broken; the beat then
+(gap, repeat, other user, early n = 0)          opens a new user if its n is 0, else it is ignored
+no grid free when a user opens                  the user is dropped and counted as an overrun; its beats are
+                                                ignored until the next own beat with n = 0
+a beat pair would overwrite a result word       the user is dropped and counted as an overrun, as above
+that is not yet drained
+carrier ID written while a user is open         the tap keeps the old carrier until the user completes or is
+                                                dropped, and takes the new ID before it looks at the next beat
+==============================================  ============================================================
+
+A broken or dropped user leaves no trace in the results, the bin history or the prediction chain. Its own beats
+still pass on ``est_out_*``.
+
+Prediction chain
+----------------
+
+Every beat that enters ``pred_in_*`` leaves ``pred_out_*`` exactly three cycles later. A valid beat
+(``pred_in_valid`` high) is passed on unchanged. An empty beat carries a slot in its sideband:
+
+=============  =================================================
+bits           empty beat (valid low)
+=============  =================================================
+side[3:0]      slot number (0 to 15), driven by the row's head
+side[4]        slot valid: the head has offered this slot
+side[19:5]     not used
+data           not used
+=============  =================================================
+
+The copy fills an empty beat when side[4] is 1, bit side[3:0] of its slot map is 1, and it has a result beat ready.
+The filled beat leaves with valid high and the result in data and sideband. An empty beat that is not filled leaves
+unchanged. A valid beat is never overwritten. The head must set side[4] only on beats that it offers, and the
+chain registers of a copy in reset hold side[4] at 0, so a copy in reset offers no slots to the copies after it.
+
+A result beat holds one subcarrier of two antennas of one user:
+
+=============  =================================================
+bits           result beat (valid high)
+=============  =================================================
+data[31:0]     predicted sample of antenna c, subcarrier s
+data[63:32]    predicted sample of antenna c + 16, subcarrier s
+side[3:0]      antenna c (0 to 15)
+side[9:4]      subcarrier s (0 to 63)
+side[14:10]    user u
+side[17:15]    carrier under which the user was taken
+side[19:18]    0
+=============  =================================================
+
+Each user that completes leaves 1,024 result beats, in the drain order below, after all results of the users
+before it. The values are those of the reference model (model/adp_model.py). Note that the forward and inverse
+transforms each divide by 2,048, so a prediction returns 2^-11 of the channel's level (a single path of amplitude
+0.5 comes back at about 8 LSB).
+
+Drain order
+~~~~~~~~~~~
+
+The drain sends grid words w = 0 to 511 in turn, two beats from each: first lanes 0 and 1 (beat A), then lanes 2
+and 3 (beat B). Word w is bank b = w[3] at address A = 8 (w >> 4) + (w & 7). Its contents follow from where the
+last pass wrote its results:
+
+- If A >= 128, the word holds result group g = 2 (A - 128) + b.
+- Otherwise let i = 2 (A >> 4) + b and m = bitrev4(A & 15); the word holds group g = 256 + 16 m + ((i - n) & 15),
+  where n is the number of angle rows (1 to 16) that hold one of the user's kept bins.
+
+Group g holds column s = 16 (cp & 3) + (cp >> 2), where cp = g >> 3, and antennas c0 + 0, 16, 8 and 24 in lanes 0
+to 3, where c0 = bitrev3(g & 7). Beat A is therefore antenna pair c = c0 and beat B is c = c0 + 8, each with
+antennas c and c + 16. Here bitrevN reverses the N low bits of its argument.
+
+Slot map changes take effect at once. With a slot map of zero the drain waits, the transform engine goes on, and
+later users are kept as far as the two grids allow (see overrun above).
+
+APB
+---
+
+The slave follows AMBA APB (APB3 signals with ``apb_pslverr``). Every access takes no wait state: ``apb_pready`` is
+high in the access phase, except while the synchronized APB reset is asserted, when it stays low and an access
+waits. ``apb_paddr[7:2]`` selects the register; ``apb_paddr[1:0]`` is ignored. Reads of undefined bits return 0.
+
+=======  ==========  ======  ==========  ======================================================================
+offset   register    access  reset       fields
+=======  ==========  ======  ==========  ======================================================================
+0x00     CARRIER     RW      0           [2:0] carrier ID of this copy
+0x04     SLOTMAP     RW      0           [15:0] bit s set: the copy may fill empty beats of slot s
+0x08     STEP        RW      2           [3:0] step size exponent; the NLMS step is 2^-STEP
+0x0C     KBINS       RW      K_MAX       [4:0] K, the bins kept for each user, 1 to K_MAX
+0x10     STATUS      RO      0           [15:0] users dropped by overrun, [31:16] users dropped as broken
+0x14     INFO        RO      K_MAX       [4:0] K_MAX, the sorter's size in this build
+=======  ==========  ======  ==========  ======================================================================
+
+``apb_pslverr`` is high, and nothing changes, for an access to an undefined offset, a write to STATUS or INFO, and a
+write of a K outside 1 to K_MAX. A read returns the register's APB copy, so a read right after a write returns the
+new value although the core may not have taken it yet. The STATUS counts saturate at 0xFFFF. They are counted in
+the core and copied to the APB side continuously, so a read shows a count at most 40 APB cycles old.
+
+Written values reach the core by a request and acknowledge handshake that takes about 4 APB cycles and 4 core
+cycles. Writes never wait for it: a write during a transfer is sent by the next one. The core uses them as follows.
+
+==========  ===========================================================================
+register    taken by the core
+==========  ===========================================================================
+CARRIER     by the tap between users (not while a user is open)
+SLOTMAP     at once
+STEP, K     by the transform engine when it starts a user's first pass
+==========  ===========================================================================
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer in its own clock domain.
+
+============================  ===================================================================================
+event                         what is seen
+============================  ===================================================================================
+``rst_n`` low (core reset)    every chain output is low (valid, data and sideband) from the first rising
+                              ``clk`` edge after ``rst_n`` falls, and chain inputs are ignored; open and waiting users, results not yet
+                              drained and the overrun and broken counts are lost; every user's stored bins are
+                              treated as new; the APB side runs on and keeps its registers, and writes complete
+``rst_n`` high again          chain inputs are sampled again from the third rising ``clk`` edge after ``rst_n``
+                              rises. The core then asks the APB side to send every register, and takes no user
+                              until that transfer has landed (at most 20 ``apb_pclk`` cycles plus 10 ``clk``
+                              cycles); an own first beat before then is ignored, and so are the rest of that user's
+                              beats
+``apb_presetn`` low           every APB register returns to its reset value; ``apb_pready`` stays low; the core
+                              runs on
+``apb_presetn`` high again    from the third rising ``apb_pclk`` edge after it rises, accesses complete; the APB side
+                              sends every register to the core once, so the core takes the reset values as the
+                              table above says (SLOTMAP at once, CARRIER at the next user)
+============================  ===================================================================================
+
+The state memories keep their contents through both resets, but a core reset marks every user's stored bins as
+stale, so the next time each user is processed all its kept bins start with cleared history.
+
+A new carrier ID also starts every bin afresh. When the first user taken under a carrier ID that differs from the
+previous user's reaches bin matching, the stored bins of all 32 users are marked stale. This covers an APB reset
+that returns the carrier ID to 0.
+
+Where requests meet
+-------------------
+
+============================================  =========================================================================
+case                                          outcome
+============================================  =========================================================================
+a tap write and a drain read on one grid      the tap writes a word only after the drain has read it; otherwise the
+word                                          user is dropped as an overrun (the drain's read is not disturbed)
+two users complete while the engine is busy   the second finds no grid and is dropped as an overrun
+an APB write during a configuration transfer  completes at once; its value goes with the next transfer
+an APB write during a core reset              completes at once; the core takes it with the reload
+a configuration change in mid-user            CARRIER: not before the open user ends; STEP and K: from the next user
+                                              that the engine starts; SLOTMAP: from the next empty beat
+a chain beat during a core reset              lost: not passed on and not taken
+a valid beat at the prediction input          passed on; the copy never fills it
+slot map cleared in mid-drain                 the drain stops, keeps its place, and goes on when slots return
+============================================  =========================================================================
+
+Integration rules
+-----------------
+
+These rules are the row's duty, given in full in the integration notes: one carrier's beats come at most one in
+eight cycles; a user's beats span at most 8,192 cycles from first to last; one carrier's users start at least
+8,300 cycles apart; each copy owns two of the sixteen slots.
+
+Scan
+----
+
+In the RTL ``scan_out`` is tied low. The layout flow stitches eight chains: chains 0 to 6 on ``clk``, chain 7 on
+``apb_pclk``. With ``scan_mode`` high the resets come from the pins, and with ``scan_en`` high every clock gate is
+open and every chain shifts one bit a cycle from ``scan_in[i]`` to ``scan_out[i]``.

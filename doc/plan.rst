@@ -1,0 +1,369 @@
+Foshan-ADP plan and specification
+=================================
+
+Foshan-ADP predicts the downlink channel of one 100 MHz carrier from its uplink sounding (SRS) estimates. Each
+user's 32 x 64 grid of estimates (antennas by subcarriers) is taken to the angle-delay domain by a 2-D FFT. We keep
+the user's K strongest bins, run a fourth-order NLMS predictor on each kept bin, and transform the predicted bins
+back to a 32 x 64 grid, which leaves on the prediction chain. The block is one ASAP7 hard macro at 1.0625 GHz
+(941 ps), and eight copies stand abutted in a row, one per carrier. Estimates and predictions pass from copy to
+copy on two west-to-east chains.
+
+What is seen at the ports and registers is in Foshan-ADP interface. The row's duties are in Foshan-ADP integration
+notes. This page describes how the block works inside, fully enough to write the RTL and the reference model.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   est_in -> [tap] -> grid A or B (ping-pong) -> [transform engine] P1 P2 -> [bin selector] -> [predictor]
+                                                                                                 |
+   pred_out <- [prediction chain insert] <- [drain] <- grid <- P4 <- P3 <- [reconstruction] <---+
+
+A user takes four passes of the transform engine over its grid, 2,048 samples each at one sample a cycle:
+
+====  ===================  ===========  ===============================================================
+pass  transform            length       input and output
+====  ===================  ===========  ===============================================================
+P1    forward angle        32-point     reads the estimates column by column, writes angle bins in place
+P2    forward delay        64-point     reads P1's results row by row, feeds the bin selector, writes nothing
+P3    inverse delay        64-point     reads nothing (zero except the predicted bins), writes the rows
+                                        that hold a predicted bin
+P4    inverse angle        32-point     reads P3's rows (zero for rows not stored), writes the results in
+                                        place
+====  ===================  ===========  ===============================================================
+
+Rows are angle bins k (0 to 31) and columns are subcarriers or delay bins (0 to 63). A bin's index is 64 k + d,
+with d its delay bin. All four passes of a user run in one period, in one grid. While the engine works on user m
+in one grid, the other grid is drained of user m-1's results onto the prediction chain and refilled by the tap
+with user m+1 behind the drain.
+
+Units
+-----
+
+=================  ========================================================================  ========================
+unit (instance)    job                                                                       files
+=================  ========================================================================  ========================
+u_est              estimate chain registers (west, middle, east)                             adp_chain.sv
+u_tap              carrier match, framing and order checks, beat pairing, grid writes        adp_tap.sv
+u_grid             four 256x128 banks, bank and lane muxes, grid ownership                   adp_grid.sv
+u_engine           pass sequencer, address maps, six-stage radix-2 SDF FFT                   adp_engine.sv and others
+u_select           power, K_MAX-entry insertion sorter, row tracking, bin matching            adp_select.sv and others
+u_predict          complex MAC, NLMS sequencer, state and index memories, valid flags        adp_predict.sv and others
+u_recon            predicted-bin table, virtual P3 input, row mask                           adp_recon.sv
+u_drain            drain reads, result beats                                                 adp_drain.sv
+u_pred             prediction chain registers and slot insert                                adp_chain.sv
+u_apb              APB slave and registers                                                   adp_apb.sv
+u_cfg              configuration transfer, status return                                     adp_cfg_*.sv
+u_rst_core,        reset synchronizers                                                       adp_reset_sync.sv
+u_rst_apb
+=================  ========================================================================  ========================
+
+Every SRAM, clock gate and synchronizer stands behind a wrapper: ``adp_sram_256x128``, ``adp_sram_256x256``,
+``adp_sram_256x32``, ``adp_regfile_32x46``, ``adp_clock_gate`` and ``adp_sync``.
+
+Memories
+--------
+
+=====================  =====  =====================================================================
+macro                  count  use
+=====================  =====  =====================================================================
+``fakeram_256x128``    4      grid banks: grid A is banks 0 and 1, grid B banks 2 and 3. A word holds four
+                              samples (lanes 0 to 3, lane t in bits 32t+31:32t).
+``fakeram7_256x256``   2      bin state, one word for each bin slot: even slots in S0, odd in S1, at address
+                              8 u + (slot >> 1) for user u
+``fakeram7_256x32``    1      stored bin indices, word 8 u + r holds slots 2r (bits 11:0) and 2r+1 (bits 23:12),
+                              each an 11-bit index (bits 10:0) and a valid bit (bit 11)
+``fakeregfile_32x46``  1      the first stage's 32-sample delay line: a 32-bit sample and a 14-bit tag
+=====================  =====  =====================================================================
+
+The SRAMs have no write mask, so every write is a full word. Reads return data one cycle after the address. The
+kit's model drives the read data unknown while the enable is low, so every unit registers the read data it needs.
+
+Grid word maps
+--------------
+
+Within one grid, word w (0 to 511) lies in bank b = w[3] at address A = 8 (w >> 4) + (w & 7). The tap writes and the
+drain reads words in the order w = 0, 1, ... 511. The maps below give, for each pass, where every sample is read
+and where every group of four results is written. Here bitrevN(x) reverses the N low bits of x.
+
+Tap
+  Word w = 16 p + j holds antennas 2j and 2j+1 of subcarriers 2p and 2p+1: lane t holds antenna 2j + (t >> 1),
+  subcarrier 2p + (t & 1). It is written when the beat of antenna 2j+1 arrives, with the beat of antenna 2j held.
+
+P1, forward angle (32-point, one column of 32 antennas at a time)
+  Columns c = 0 to 63 in order, antennas a = 0 to 31 within a column, one sample a cycle. Sample (a, c) lies in
+  word 16 (c >> 1) + (a >> 1), lane 2 (a & 1) + (c & 1). Each word is read once per column, for antennas a and a+1,
+  so reads take every other cycle. Column c's outputs leave in bit-reversed order; output o is angle bin
+  bitrev5(o). Outputs 4q to 4q+3 form group g = 8c + q, whose lane t holds bin bitrev3(q) + 8 bitrev2(t). Group g is
+  written to word g.
+
+P2, forward delay (64-point, one row at a time)
+  Rows k = 0 to 31 in order, subcarriers s = 0 to 63 within a row. Sample (k, s) lies in word
+  16 (s >> 1) + 8 (s & 1) + bitrev3(k & 7), lane bitrev2(k >> 3), so successive reads alternate banks. Output o of
+  row k is delay bin bitrev6(o), bin index 64 k + bitrev6(o). P2 writes nothing.
+
+P3, inverse delay (64-point, one row at a time)
+  The input of row k is zero except at kept bins, where it is the bin's prediction. The kept rows come last, in
+  ascending order; the kept row of rank i (0 for the lowest) is stored in slot i. Its outputs leave in bit-reversed
+  order; outputs 4q to 4q+3 form group q (0 to 15), whose lane t holds subcarrier bitrev4(q) + 16 bitrev2(t). Group
+  q of slot i is written to bank i & 1, address 16 (i >> 1) + q. Rows that hold no kept bin are not written, and
+  the 32-bit row mask records which rows are stored.
+
+P4, inverse angle (32-point, one column at a time)
+  Column position cp = 0 to 63 takes subcarrier s = 16 (cp & 3) + (cp >> 2), so that the four columns that share
+  P3's words come together. Sample (k, s) of a stored row of slot i lies in bank i & 1, address
+  16 (i >> 1) + bitrev4(s & 15), lane bitrev2(s >> 4). A row not in the row mask reads as zero and is not read from
+  the grid. Outputs 4q to 4q+3 of position cp form group g = 8 cp + q, whose lane t holds antenna
+  bitrev3(q) + 8 bitrev2(t). Group g < 256 is written to bank g & 1, address 128 + (g >> 1), which P3 never uses.
+  Group g >= 256, with h = g - 256, goes to slot i = ((h & 15) + n) & 15, where n is the number of stored rows,
+  and is written to bank i & 1, address 16 (i >> 1) + bitrev4(h >> 4). That is P3's word of slot i for the four
+  columns of quad h >> 4, freed when the last of them was read. The rotation by n gives the words of the used
+  slots, whose rows are read last, to the last groups of each quad.
+
+Drain
+  Word w holds the P4 group given by the inverse of P4's map (see Foshan-ADP interface, drain order). It is sent as
+  two result beats, lanes 0 and 1 first.
+
+Why in place is safe
+~~~~~~~~~~~~~~~~~~~~
+
+A word may be written only when none of its samples is still to be read, and a sample may be read only once it is
+written. Let R be the engine's pipeline depth beyond its delay lines (the cycles that a transform's first output
+takes beyond N - 1 after its first input is read). The RTL gives R = 20 for both lengths.
+
+- P1 reads words of column pair p at cycles 64 p to 64 p + 63 of the pass, and word 16 p + j is last read at cycle
+  64 p + 32 + 2 j. Group g = 16 p + j is complete at cycle 4 g + 34 + R = 64 p + 4 j + 34 + R, later for every j.
+- P2's row 0 reads column 63 at cycle 2,048 + W12 + 63 of P1's count, and P1 writes column 63's first group at
+  2,016 + 34 + R. With W12 = 16 and R = 20, the margin is 57 cycles, and later rows have more.
+- P4 writes group g at cycle 4 g + 34 + R or up to two cycles later (bank wait). For g < 256 the word was never used
+  by P3. A used slot i (i < n) of quad m takes group 256 + 16 m + 16 - n + i, written at
+  1,122 + 64 m + 4 (i - n) + R, and its word is last read at 128 m + 96 + k_i, where k_i <= 32 - n + i is slot i's
+  row. In the last quad (m = 15) this needs R > 3 (n - i) - 34, so R >= 15 for any row set. Without the rotation a
+  single stored row 31 in slot 0 would need R >= 30. Unused slots hold no data.
+- P4's first column needs every stored row's group 0. P3 writes the last stored row's group 0 at cycle
+  1,984 + 63 + R + 3 of P3's count, and P4 reads it at 2,048 + W34 + k at the earliest. With W34 = 40, that holds
+  for every R up to 37 less the bank wait.
+- The drain starts only after P4's last group is written, since the rotation gives the last group to a word that
+  comes early in the drain order.
+
+The reference model replays every pass against these maps with the RTL's R and bank waits, and flags a read of a
+sample not yet written and a write to a word that still holds unread samples.
+
+Bank use
+~~~~~~~~
+
+Each bank takes one access a cycle. The engine owns its grid's two banks. P1 reads on even cycles only. P2 and P4
+read every cycle with alternating banks (P4's stored rows alternate slot parity). Every engine write (P1's, P3's
+and P4's, including those that fall into the next pass) takes the first cycle in which its bank is not read, at most
+two cycles late. In the other grid the tap writes at
+most every other cycle and has priority; the drain reads in the remaining cycles.
+
+Grid ownership
+~~~~~~~~~~~~~~
+
+Each grid is in one of the states empty, filling, ready (a complete user waits for the engine) or busy (the engine
+works on it). Apart from that it may hold results being drained, with a drain pointer of the words read so far.
+The tap opens a user on a grid that is empty, and otherwise on a grid that is empty apart from results being
+drained; if neither exists, the user is an overrun. The engine takes a ready grid when it is idle. The drain serves
+the grids with results in the order the engine finished them. A core reset empties both grids.
+
+Transform engine
+----------------
+
+The engine is a radix-2 decimation-in-frequency single-delay-feedback (SDF) pipeline of six butterfly stages with
+delays 32, 16, 8, 4, 2 and 1. A 64-point pass uses all six. A 32-point pass bypasses stage 0. Stage 0's delay line is
+the 32x46 register file, holding a sample and a 14-bit tag (valid, pass, direction, position); the other delay lines
+are flip-flops. The input is in natural order and the output in bit-reversed order.
+
+Stage s (0 to 5) works on blocks of N_s = 64 >> s samples. For the first N_s/2 samples of a block it stores the
+input and passes on what its delay line held (the differences of the previous block, multiplied by the twiddle).
+For the second half it forms, with x0 from the delay line and x1 the input,
+
+- sum: y0 = rhe((x0 + x1) / 2), passed on at once
+- difference: y1 = sat16(rhe(((x0 - x1) W) / 2^16)), stored and passed on N_s/2 cycles later,
+
+per real and imaginary part, where W = W_{N_s}^n for the pair's position n (0 to N_s/2 - 1). The division by two
+with round half to even in every stage is the scaling, so a 64-point pass divides by 64 and a 32-point pass by 32.
+
+Twiddles are 16-bit. For the forward transform, W_N^n = (wr, wi) with wr = clip(rne(32,768 cos(2 pi n / N))) and
+wi = clip(rne(-32,768 sin(2 pi n / N))), where rne rounds to nearest with ties to even and clip limits to -32,768
+to 32,767. The difference is multiplied as (dr wr - di wi, dr wi + di wr). The inverse transform uses the conjugate
+twiddle, computed from the same table as (dr wr + di wi, di wr - dr wi) so that wi = -32,768 needs no negation.
+n = 0 is exactly 1: the multiply is bypassed and y1 = sat16(rhe((x0 - x1) / 2)), since 32,767 - (-32,768) halves
+to 32,768. Every product sum is exact before its one
+rounding. rhe(v / 2^k) rounds to nearest with ties to even, and sat16 limits to -32,768 to 32,767; the sum never
+needs saturation.
+
+Each stage has a register after the butterfly, three after the twiddle multiply and none in the delay feedback.
+The pipeline depth R is 20 cycles from the grid read address to the first output of a transform beyond the N - 1
+cycles of the delay lines. A pass enters one sample a cycle; samples with the valid bit low push the delay lines on
+between passes, so no stall is ever needed.
+
+The register file cannot be reset, and after a core reset or at power-up it may hold words with the valid bit set.
+The engine therefore forces the valid bit read from it to zero until 32 words have been written since the reset,
+and it writes an invalid word in every cycle in which stage 0 is bypassed or idle.
+
+Pass sequencer
+~~~~~~~~~~~~~~
+
+The sequencer starts a user when the engine is idle and a grid is ready. It latches K and STEP, runs P1, waits W12 =
+16 cycles, runs P2, runs P3 at once, waits W34 = 40 cycles and runs P4. The engine is then free for the next user at
+once, while P4's last results are still in the pipeline. W34 also lets stage 0 empty before P4's first sample
+enters stage 1 through the bypass, since stage 0 holds P3's last differences for 32 cycles after P3's last read. A period is therefore 8,192 + 16 + 40 = 8,248 cycles.
+
+P3's row order is chosen row by row. The next row is the lowest row that is certainly empty and has not run: every
+bin of the row has reached the sorter, and no sorter entry holds a bin of it. At P3's start at least 30 rows have
+reached the sorter and at most 16 rows are held, so at least 14 rows (896 cycles) are available before the sorter is
+final. Once every empty row has run, the kept rows run in ascending order, each only after the predictor has
+delivered every prediction of the user. The order of the empty rows changes nothing that can be seen, since their
+results are zero and not stored.
+
+Bin selector
+------------
+
+The power of a P2 output (I, Q) is (I^2 + Q^2) >> 8, 24 bits unsigned. The sorter key is the power with the inverted
+11-bit bin index below it (35 bits), so ties go to the lower index although P2's output order is bit-reversed.
+
+The sorter holds K_MAX entries (key, bin index, value), sorted by key in descending order, all invalid at the start
+of each user's P2. It accepts one bin a cycle: the new key goes in at the position of the first entry with a smaller
+key or an invalid one, the entries below it shift down by one and the last falls out. Keys never tie. The incoming
+key is compared with all K_MAX entries in one cycle; the comparison results are registered and the shift happens in
+the next cycle, with the entry array updated every cycle. The kept bins are entries 0 to K-1 once P2's last output
+has been taken.
+
+Bin matching
+~~~~~~~~~~~~
+
+Each user u has 16 slots in the index memory, words 8 u to 8 u + 7. A 32-bit register of per-user valid flags,
+cleared by a core reset, marks a user's stored bins as stale; a stale user's slots all count as invalid.
+
+1. If the user's carrier differs from the carrier of the previous user matched since the core reset, all 32 valid
+   flags are cleared first.
+2. Each kept bin e (in sorter order) matches the valid slot that holds its index, if any.
+3. The kept bins without a match take the slots that no kept bin matched, lowest slot first, in sorter order, with
+   history and coefficients cleared.
+4. After the user's predictions the index words are rewritten, so a slot is valid exactly when it holds a bin kept
+   this time (a slot without one is written as index 0 with the valid bit clear), and the user's valid flag is set.
+
+Predictor
+---------
+
+Each kept bin runs a fourth-order complex linear predictor. Its slot's state word holds the history x1 to x4 (x1
+the most recent) in bits 31:0 to 127:96 and the coefficients w1 to w4 in bits 159:128 to 255:224, packed as samples.
+With h the bin's new value from P2, all values Q1.15:
+
+1. Prediction of h: p = sat16(rnd(sum_i conj(w_i) x_i)), that is
+   pr = sum (wr_i xr_i + wi_i xi_i) and pi = sum (wr_i xi_i - wi_i xr_i).
+2. Error: e = sat16(h - p), per part.
+3. Norm: N = sum (xr_i^2 + xi_i^2). If N = 0 the coefficients stay as they are. Otherwise let m be the position of
+   N's highest set bit; 2^n is the power of two nearest N, with n = m + 1 when m >= 1 and bit m-1 of N is set, else
+   n = m.
+4. Update, with shift r = n + STEP - 15: for each i, u_i = x_i conj(e), that is
+   ur = xr_i er + xi_i ei and ui = xi_i er - xr_i ei, and w_i' = sat16(w_i + shift(u_i, r)), where shift(u, r) is
+   floor((u + 2^(r-1)) / 2^r) for r > 0 and u 2^-r for r <= 0, taken exactly.
+5. History: x' = (h, x1, x2, x3).
+6. Prediction: y = sat16(rnd(sum_i conj(w_i') x_i')), stored with the bin's index for reconstruction, and x' and w'
+   are written back.
+
+rnd(v) = floor((v + 2^14) / 2^15) takes a product sum back to Q1.15. A new bin starts with x = 0 and w = 0, so its
+first prediction is 0. This is normalized LMS with the normalization and the step rounded to powers of two.
+
+The datapath is one complex multiply-accumulate unit of three stages after the pipelined multiply-accumulate in
+the reference article (A Pipelined Multiply-Accumulate Unit, Complete Pipelined MAC Architecture): stage 1 forms the
+four partial products, stage 2 the product sums, stage 3 accumulates. Clear and valid travel with their operands,
+clear wins over valid, and a stall freezes every stage. A bin takes twelve complex operations and the norm, about
+24 cycles with the dependencies, so 16 bins take about 400 of the 896 cycles that P3's empty rows give. The
+sequencer fetches the next bin's state word while the current bin runs; the MAC stalls when that fetch would meet a
+write-back on the same state memory, and the fetched word is held in a register.
+
+Reconstruction
+--------------
+
+The predicted-bin table holds K_MAX entries (bin index, prediction y, valid). During P3 the input of row k,
+position d is the prediction of the entry with index 64 k + d, or zero. The row mask has bit k set when an entry
+lies in row k.
+
+Prediction chain and drain
+--------------------------
+
+The drain reads result words in the order w = 0 to 511 into a buffer of two words and offers one result beat at a
+time. The prediction chain's middle register decides: an empty beat with slot valid, whose slot is set in the slot
+map, takes the drain's beat. The drain pointer counts the words read into the buffer; the tap may write word w once
+it is past w.
+
+Clocks, resets and configuration
+--------------------------------
+
+``clk`` runs everything but the APB slave, which runs on ``apb_pclk``. The carrier ID, slot map, STEP and K are
+written on the APB side and carried into the core by a four-phase request and acknowledge handshake: the APB side
+copies all registers into a hold register, raises a request, and the core, seeing the synchronized request, copies
+the hold register (held stable until the acknowledge) and raises the acknowledge. The APB side sends again while any
+register was written since the last transfer. Status (the two drop counts) returns by the same kind of handshake,
+repeated continuously.
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer. Behind it, logic uses
+synchronous reset, since ASAP7's scan flops have no reset pin. A reset alone does this:
+
+- Core reset: chains stop (registers cleared, so no slot is offered to later copies), grids empty, engine, sorter
+  and predictor idle, valid flags and counts cleared. The core then raises its reload request, which the APB side
+  answers with a transfer of every register, and the tap takes no user until that transfer has landed.
+- APB reset: registers to their reset values, ``apb_pready`` low while the synchronized reset is asserted, then one
+  transfer of every register. The core runs on.
+
+Clock gates stop the engine, the selector, the predictor and the APB registers while they are idle. In ``shift``,
+``scan_en`` opens every gate and ``scan_mode`` takes the resets from the pins. Core chains run on ``clk`` and the
+APB chain on ``apb_pclk``, and no chain ends on a synchronizer's first stage.
+
+Sizes and margins
+-----------------
+
+Cycle budget
+  A user needs 4 x 2,048 = 8,192 cycles of passes. The waits W12 = 16 and W34 = 40 are counted from a pass's last
+  read to the next pass's first read, within the 50 cycles budgeted for each. The period of 8,248 cycles is 52 under
+  the 8,300 that 32 users in 250 us allow at 941 ps (250 us / 32 / 0.941 ns = 8,302).
+
+Row rate
+  Each copy owns two of sixteen slots, so it drains a user's 1,024 beats in 8,192 cycles, within one period.
+
+Floorplan area
+  The macros cover 4 x 16.72 x 84 + 2 x 33.25 x 84 + 8.36 x 42 + 6.08 x 16.8 = 11,657 um^2. At about 7,500 um^2 of
+  cells and 53% starting utilization, the core is about 36,100 um^2, 155 x 233 um at 1.5 times as tall as wide. The
+  width is a multiple of 1.728 um (32 sites of 54 nm, 27 M7 tracks of 64 nm), so that the reserved M7 tracks of
+  eight abutted copies stay on one grid.
+
+Clock insertion
+  The south engine lies about 275 um of wire from the north pin, about 295 ps of the 350 ps limit with a BUFx12
+  tree on M5, so macros stay R0 or MY and the clock gates sit on the trunk.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+    north: clk rst_n apb_* scan_*
+    +----------------------------------------------------------------+
+    | S0       | APB, crossings, index memory | predictor | S1        |
+    | 256x256  |                              | MAC, NLMS | 256x256   |
+    +----------------------------------------------------------------+
+    | west pins -> tap ---- middle registers ---- drain -> east pins  |
+    |        bin selector and sorter, reconstruction                  |
+    +----------------------------------------------------------------+
+    | G0 G1    | transform engine, bank muxes, delay line | G2 G3     |
+    | 256x128  |                                          | 256x128   |
+    +----------------------------------------------------------------+
+
+Every fakeram has its pins on one long side on M4, so each macro faces the logic it serves: R0 on the east side,
+MY on the west side. Macros sit flush with the core edge, and a channel between macros is either wide enough for
+tapped rows (14 um) or kept free of cells. The chain band crosses the middle, where no SRAM blocks M2 to M4, and the
+chain pins sit there on M4 and M6 at the same offsets, layers and tracks on both edges. Clock, resets, APB and test
+pins are on the north edge on M5, with ``clk`` at its centre. Signals route on M1 to M7, and one M7 track in three
+belongs to the top. The power grid uses M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh with the supply
+pins on M9.
+
+Verification
+------------
+
+The reference model (model/adp_model.py) is bit-exact at the transaction level: it computes every pass, the
+sorter, matching, the predictor, reconstruction and both chains' outputs, and checks the grid maps above. The
+testbench compares every result beat and every STATUS read with it.
