@@ -130,12 +130,12 @@ Why in place is safe
 
 A word may be written only when none of its samples is still to be read, and a sample may be read only once it is
 written. Let R be the engine's pipeline depth beyond its delay lines (the cycles that a transform's first output
-takes beyond N - 1 after its first input is read). The RTL gives R = 20 for both lengths.
+takes beyond N - 1 after its first input is read). The RTL gives R = 19 for both lengths.
 
 - P1 reads words of column pair p at cycles 64 p to 64 p + 63 of the pass, and word 16 p + j is last read at cycle
   64 p + 32 + 2 j. Group g = 16 p + j is complete at cycle 4 g + 34 + R = 64 p + 4 j + 34 + R, later for every j.
 - P2's row 0 reads column 63 at cycle 2,048 + W12 + 63 of P1's count, and P1 writes column 63's first group at
-  2,016 + 34 + R. With W12 = 16 and R = 20, the margin is 57 cycles, and later rows have more.
+  2,016 + 34 + R. With W12 = 16 and R = 19, the margin is 58 cycles, and later rows have more.
 - P4 writes group g at cycle 4 g + 34 + R or up to two cycles later (bank wait). For g < 256 the word was never used
   by P3. A used slot i (i < n) of quad m takes group 256 + 16 m + 16 - n + i, written at
   1,122 + 64 m + 4 (i - n) + R, and its word is last read at 128 m + 96 + k_i, where k_i <= 32 - n + i is slot i's
@@ -195,10 +195,15 @@ to 32,768. Every product sum is exact before its one
 rounding. rhe(v / 2^k) rounds to nearest with ties to even, and sat16 limits to -32,768 to 32,767; the sum never
 needs saturation.
 
-Each stage has a register after the butterfly, three after the twiddle multiply and none in the delay feedback.
-The pipeline depth R is 20 cycles from the grid read address to the first output of a transform beyond the N - 1
-cycles of the delay lines. A pass enters one sample a cycle; samples with the valid bit low push the delay lines on
-between passes, so no stall is ever needed.
+The pipeline depth R is 19 cycles beyond the N - 1 cycles of the delay lines: three from the grid read address to
+the transform's input register, one for stage 0, four each for stages 1 to 3, one each for stages 4 and 5, and one
+for the write register. Stage 0's 46-bit word cannot hold a 17-bit difference, so its multiply sits inside the
+32-cycle loop, and the first half of each block passes the multiplier as 2x times 1, which keeps one register-file
+write a cycle. Stages 1 and 2 have a register after the butterfly and three after the twiddle multiply. Stage 3
+multiplies only by 1, -j and the constant 23,170 (cos pi/4), and stages 4 and 5 only by 1 and -j. The 14-bit tag
+holds the valid bit, the pass (2 bits) and the position (11 bits); the direction follows from the pass. With R odd,
+P1's writes fall on odd cycles and never meet its even-cycle reads. A pass enters one sample a cycle; samples with
+the valid bit low push the delay lines on between passes, so no stall is ever needed.
 
 The register file cannot be reset, and after a core reset or at power-up it may hold words with the valid bit set.
 The engine therefore forces the valid bit read from it to zero until 32 words have been written since the reset,
