@@ -1,0 +1,11 @@
+# Netlist of the placed design for the equivalence check: no taps, and no scan outputs, which the
+# RTL ties low
+source flow/settings.tcl
+source flow/lib.tcl
+
+read_db $::env(FLOW_OUT)/3_3_place.odb
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    if {[string match {scan_out*} [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
+}
+write_verilog -remove_cells [list $fp_tap_cell] $::env(NETLIST_OUT)

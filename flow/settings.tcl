@@ -1,0 +1,107 @@
+# Layout settings of adp, by stage
+
+# Kit
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set kit_vts {LVT RVT SLVT}
+set kit_corner SS
+set kit_site asap7sc7p5t
+set kit_macros {fakeram_256x128 fakeram7_256x256 fakeram7_256x32 fakeregfile_32x46}
+
+proc kit_libs {corner} {
+    set libs {}
+    foreach vt $::kit_vts {
+        foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz AO_%s_%s_nldm_211120.lib.gz
+                       OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+            lappend libs $::kit_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+        }
+    }
+    # The SRAMs have a typical view only, in ns: read them last
+    foreach macro $::kit_macros { lappend libs $::kit_dir/lib/NLDM/$macro.lib }
+    return $libs
+}
+
+proc kit_lefs {} {
+    set lefs [list $::kit_dir/lef/asap7_tech_1x_201209.lef]
+    foreach vt $::kit_vts {
+        lappend lefs $::kit_dir/lef/asap7sc7p5t_28_[string index $vt 0][expr {$vt eq "SLVT" ? "L" : ""}]_1x_220121a.lef
+    }
+    foreach macro $::kit_macros { lappend lefs $::kit_dir/lef/$macro.lef }
+    return $lefs
+}
+
+# Cells that no step may use. Flip-flops without a scan twin are barred, as are the weak xp cells,
+# and scan flops and clock gates, which only the scan swap and the RTL place. The full adder is too
+# slow at SS for the transform's products: adders are built of gates. Registers and latches come from
+# the first Vt alone.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* FAx1_*}
+foreach vt [lrange $kit_vts 1 end] {
+    set tag [string range $vt 0 end-2]
+    lappend dont_use DFF*_ASAP7_75t_$tag DHL*_ASAP7_75t_$tag DLL*_ASAP7_75t_$tag
+}
+
+# Floorplan
+set fp_utilization 0.53
+set fp_aspect 1.5
+set fp_width_step 1.728
+set fp_core_margin 1.08
+set fp_row_halo {2.16 1.08}
+set fp_channel_min 14.0
+set fp_tap_distance 25
+set fp_tap_cell TAPCELL_ASAP7_75t_L
+
+# Pins
+set pin_chain_layers {M4 M6}
+set pin_chain_pitch 0.384
+set pin_north_layer M5
+set pin_north_pitch 0.48
+set pin_length 0.48
+
+# Reserved M7 tracks: one in three, counted from the die's left edge, belong to the top
+set m7_offset 0.016
+set m7_pitch 0.064
+set m7_reserved_every 3
+
+# Grid
+# Straps by layer: width, spacing, pitch and offset of the first strap's centre from the core's
+# corner. M7 straps are of the least width, on the two of our own tracks that follow the first reserved
+# track inside the core, and their pitch is a whole number of three tracks, so no via from M6 to M8
+# lands on a reserved track.
+set grid_pin_layer M9
+set grid_straps {
+    M5 {0.12 0.072 5.4 0.3}
+    M6 {0.288 0.096 5.4 0.513}
+    M7 {0.032 0.032 5.376 own_tracks}
+    M8 {1.6 1.6 21.6 2.0}
+    M9 {1.6 1.6 21.6 2.0}
+}
+set grid_cut_pitch {M7 0.078 M8 0.078 M9 0.114}
+
+# Routing layers: signals up to M7, under the top's layers, and from M2, over the cells' pins on M1;
+# clocks on the upper layers
+set route_signal_layers M2-M7
+set route_clock_layers M4-M7
+
+# Global placement
+set gp_density 0.62
+set gp_seed 1
+
+# Scan: chains 0 to 6 on clk, chain 7 on apb_pclk, ordered in bands of scan_band um
+set scan_clk_chains 7
+set scan_pclk_chain 7
+set scan_band 10.8
+set scan_lockup_cell DLLx1_ASAP7_75t_L
+
+# Repair
+set repair_setup_margin 0.0
+set repair_hold_margin 10
+set repair_max_utilization 75
+
+# Clock tree trial
+set cts_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_memory_buffer BUFx12_ASAP7_75t_L
+set cts_wire_layer M5
+set cts_max_skew 25
+set cts_insertion_limit 350
+set cts_skew_limit 80
+set cts_port_spread_limit 30

@@ -1,0 +1,142 @@
+# Clock-tree figures of a layout at the slow corner: insertion delay, skew, and the spread of the
+# chain-port registers. Reads CLOCK_DEF; exits 1 on a figure over its limit or a figure it can't take.
+source flow/settings.tcl
+source flow/lib.tcl
+
+foreach lef [kit_lefs] { read_lef $lef }
+foreach lib [kit_libs $kit_corner] { read_liberty $lib }
+read_def $::env(CLOCK_DEF)
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer $cts_wire_layer
+estimate_parasitics -placement
+
+# A report that stops on an error fails
+if {[catch {
+# Latency of a register's clock pin, midway between its early and late arrival, and the late one
+proc latency {pin} {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq ""} { return "" }
+    list [expr {($late + $early) / 2}] $late
+}
+
+proc flop_pins {pins} {
+    set found {}
+    foreach pin $pins {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {[get_property $pin is_clock] && [regexp {^(SDF|DFF)} $cell]} {
+            lappend found $pin
+        }
+    }
+    return $found
+}
+
+set failed 0
+proc judge {what value limit} {
+    set verdict [expr {$value <= $limit ? "ok" : "FAIL"}]
+    if {$verdict ne "ok"} { set ::failed 1 }
+    puts [format "%-44s %8.1f ps  limit %6.1f  %s" $what $value $limit $verdict]
+}
+
+foreach clock {clk apb_pclk} {
+    set pins [flop_pins [all_registers -clock $clock -clock_pins]]
+    if {![llength $pins]} {
+        puts "FAIL: $clock reaches no register"
+        set failed 1
+        continue
+    }
+    set middles {}
+    set lates {}
+    foreach pin $pins {
+        set figures [latency $pin]
+        if {$figures eq ""} { continue }
+        lappend middles [lindex $figures 0]
+        lappend lates [lindex $figures 1]
+    }
+    if {[llength $middles] < [llength $pins]} {
+        puts "FAIL: [expr {[llength $pins] - [llength $middles]}] registers of $clock have no arrival"
+        set failed 1
+    }
+    set middles [lsort -real $middles]
+    set first [lindex $middles 0]
+    set last [lindex $middles end]
+    puts [format "%s: %d registers, latency %.1f to %.1f ps" $clock [llength $middles] $first $last]
+    judge "$clock insertion delay (late)" [tcl::mathfunc::max {*}$lates] $cts_insertion_limit
+    judge "$clock skew (spread of register latencies)" [expr {$last - $first}] $cts_skew_limit
+}
+
+# Registers on the chain ports: the first behind each west input and the last before each east
+# output, through buffers and inverters
+proc port_registers {bterm} {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        for {set depth 0} {$depth < 16} {incr depth} {
+            set driver [driver_of $net]
+            if {$driver eq ""} { return {} }
+            set inst [$driver getInst]
+            if {[[$inst getMaster] isSequential]} { return [list $inst] }
+            set input [single_input $inst]
+            if {$input eq ""} { return {} }
+            set net [$input getNet]
+        }
+        return {}
+    }
+    set found {}
+    set nets [list $net]
+    for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isSequential]} {
+                    lappend found $inst
+                } elseif {[single_input $inst] ne "" && [$inst findITerm Y] ne "NULL"} {
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+set port_pins {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![regexp {^(est|pred)_(in|out)_} [$bterm getName]]} continue
+    foreach inst [port_registers $bterm] {
+        set pin [[sta::find_instance [$inst getName]] find_pin CLK]
+        if {$pin ne "NULL"} { lappend port_pins $pin }
+    }
+}
+set port_pins [flop_pins [lsort -unique $port_pins]]
+if {![llength $port_pins]} {
+    puts "FAIL: no register on the chain ports"
+    set failed 1
+} else {
+    set middles [lsort -real [lmap pin $port_pins { lindex [latency $pin] 0 }]]
+    set first [lindex $middles 0]
+    set last [lindex $middles end]
+    puts [format "chain-port registers: %d, latency %.1f to %.1f ps" [llength $middles] $first $last]
+    judge "spread of the west and east chain-port registers" [expr {$last - $first}] $cts_port_spread_limit
+}
+
+# Memories hang on the register tree
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]] -filter "is_clock == 1"] {
+        set figures [latency $pin]
+        if {$figures ne ""} { puts [format "memory clock %-40s %8.1f ps" [get_full_name $pin] [lindex $figures 0]] }
+    }
+}
+} error]} {
+    puts "FAIL: the report stopped: $error"
+    set failed 1
+}
+if {$failed} {
+    puts "clock_report: FAIL"
+    exit 1
+}
+puts "clock_report: pass"

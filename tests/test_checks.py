@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+"""The project's own layout checks fail on bad inputs and pass on good ones."""
+import os
+import subprocess
+import sys
+import tempfile
+import unittest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+PORTS = [("input", "clk", 1), ("input", "rst_n", 1), ("input", "apb_pclk", 1), ("input", "apb_presetn", 1),
+         ("input", "apb_paddr", 8), ("input", "apb_psel", 1), ("input", "apb_penable", 1), ("input", "apb_pwrite", 1),
+         ("input", "apb_pwdata", 32), ("output", "apb_prdata", 32), ("output", "apb_pready", 1),
+         ("output", "apb_pslverr", 1), ("input", "est_in_valid", 1), ("input", "est_in_data", 64),
+         ("input", "est_in_side", 20), ("output", "est_out_valid", 1), ("output", "est_out_data", 64),
+         ("output", "est_out_side", 20), ("input", "pred_in_valid", 1), ("input", "pred_in_data", 64),
+         ("input", "pred_in_side", 20), ("output", "pred_out_valid", 1), ("output", "pred_out_data", 64),
+         ("output", "pred_out_side", 20), ("input", "scan_en", 1), ("input", "scan_mode", 1),
+         ("input", "scan_in", 8), ("output", "scan_out", 8)]
+
+
+def tcl(script):
+    return subprocess.run(["tclsh"], input=f"cd {ROOT}; source flow/settings.tcl; {script}",
+                          capture_output=True, text=True, check=True).stdout.strip()
+
+
+def run(command, **options):
+    return subprocess.run(command, cwd=ROOT, capture_output=True, text=True, **options)
+
+
+def skewed_netlist(buffers):
+    """adp's ports; the west chain register on clk, the east one behind a row of buffers."""
+    lines = ["module adp (" + ", ".join(name for _, name, _ in PORTS) + ");"]
+    lines += [f"  {kind} {'[%d:0] ' % (width - 1) if width > 1 else ''}{name};" for kind, name, width in PORTS]
+    lines += ["  wire west_q, apb_q;"] + [f"  wire clock_{n};" for n in range(buffers + 1)]
+    lines += ["  BUFx2_ASAP7_75t_L clock_buffer_start (.A(clk), .Y(clock_0));"]
+    lines += [f"  BUFx2_ASAP7_75t_L clock_buffer_{n} (.A(clock_{n}), .Y(clock_{n + 1}));" for n in range(buffers)]
+    lines += ["  DFFHQNx1_ASAP7_75t_L west (.CLK(clk), .D(est_in_valid), .QN(west_q));",
+              f"  DFFHQNx1_ASAP7_75t_L east (.CLK(clock_{buffers}), .D(west_q), .QN(est_out_valid));",
+              "  DFFHQNx1_ASAP7_75t_L apb (.CLK(apb_pclk), .D(apb_psel), .QN(apb_q));",
+              "  assign apb_pready = apb_q;", "endmodule", ""]
+    return "\n".join(lines)
+
+
+class FloorplanCheck(unittest.TestCase):
+    def check(self, case):
+        return run([sys.executable, "scripts/check_floorplan.py", "--settings", "flow/settings.tcl",
+                    "--lef", tcl("puts [kit_lefs]"), "--placed", os.path.join(CASES, case), "--only", "macros"])
+
+    def test_macro_turned_r180_fails(self):
+        result = self.check("macro_r180.def")
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("is turned S: only R0 (N) or MY (FN)", result.stdout)
+
+    def test_chain_ending_on_a_synchronizer_fails(self):
+        result = run([sys.executable, "scripts/check_floorplan.py", "--settings", "flow/settings.tcl",
+                      "--lef", tcl("puts [kit_lefs]"), "--placed", os.path.join(CASES, "chain_ends_on_sync.def"),
+                      "--only", "chains"])
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("chain 0 ends on sync_first, the first stage of a synchronizer", result.stdout)
+
+    def test_macro_mirrored_passes(self):
+        result = self.check("macro_my.def")
+        self.assertEqual(result.returncode, 0, result.stdout)
+
+
+class ClockReport(unittest.TestCase):
+    def test_skewed_tree_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            netlist, layout = os.path.join(folder, "case.v"), os.path.join(folder, "case.def")
+            with open(netlist, "w") as handle:
+                handle.write(skewed_netlist(10))
+            placed = run(["openroad", "-no_init", "-exit", "tests/place_case.tcl"],
+                         env=dict(os.environ, CASE_NETLIST=netlist, CASE_DEF=layout))
+            self.assertEqual(placed.returncode, 0, placed.stdout + placed.stderr)
+            report = run(["openroad", "-no_init", "-exit", "scripts/clock_report.tcl"],
+                         env=dict(os.environ, CLOCK_DEF=layout))
+        self.assertEqual(report.returncode, 1, report.stdout)
+        self.assertRegex(report.stdout, r"spread of the west and east chain-port registers .* FAIL")
+        self.assertIn("clock_report: FAIL", report.stdout)
+
+
+class UnitCells(unittest.TestCase):
+    def test_slvt_share_over_limit_fails(self):
+        with tempfile.NamedTemporaryFile("w", suffix=".v") as handle:
+            handle.write("module adp (a, y);\n  input a;\n  output y;\n  wire n;\n"
+                         "  INVx1_ASAP7_75t_SL u_tap.one (\n    .A(a),\n    .Y(n)\n  );\n"
+                         "  INVx1_ASAP7_75t_L u_tap.two (\n    .A(n),\n    .Y(y)\n  );\nendmodule\n")
+            handle.flush()
+            result = run([sys.executable, "scripts/unit_cells.py", handle.name, "--slvt-max", "35"])
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("SLVT cells are 50.0% of all, over 35%", result.stdout)
+
+
+if __name__ == "__main__":
+    unittest.main(verbosity=2)
