@@ -104,3 +104,8 @@ test-checks:
 
 clean:
 	rm -rf $(FLOW_OUT)/[0-9]_* $(EQUIV_DIR)
+
+# Every landing: the README's test command
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
