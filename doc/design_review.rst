@@ -2,7 +2,8 @@ Foshan-ADP design review
 ========================
 
 Reviewers who had no part in the plan worked concrete cases through it step by step, and the plan was then fixed
-for every fault they could show.
+for every fault they could show. Names in code type are the testbench's runs (``+test=NAME``, Foshan-ADP
+testbench, Runs) and make targets.
 
 .. list-table::
    :header-rows: 1
@@ -22,15 +23,14 @@ for every fault they could show.
        next period while the tap refills it behind the drain. The row interleaves the carriers (Foshan-ADP
        integration notes, Row traffic). Sending carriers in staggered blocks was not chosen, because it ties every
        engine to the row's phase.
-     - A row-rate run (each carrier one beat in eight cycles, two slots per copy) over at least three users with
-       no overrun, and the cycles per user measured by the sustained workload.
+     - ``rates`` (one beat in eight, two slots, no overrun) and ``workload`` (``user_cycles`` 8,248).
    * - R2
      - A result beat held one antenna and a subcarrier pair, but P4 transforms one subcarrier at a time. No beat was
        complete for 32 cycles and then 32 were, which needed a 2 kbit buffer that no unit had.
      - serious
      - A result beat holds two antennas of one subcarrier, both taken from one grid word (Foshan-ADP interface,
        Prediction chain and Drain order).
-     - Every result beat's data and sideband compared with the reference model.
+     - Every run compares each result beat's data and sideband with the reference model.
    * - R3
      - With estimates sent antenna by antenna, a grid word held four subcarriers of one antenna and was last read
        by P1 at cycle 96 to 127, while P1 had to write its first results into a word at about cycle 40. The
@@ -38,21 +38,21 @@ for every fault they could show.
      - serious
      - Estimates arrive by subcarrier pair and then by antenna, the tap pairs antennas 2j and 2j+1, and every pass
        has its address map (Foshan-ADP plan and specification, Grid word maps).
-     - The model's grid check on every user of every run, and a user sent in the wrong order, which is dropped and
-       counted as broken.
+     - The model's grid check on every user of every run, and ``broken`` (a user out of order is dropped and
+       counted).
    * - R4
      - P3 and P4 of a user ran in the next user's period, so the last user of an SRS occasion left one occasion
        late and a lone user never left.
      - serious
      - All four passes of a user run in one period. P3 first runs the rows that certainly hold no kept bin while
        the predictor works.
-     - A run that ends with a last user and none after it, all of whose predictions must leave.
+     - ``last``, and the end of every run, which waits for all expected results.
    * - R5
      - With a slot map of zero P4 stalled, and a new slot map waited for a user boundary that waited for P4, so the
        copy hung.
      - serious
      - SLOTMAP takes effect at once, and the engine never waits for slots.
-     - A run that takes the copy's slots away in mid-drain and then restores them, checked against the model.
+     - ``starve`` (slots taken away in mid-drain and restored).
    * - R6
      - Request and acknowledge of the configuration transfer are back at their reset values after an even number
        of writes. An APB reset alone left the core on the old carrier while reads showed the defaults, and a core
@@ -61,8 +61,7 @@ for every fault they could show.
      - serious
      - After its reset the APB side sends every register once. After a core reset the core asks for a reload and
        takes no user until it has landed. Writes complete while the core is in reset.
-     - Each reset alone in mid-traffic, with read-back and behaviour checked afterwards, and an access in the first
-       cycle after each reset ends.
+     - ``core_reset`` and ``apb_reset``, each with read-back and a first-cycle access.
    * - R7
      - A core reset upstream cut a user short, and a tap that counted beats completed the grid with the next user's
        first beats, so every later user straddled two. A carrier change at the engine's boundary mixed two
@@ -70,15 +69,14 @@ for every fault they could show.
      - serious
      - A user opens only on its first beat, every beat is checked against the one expected next, a broken user is
        dropped whole and counted, and the carrier ID is taken between users.
-     - Users with a gap, a repeat and an early end, and a carrier change in mid-user.
+     - ``broken`` (gap, repeat, another user's beat, early ends) and ``config`` (carrier change in mid-user).
    * - R8
      - At K = 12 four stored bins matched nothing and stayed valid. When one of them came back into the top 12 two
        users later it resumed stale history instead of starting cleared, and K back at 16 revived old slots.
      - serious
      - A user's index words are rewritten after its predictions, so a slot is valid only while it holds a bin kept
        this time.
-     - A bin that leaves and returns two occasions later starts with cleared history, and K goes from 16 to 12 and
-       back.
+     - ``kbins`` (K 16 to 12 and back, a bin that returns two occasions later).
    * - R9
      - At FF the neighbour's east register reaches our west register through about 2 um of wire with about 43 ps
        of clock-to-output. Hold needs about 50 ps for the uncertainty, the 30 ps window of the port registers and
@@ -86,53 +84,54 @@ for every fault they could show.
      - serious
      - The minimum input delay of the chain ports is taken from the neighbour's earliest arrival, so hold is
        repaired inside the block.
-     - Flat timing of two abutted copies, with hold at FF on every chain path.
+     - Flat timing of two abutted copies against the Liberty models (``make check-flat``), hold at FF on every chain
+       path.
    * - R10
      - The kit's SRAM model drives the read data unknown while the enable is low, so a stall lost the word in
        flight.
      - minor
      - The engine never stalls, and a unit that stalls holds its SRAM read data in its own register.
-     - A predictor stall in the testbench, and gate-level simulation with the kit's models.
+     - The predictor's unit test with random stalls (tests/units/bins), and gate simulation of the netlists with the
+       kit's memory models under sign-off.
    * - R11
      - An APB write in the first cycle after the APB reset completed while the registers were still in reset, and
        was lost.
      - minor
      - ``apb_pready`` is low while the synchronized APB reset is asserted.
-     - An access in the first cycle after the APB reset ends.
+     - ``apb_reset`` (a write that waits on the reset completes at the third edge).
    * - R12
      - Sorter ties went by arrival, and P2's bit-reversed output brings index 32 before index 1.
      - minor
      - The sorter key is the power with the inverted bin index below it (35 bits), so ties go to the lower index.
-     - An all-zero user, in which every power ties and the lowest indices must be kept, and a tie at the K-th
-       place.
+     - ``ties`` (an all-zero user, and a tie at the K-th place).
    * - R13
      - Every transform stage halves, so the round trip divides by 2,048 and a single path of amplitude 0.5 comes
        back at 8 LSB.
      - minor
      - None, because the requirements fix the scaling. The gain is stated in Foshan-ADP interface, Prediction
        chain, and in Foshan-ADP integration notes, Chain latency and gain.
-     - Exact comparison with the model, including a single-path user.
+     - Every run compares exact values; the model's single-path round trip returns 8 LSB.
    * - R14
      - The waits between passes, counted as latency to the first output, came to 144 cycles, over the 108 cycles
        that 8,300 leave beyond the 8,192 cycles of the passes.
      - minor
      - Each wait counts from a pass's last read to the next pass's first read, within 50 cycles. With W12 = 16 and
        W34 = 40 a period is 8,248 cycles.
-     - The cycles per user measured by the sustained workload, at most 8,300.
+     - ``workload`` (``user_cycles`` 8,248, within 8,300).
    * - R15
      - The south engine is about 275 um of wire from the north clock pin, which takes about 295 ps of the 350 ps
        insertion limit, and a bank mirrored about the X axis adds about 60 ps.
      - minor
      - Macros are placed R0 or MY only, the clock gates sit on the trunk, and the clock tree is tried on the first
        placement.
-     - The project's insertion and skew script on that trial.
+     - The clock-tree trial's report (``make check-clock``): insertion 305 ps, skew 26 ps.
    * - R16
      - K was both a synthesis size and a register, so a test at K = 16 could not run if synthesis settled at 14.
        The cell estimate also left out the stored predictions.
      - minor
      - ``K_MAX`` sizes the sorter and KBINS is at most ``K_MAX``. With the stored predictions counted, the estimate
        is about 1,500 cells over the range of ``K_MAX``.
-     - Runs at K = 12 and at K = ``K_MAX``.
+     - ``kbins`` at K = 16, 12 and 1, with INFO giving ``K_MAX``.
 
 A second reading of the plan against the requirements found five more cases, which were fixed in the same way.
 
@@ -151,34 +150,34 @@ A second reading of the plan against the requirements found five more cases, whi
      - serious
      - The row's rules add that a user's beats span at most 8,192 cycles from first to last (Foshan-ADP
        integration notes, Row traffic).
-     - A row-rate run at that limit with users 8,300 cycles apart.
+     - ``rates`` (two users span the full 8,192 cycles, users 8,300 cycles apart).
    * - S2
      - A copy in reset sent beats that later copies read as an offered slot 0 in every cycle, so the owner of slot
        0 filled cycles that belonged to other carriers.
      - serious
      - Empty beats carry a slot-valid bit (side[4]). The head sets it, reset clears it in every chain register,
        and a copy fills only a beat that has it set (Foshan-ADP interface, Prediction chain).
-     - A core reset run that checks slot-valid low at ``pred_out`` during the reset.
+     - ``core_reset`` (slot-valid low at ``pred_out`` during the reset).
    * - S3
      - A new carrier ID left the old carrier's bin history valid, so a matching bin resumed another carrier's
        history.
      - serious
      - When the first user under a changed carrier ID reaches bin matching, all 32 per-user valid flags are
        cleared. This also covers an APB reset that returns the ID to 0.
-     - A carrier change run in which every bin starts cleared.
+     - ``config`` and ``apb_reset`` (every bin starts afresh after the change).
    * - S4
      - The transform's first-stage delay line is a register file that reset cannot clear. Valid tags left in it
        could survive a core reset and reach the sorter as bins of an aborted user.
      - serious
      - After a core reset the valid bit read from the delay line is forced to zero until 32 words have been
        written, and an invalid word is written whenever the stage is bypassed or idle.
-     - Core resets during P2 and during P3.
+     - ``core_reset`` (resets in P2 and in P3), and the engine's unit test, which fails with the masking removed.
    * - S5
      - The outline width was not tied to the M7 pitch, so the reserved M7 tracks of abutted copies would drift off
        the chip's grid.
      - serious
      - The width is a multiple of 1.728 um (32 sites of 54 nm, 27 M7 tracks of 64 nm).
-     - The floorplan check, which holds the reserved tracks to one grid across eight abutted copies.
+     - ``make check-floorplan`` (the reserved tracks fall on one grid across eight abutted copies).
 
 The reference model's grid check, run on the fixed plan, found one more fault in P4's write map.
 
