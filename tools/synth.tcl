@@ -16,6 +16,10 @@ set_keep_registers
 # Cells keep the path of their unit in the flat netlist, for the count by unit
 set_keep_hierarchy -all -across
 
+# The reset synchronizers keep their ports, so that the test bypass stays a mux at their output: merged
+# into the logic behind it, the raw reset reached the registers' synchronous resets with scan_mode low
+set_keep_hierarchy -ports adp_reset_sync
+
 read_rtl -top $::env(DESIGN_TOP) {*}$::env(DESIGN_FILES)
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 

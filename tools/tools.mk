@@ -9,8 +9,9 @@ EQUIV_BUDGET_S := 3600
 # Synthesis: tools/synth.tcl takes DESIGN_TOP, DESIGN_FILES and FLOW_OUT from the environment
 SYNTHESIZE = env SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
 
-# Layout: one script of flow/ a call
-LAYOUT = laypnr -threads $(LAYOUT_THREADS) -no_init -exit
+# Layout: one script of flow/ a call, with the router's own options from tools/hooks.tcl
+LAYOUT_HOOKS := tools/hooks.tcl
+LAYOUT = env LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -threads $(LAYOUT_THREADS) -no_init -exit
 
 # Equivalence: the RTL as a reference without the scan outputs, then the job of tools/equiv.yaml.in,
 # run in its own real folder with its inputs one folder below

@@ -1,0 +1,5 @@
+# Simulator command of the project's own checks (scripts/checks). {files} and {top} stand for the
+# sources and the bench, which the check scripts fill in. Runs start from unknown register states.
+
+CHECK_THREADS := 4
+CHECK_SIMULATE = poppy sim --threads $(CHECK_THREADS) --seed 1 -nospecify {files} --top {top}
