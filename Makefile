@@ -20,12 +20,12 @@ export DESIGN_TOP DESIGN_FILES
 include tools/tools.mk
 
 STAMP = $(PYTHON) scripts/stamp.py
-FLOW_COMMON = flow/settings.tcl flow/lib.tcl constraints/func.sdc constraints/common.sdc tools/tools.mk
+FLOW_COMMON = flow/settings.tcl flow/lib.tcl constraints/func.sdc constraints/common.sdc tools/tools.mk $(LAYOUT_HOOKS)
 # A run leaves its log in build/flow; a failed one shows its end
 RUN = run() { log=$$1; shift; start=$$SECONDS; "$$@" > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
               echo "$$log: $$((SECONDS - start)) s"; }; run
 
-.PHONY: all synth floorplan place cts early check-floorplan check-clock equiv test-checks clean FORCE
+.PHONY: all synth floorplan place cts grt route eco final gds picture views signoff early check-floorplan check-clock equiv test-checks clean FORCE
 all: cts
 
 $(FLOW_OUT):
@@ -56,17 +56,95 @@ $(eval $(call stage,2_1_floorplan,$(FLOW_OUT)/1_synth.v,floorplan))
 $(eval $(call stage,2_2_scan_swap,$(FLOW_OUT)/2_1_floorplan.odb,scan_swap))
 $(eval $(call stage,2_3_pdn,$(FLOW_OUT)/2_2_scan_swap.odb,pdn))
 
-# Placement: global placement, scan stitching, repair and detailed placement
-place: $(FLOW_OUT)/3_3_place.odb
+# Placement: global placement, scan stitching, repair and detailed placement, then the gates
+# (constraints, macros, supplies) that every later stage waits for
+place: $(FLOW_OUT)/3_3_place.checked
 
 $(eval $(call stage,3_1_place_gp,$(FLOW_OUT)/2_3_pdn.odb,place))
 $(eval $(call stage,3_2_scan_stitch,$(FLOW_OUT)/3_1_place_gp.odb,scan_stitch))
 $(eval $(call stage,3_3_place,$(FLOW_OUT)/3_2_scan_stitch.odb,repair))
 
+$(FLOW_OUT)/3_3_place.checked: $(FLOW_OUT)/3_3_place.odb flow/check_placed.tcl constraints/shift.sdc $(FLOW_COMMON)
+	@$(RUN) $(FLOW_OUT)/3_3_place_check.log $(LAYOUT) flow/check_placed.tcl
+	touch $@
+
 # Clock-tree trial
 cts: $(FLOW_OUT)/4_cts.odb
 
 $(eval $(call stage,4_cts,$(FLOW_OUT)/3_3_place.odb,cts))
+$(FLOW_OUT)/4_cts.stamp: | $(FLOW_OUT)/3_3_place.checked
+
+# Routing: global routes with repair on them, then detailed routes
+grt: $(FLOW_OUT)/5_1_grt.odb
+route: $(FLOW_OUT)/5_2_route.odb
+
+$(eval $(call stage,5_1_grt,$(FLOW_OUT)/4_cts.odb,global_route))
+$(eval $(call stage,5_2_route,$(FLOW_OUT)/5_1_grt.odb,route))
+
+# ECO on the routed layout, then fill and the final database
+eco: $(FLOW_OUT)/5_3_eco.odb
+final: $(FLOW_OUT)/6_final.odb
+
+$(eval $(call stage,5_3_eco,$(FLOW_OUT)/5_2_route.odb,eco))
+$(eval $(call stage,6_final,$(FLOW_OUT)/5_3_eco.odb,finish))
+
+# GDS: the kit's cells merged by KLayout
+KIT_GDS := $(shell echo 'source flow/settings.tcl; puts [kit_gds]' | tclsh)
+KIT_LAYOUT_TECH := $(shell echo 'source flow/settings.tcl; puts $$kit_layout_tech' | tclsh)
+GDS_ALLOW_EMPTY := $(shell echo 'source flow/settings.tcl; puts $$gds_allow_empty' | tclsh)
+
+gds: $(FLOW_OUT)/6_final.gds
+
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb scripts/def2gds.py
+	@$(RUN) $(FLOW_OUT)/6_final_gds.log $(PYTHON) scripts/def2gds.py --def $(FLOW_OUT)/6_final.def \
+	    --tech $(KIT_LAYOUT_TECH) --lef $(KIT_LEFS) --cells $(KIT_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@
+
+# Picture of the routed layout, committed; under 200 KB
+picture: doc/layout.png
+
+doc/layout.png: $(FLOW_OUT)/6_final.odb scripts/layout_image.tcl
+	@$(RUN) $(FLOW_OUT)/layout_image.log env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_OUT)/6_final.def \
+	    IMAGE_PNG=$@ IMAGE_WIDTH=300 openroad -threads 1 -no_init -exit scripts/layout_image.tcl
+	@size=$$(stat -c %s $@); [ $$size -lt 204800 ] || { echo "$@: $$size bytes, over 200 KB"; rm -f $@; exit 1; }
+
+# Views for the top: LEF abstract, Liberty and SPEF at each corner, netlist, SDC of each mode
+VIEWS_OUT := build/views
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+VIEW_FILES := $(VIEWS_OUT)/adp.lef $(VIEWS_OUT)/adp.v $(VIEW_MODES:%=$(VIEWS_OUT)/adp_%.sdc) \
+              $(VIEW_CORNERS:%=$(VIEWS_OUT)/adp_%.lib) $(VIEW_CORNERS:%=$(VIEWS_OUT)/adp_%.spef)
+VIEW_INPUTS := $(FLOW_OUT)/6_final.odb flow/views.tcl $(FLOW_COMMON) constraints/shift.sdc
+export VIEWS_OUT
+
+views: $(VIEW_FILES)
+
+$(VIEWS_OUT)/sdc/func.sdc: constraints/func.sdc constraints/common.sdc constraints/shift.sdc
+	mkdir -p $(@D)
+	for file in $^; do sed -e '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+
+$(VIEWS_OUT)/adp_%.lib $(VIEWS_OUT)/adp_%.spef &: $(VIEW_INPUTS) $(VIEWS_OUT)/sdc/func.sdc
+	@$(RUN) $(VIEWS_OUT)/adp_$*.log env VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_SDC=$(VIEWS_OUT)/sdc/func.sdc \
+	    $(LAYOUT) flow/views.tcl
+
+$(VIEWS_OUT)/adp_shift.sdc: $(VIEW_INPUTS)
+	@$(RUN) $(VIEWS_OUT)/adp_shift.log env VIEW_MODE=shift $(LAYOUT) flow/views.tcl
+
+$(VIEWS_OUT)/adp_func.sdc $(VIEWS_OUT)/adp_raw.lef $(VIEWS_OUT)/adp.v &: $(VIEW_INPUTS)
+	mkdir -p $(VIEWS_OUT)
+	@$(RUN) $(VIEWS_OUT)/adp_func.log env VIEW_MODE=func $(LAYOUT) flow/views.tcl
+
+$(VIEWS_OUT)/adp.lef: $(VIEWS_OUT)/adp_raw.lef scripts/lef_abstract.py flow/settings.tcl
+	$(PYTHON) scripts/lef_abstract.py --settings flow/settings.tcl $< $@
+
+# Sign-off: everything from the RTL to GDS and views, the sign-off run in full, then every check of the
+# project's own (targets check-*) and the tests of the checks. Each part runs even if one before failed.
+CHECK_TARGETS = $(sort $(shell sed -n 's/^\(check-[A-Za-z0-9_-]*\):.*/\1/p' $(MAKEFILE_LIST)))
+SIGNOFF_CORES := 8
+
+signoff: $(FLOW_OUT)/6_final.gds views
+	status=0; signoff run signoff/adp.toml -j $(SIGNOFF_CORES) || status=1; \
+	for target in $(CHECK_TARGETS) test-checks; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	exit $$status
 
 # Checks
 early: $(FLOW_OUT)/3_3_place.odb
@@ -103,7 +181,7 @@ test-checks:
 	$(PYTHON) tests/test_checks.py
 
 clean:
-	rm -rf $(FLOW_OUT)/[0-9]_* $(EQUIV_DIR)
+	rm -rf $(FLOW_OUT)/[0-9]_* $(EQUIV_DIR) $(VIEWS_OUT)
 
 # Every landing: the README's test command
 .PHONY: ci

@@ -75,8 +75,10 @@ as it is wide. Clock, reset, APB and test pins are on the north edge on M5, with
 
 The width is a multiple of 1.728 um (32 sites of 54 nm, 27 M7 tracks of 64 nm). The pattern of reserved tracks
 repeats every three tracks, so it repeats exactly from one copy to the next. Once the first copy's M7 tracks lie on
-the chip's M7 grid, the reserved tracks of all eight copies lie on one grid across the row. The top connects its
-power grid to the supply pins on M9.
+the chip's M7 grid, the reserved tracks of all eight copies lie on one grid across the row. The block's layout holds
+no metal on a reserved track, but the LEF abstract draws the reserved tracks as obstruction like the rest of M7, so
+the top places its buses on them as pre-routed wires rather than by its router. The top
+connects its power grid to the supply pins on M9.
 
 Clocks and resets
 -----------------
@@ -144,8 +146,8 @@ Hand-off views
      - The layout with the kit's standard cells merged in. The kit has no layout of its SRAM macros, so the GDS
        cannot contain them.
    * - LEF
-     - The abstract with outline, pins and obstruction. On M7 the obstruction covers the block's own tracks and
-       leaves the reserved tracks open for the top.
+     - The abstract with outline, pins and obstruction. On M7 the obstruction covers the whole outline, the
+       reserved tracks included, so that the top's router takes no M7 track over the block by itself.
    * - Liberty
      - Timing models at SS (0.63 V, 100 °C), TT and FF
    * - Netlist

@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers {*}[tool_options_for clock_tree_synthesis]
 
 # The net at the top of a tree, up through buffers and inverters but not through clock gates
 proc tree_top {net} {
@@ -109,4 +109,7 @@ check_placement -verbose
 
 report_stage 4_cts
 report_clock_skew > $::env(FLOW_OUT)/4_cts.skew.txt
+# New cells join the supply nets by the grid's rules
+global_connect
+
 save_stage 4_cts

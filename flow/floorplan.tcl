@@ -70,12 +70,38 @@ proc macros_of {master} {
     return [lsort -dictionary $names]
 }
 
+# The kit's memories have their signal pins on M4. Each macro moves inward, up in the south band and down
+# in the north one, by less than a track, until those pins lie on the M4 tracks: the router reaches
+# no pin between tracks.
+proc pin_track_shift {inst} {
+    set m4 [[ord::get_db_tech] findLayer M4]
+    set pin_y ""
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {$pin_y eq "" && [$box getTechLayer] eq $m4} { set pin_y [expr {([$box yMin] + [$box yMax]) / 2}] }
+            }
+        }
+    }
+    if {$pin_y eq ""} { return 0 }
+    lassign [[[ord::get_db_block] findTrackGrid $m4] getGridY] first second
+    set pitch [expr {$second - $first}]
+    set shift [expr {($first - [lindex [$inst getOrigin] 1] - $pin_y) % $pitch}]
+    if {$shift && [lindex [$inst getOrigin] 1] > [[[ord::get_db_block] getDieArea] yCenter]} {
+        set shift [expr {$shift - $pitch}]
+    }
+    return $shift
+}
+
 proc place_block {name x y orient} {
     set inst [[ord::get_db_block] findInst $name]
     $inst setOrient $orient
     $inst setLocation [dbu $x] [dbu $y]
     set box [$inst getBBox]
     $inst setLocation [expr {2 * [dbu $x] - [$box xMin]}] [expr {2 * [dbu $y] - [$box yMin]}]
+    lassign [$inst getOrigin] origin_x origin_y
+    $inst setOrigin $origin_x [expr {$origin_y + [pin_track_shift $inst]}]
     $inst setPlacementStatus FIRM
 }
 

@@ -1,5 +1,17 @@
 # Procedures that every stage shares
 
+# Options that the layout tool adds to OpenROAD's commands come from its own folder, by way of
+# LAYOUT_HOOKS; without it each command runs with OpenROAD's options alone
+set tool_options {}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
+
+proc tool_options_for {command} {
+    if {[dict exists $::tool_options $command]} { return [dict get $::tool_options $command] }
+    return {}
+}
+
 # Libraries at the slow and fast corners; the SRAMs' typical view serves both
 proc read_kit_libraries {} {
     define_corners ss ff
@@ -84,14 +96,34 @@ proc clock_root {net} {
     return ""
 }
 
-# Timing report of a stage
-proc report_stage {name} {
+# Timing report of a stage, on wires estimated from the placement or the global routes, or on the
+# parasitics already read (given)
+proc report_stage {name {parasitics placement}} {
     set out $::env(FLOW_OUT)
-    estimate_parasitics -placement
+    if {$parasitics ne "given"} { estimate_parasitics -$parasitics }
     report_worst_slack -max > $out/$name.timing.txt
     report_tns >> $out/$name.timing.txt
     report_worst_slack -min >> $out/$name.timing.txt
+    report_tns -min >> $out/$name.timing.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/$name.timing.txt
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $out/$name.timing.txt
     report_checks -path_delay min -group_path_count 3 >> $out/$name.timing.txt
     report_design_area >> $out/$name.timing.txt
+}
+
+# Parasitics of the routed layout for the timer, also kept as SPEF. Call it after the stage is saved:
+# extraction takes the router's patches out of the database.
+proc extract_stage {name} {
+    set spef $::env(FLOW_OUT)/$name.spef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
+
+# Stages after the clock tree time propagated clocks, with port budgets on the tree's mean arrival
+proc open_routed_stage {db} {
+    set ::clock_tree_built 1
+    open_stage $db
+    set_routing_layers -signal $::route_signal_layers -clock $::route_clock_layers
 }

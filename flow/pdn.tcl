@@ -36,9 +36,14 @@ foreach {lower upper} {M6 M7 M7 M8 M8 M9} {
 }
 
 # Memories
-# Their supply pins run across them on M4, under the core's M5 straps
+# Their supply pins run across them on M4. The core's M5 straps, 5.4 um apart, left the register file
+# (6.08 um wide) one strap of each net, and sign-off read 5% of drop along its M4 pins: every memory
+# gets M5 straps of its own at a finer pitch, joined to the M4 pins below and the M6 straps above.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fake.*} -halo $fp_row_halo
+lassign $grid_macro_m5 width spacing pitch offset
+add_pdn_stripe -grid memories -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 

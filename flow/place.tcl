@@ -6,7 +6,7 @@ open_stage $::env(FLOW_OUT)/2_3_pdn.odb
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 
 buffer_ports -inputs -outputs
-global_placement -timing_driven -density $gp_density -random_seed $gp_seed
+global_placement -timing_driven -density $gp_density {*}[tool_options_for global_placement]
 
 # Clock gates
 # Each gate moves onto the trunk that runs south from the clock pin, at the height of its registers

@@ -173,4 +173,7 @@ dict for {chain insts} $chains {
 }
 close $out
 
+# New cells join the supply nets by the grid's rules
+global_connect
+
 save_stage 3_2_scan_stitch

@@ -33,4 +33,23 @@ foreach inst [$block getInsts] {
 }
 puts "Scan swap: $swapped flip-flops swapped; kept [llength $kept]: [lsort -unique $kept]"
 
+# Test bypass of the reset synchronizers
+# Synthesis builds the bypass mux as OA222, whose third term repeats the other two's data (the
+# consensus term). That term passes the raw reset with scan_mode low, past the synchronizer, so it is
+# dropped: the cell becomes OA22 on the same nets, which is the same function.
+set bypasses 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^OA222x\d+_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> tail]} continue
+    if {[lsearch -exact $reset_synchronizers [lindex [split $name .] 0]] < 0} continue
+    set nets {}
+    foreach pin {A1 A2 B1 B2 C1 C2 Y} { dict set nets $pin [[$inst findITerm $pin] getNet] }
+    if {[dict get $nets C1] ne [dict get $nets A2] || [dict get $nets C2] ne [dict get $nets B2]} continue
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block [$db findMaster OA22x2_$tail] $name]
+    foreach pin {A1 A2 B1 B2 Y} { [$inst findITerm $pin] connect [dict get $nets $pin] }
+    incr bypasses
+}
+puts "Reset bypasses rebuilt without the consensus term: $bypasses of [llength $reset_synchronizers]"
+
 save_stage 2_2_scan_swap

@@ -20,6 +20,13 @@ proc kit_libs {corner} {
     return $libs
 }
 
+# Layouts of the kit's cells and the layer map of its KLayout technology. The memories have no layout.
+proc kit_gds {} {
+    lmap vt $::kit_vts { format %s/gds/asap7sc7p5t_28_%s_220121a.gds $::kit_dir [string range $vt 0 end-2] }
+}
+set kit_layout_tech $kit_dir/KLayout/asap7.lyt
+set gds_allow_empty {^fake}
+
 proc kit_lefs {} {
     set lefs [list $::kit_dir/lef/asap7_tech_1x_201209.lef]
     foreach vt $::kit_vts {
@@ -65,16 +72,20 @@ set m7_reserved_every 3
 # Straps by layer: width, spacing, pitch and offset of the first strap's centre from the core's
 # corner. M7 straps are of the least width, on the two of our own tracks that follow the first reserved
 # track inside the core, and their pitch is a whole number of three tracks, so no via from M6 to M8
-# lands on a reserved track.
+# lands on a reserved track. A least-width M7 strap has about 12 ohm/um, so the M7 straps stand 1.344 um
+# apart (seven periods of three tracks) and the M8 and M9 mesh 10.8 um apart: with 5.376 and 21.6 um the
+# static drop at the register file reached 3.2% of VSS.
 set grid_pin_layer M9
 set grid_straps {
     M5 {0.12 0.072 5.4 0.3}
     M6 {0.288 0.096 5.4 0.513}
-    M7 {0.032 0.032 5.376 own_tracks}
-    M8 {1.6 1.6 21.6 2.0}
-    M9 {1.6 1.6 21.6 2.0}
+    M7 {0.032 0.032 1.344 own_tracks}
+    M8 {1.6 1.6 10.8 2.0}
+    M9 {1.6 1.6 10.8 2.0}
 }
 set grid_cut_pitch {M7 0.078 M8 0.078 M9 0.114}
+# M5 straps over the memories: width, spacing, pitch, offset from the macro's edge
+set grid_macro_m5 {0.12 0.072 1.08 0.3}
 
 # Routing layers: signals up to M7, under the top's layers, and from M2, over the cells' pins on M1;
 # clocks on the upper layers
@@ -83,13 +94,20 @@ set route_clock_layers M4-M7
 
 # Global placement
 set gp_density 0.62
-set gp_seed 1
+
+# Reset synchronizers, whose test bypass the scan swap rebuilds
+set reset_synchronizers {u_rst_core u_rst_apb}
 
 # Scan: chains 0 to 6 on clk, chain 7 on apb_pclk, ordered in bands of scan_band um
 set scan_clk_chains 7
 set scan_pclk_chain 7
 set scan_band 10.8
 set scan_lockup_cell DLLx1_ASAP7_75t_L
+
+# Gates of the placed layout: the resets are asynchronous inputs, bounded by set_max_delay alone, and
+# every memory faces its logic from R0 or MY
+set check_asynchronous_inputs {rst_n apb_presetn}
+set check_macro_orientations {R0 MY}
 
 # Repair
 set repair_setup_margin 0.0
@@ -101,7 +119,31 @@ set cts_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_memory_buffer BUFx12_ASAP7_75t_L
 set cts_wire_layer M5
-set cts_max_skew 25
 set cts_insertion_limit 350
 set cts_skew_limit 80
 set cts_port_spread_limit 30
+
+# Global routing
+# Capacity held back on each layer for the detailed router's pin access and vias. The placer reads these
+# too, so they are set in the global-routing stage alone.
+set grt_adjustments {M2 0.25 M3 0.25 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+
+# Detailed routing: signals on M2 to M7, under the grid's M8 and M9. The router reaches the cells' pins on
+# M1 all the same; M1 wires of its own left patches at the cells' V0 cuts that the deck rejects
+# (V0.M1.AUX.3).
+set route_bottom_layer M2
+set route_top_layer M7
+
+# Routed repair and the ECO
+set eco_setup_margin 0.0
+set eco_hold_margin 5
+
+# Fill
+set fill_cells {}
+foreach vt $kit_vts {
+    set tag [string range $vt 0 end-2]
+    lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+
+# Views: Liberty at three corners, each written in a session of its own
+set view_corners {SS TT FF}

@@ -42,6 +42,76 @@ def skewed_netlist(buffers):
     return "\n".join(lines)
 
 
+def gate_netlist(fault):
+    """adp's ports, a register on each clock that drives every output, and two memories; a fault takes a
+    port off or a clock away."""
+    ports = [port for port in PORTS if not (fault == "unmatched" and port[1] == "scan_mode")]
+    clock = "est_in_side[0]" if fault == "unclocked" else "clk"
+    lines = ["module adp (" + ", ".join(name for _, name, _ in ports) + ");"]
+    lines += [f"  {kind} {'[%d:0] ' % (width - 1) if width > 1 else ''}{name};" for kind, name, width in ports]
+    lines += ["  wire west_q, apb_q;",
+              f"  DFFHQNx1_ASAP7_75t_L west (.CLK({clock}), .D(est_in_valid), .QN(west_q));",
+              "  DFFHQNx1_ASAP7_75t_L apb (.CLK(apb_pclk), .D(apb_psel), .QN(apb_q));"]
+    for name in ("memory", "second_memory"):
+        lines.append(f"  fakeram7_256x32 {name} (.clk(clk), .ce_in(west_q), .we_in(west_q), "
+                     f".addr_in({{{', '.join(['west_q'] * 8)}}}), .wd_in({{{', '.join(['west_q'] * 32)}}}));")
+    count = 0
+    for kind, name, width in ports:
+        if kind != "output":
+            continue
+        for bit in range(width):
+            source = "apb_q" if name.startswith("apb_") or (name == "scan_out" and bit == 7) else "west_q"
+            port = f"{name}[{bit}]" if width > 1 else name
+            lines.append(f"  BUFx2_ASAP7_75t_L out_{count} (.A({source}), .Y({port}));")
+            count += 1
+    lines += ["endmodule", ""]
+    return "\n".join(lines)
+
+
+class PlacedGates(unittest.TestCase):
+    """The gates at the end of placement fail once for each kind of fault, and pass a clean block."""
+
+    def gate(self, fault):
+        with tempfile.TemporaryDirectory() as folder:
+            netlist, layout = os.path.join(folder, "case.v"), os.path.join(folder, "case.odb")
+            with open(netlist, "w") as handle:
+                handle.write(gate_netlist(fault))
+            built = run(["openroad", "-threads", "1", "-no_init", "-exit", "tests/gate_case.tcl"],
+                        env=dict(os.environ, CASE_NETLIST=netlist, CASE_DB=layout, CASE_FAULT=fault))
+            self.assertEqual(built.returncode, 0, built.stdout + built.stderr)
+            environment = {key: value for key, value in os.environ.items() if key != "LAYOUT_HOOKS"}
+            return run(["openroad", "-threads", "1", "-no_init", "-exit", "flow/check_placed.tcl"],
+                       env=dict(environment, CHECK_DB=layout, FLOW_OUT=folder))
+
+    def assertFails(self, fault, text):
+        result = self.gate(fault)
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn(text, result.stdout)
+
+    def test_clean_block_passes(self):
+        result = self.gate("none")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("check_placed: clean", result.stdout)
+
+    def test_unclocked_register_fails(self):
+        self.assertFails("unclocked", "check_setup: unconstrained endpoints: west/D")
+
+    def test_constraint_matching_nothing_fails(self):
+        self.assertFails("unmatched", "get_ports scan_mode matches nothing")
+
+    def test_illegal_macros_fail(self):
+        for fault, text in [("macro_turned", "macro memory is turned R180"),
+                            ("macro_off_grid", "is off the 5-unit manufacturing grid"),
+                            ("macro_outside", "macro memory lies outside the die"),
+                            ("macro_overlap", "macros memory and second_memory overlap")]:
+            with self.subTest(fault=fault):
+                self.assertFails(fault, text)
+
+    def test_unconnected_supplies_fail(self):
+        self.assertFails("supply_pin", "supply pin west/VDD (POWER) is on no net")
+        self.assertFails("supply_rail", "check_power_grid rejects VDD")
+
+
 class FloorplanCheck(unittest.TestCase):
     def check(self, case):
         return run([sys.executable, "scripts/check_floorplan.py", "--settings", "flow/settings.tcl",

@@ -1,0 +1,53 @@
+# ECO on the routed layout: setup and hold repair on extracted parasitics, then the nets that the
+# repair touched are routed again
+source flow/settings.tcl
+source flow/lib.tcl
+
+open_routed_stage $::env(FLOW_OUT)/5_2_route.odb
+set out $::env(FLOW_OUT)
+set block [ord::get_db_block]
+read_spef $out/5_2_route.spef
+report_stage 5_3_eco_before given
+
+# Each net's pins, with the master, place and turn of their cells
+proc net_signatures {} {
+    set signatures {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                              [$inst getOrigin] [$inst getOrient]]
+        }
+        foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+set before [net_signatures]
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_utilization
+detailed_placement
+global_connect
+
+# Wires of the touched nets
+set touched 0
+dict for {name pins} [net_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr touched
+}
+puts "ECO: $touched nets touched"
+
+global_route -end_incremental
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -output_drc $out/5_3_eco.drc.rpt
+check_placement -verbose
+
+save_stage 5_3_eco
+extract_stage 5_3_eco
+report_stage 5_3_eco given

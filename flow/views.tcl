@@ -1,0 +1,41 @@
+# Views of the final layout for the top, into VIEWS_OUT. With VIEW_CORNER set, the Liberty model and
+# SPEF of that corner, with its libraries alone loaded; with VIEW_MODE set, the SDC of that mode, and
+# for func also the LEF abstract and the netlist.
+source flow/settings.tcl
+source flow/lib.tcl
+
+set out $::env(VIEWS_OUT)
+set final $::env(FLOW_OUT)/6_final.odb
+set ::clock_tree_built 1
+
+if {[info exists ::env(VIEW_CORNER)]} {
+    set corner $::env(VIEW_CORNER)
+    set name adp_[string tolower $corner]
+    foreach lib [kit_libs $corner] { read_liberty $lib }
+    read_db $final
+
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $out/$name.spef
+
+    # The constraints come without set_driving_cell: the model would count the clock port's driver
+    # into every arc
+    read_sdc $::env(VIEW_SDC)
+    source $kit_dir/setRC.tcl
+    read_spef $out/$name.spef
+    report_worst_slack -max
+    report_worst_slack -min
+    write_timing_model -library_name $name -cell_name $::env(DESIGN_TOP) $out/$name.lib
+    exit
+}
+
+set mode $::env(VIEW_MODE)
+foreach lib [kit_libs $kit_corner] { read_liberty $lib }
+read_db $final
+read_sdc constraints/$mode.sdc
+write_sdc $out/adp_$mode.sdc
+
+if {$mode eq "func"} {
+    write_abstract_lef -bloat_occupied_layers $out/adp_raw.lef
+    write_verilog -remove_cells [concat $fp_tap_cell $fill_cells] $out/adp.v
+}

@@ -1,0 +1,14 @@
+run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+002,baseline,4_cts,2.53,0.00,10.06,,,19709,the flow as found on the current RTL
+003,tool-hooks,4_cts,2.53,0.00,10.06,,,19709,router options moved to the tools folder; same result
+004,placed-gates,3_3_place,7.73,0.00,10.35,,,,gate failed: 56 supply pins of scan cells on no net
+005,first-route,5_1_grt,11.22,0.00,10.02,1,,,detailed routing stopped: 2333 macro pins without access
+006,macro-tracks,5_2_route,15.90,0.00,7.93,1,0,,macros moved onto the M4 tracks of their pins
+007,eco-fill,5_3_eco,15.90,0.00,10.33,1,0,,fill stopped: no filler for the RVT rows
+008,final,6_final,15.90,0.00,10.33,1,0,19765,fillers of each Vt
+009,reset-bypass,5_1_grt,6.78,0.00,10.01,2,,,reset synchronizers kept whole in synthesis
+010,grt-adjustments,6_final,33.79,0.00,10.70,0,0,19991,adjustments M2 0.4 and M3 0.3 and M4 to M7 0.15
+011,reset-bypass-oa22,6_final,13.23,0.00,10.16,7,0,20027,bypass mux as OA22; crossings pass
+012,grt-capacity,6_final,9.26,0.00,10.07,0,0,20033,adjustments M2 and M3 0.25 and M4 to M7 0.1; no overflow
+013,macro-straps-m2,6_final,31.64,0.00,10.15,0,0,20066,M5 straps over memories at 1.08 um; detailed routing from M2
+014,denser-grid,6_final,13.84,0.00,9.99,0,0,20067,"M7 straps 1.344 um apart, M8 and M9 10.8 um"
