@@ -140,9 +140,10 @@ $(VIEWS_OUT)/adp.lef: $(VIEWS_OUT)/adp_raw.lef scripts/lef_abstract.py flow/sett
 # project's own (targets check-*) and the tests of the checks. Each part runs even if one before failed.
 CHECK_TARGETS = $(sort $(shell sed -n 's/^\(check-[A-Za-z0-9_-]*\):.*/\1/p' $(MAKEFILE_LIST)))
 SIGNOFF_CORES := 8
+SIGNOFF_FLAGS ?=
 
 signoff: $(FLOW_OUT)/6_final.gds views
-	status=0; signoff run signoff/adp.toml -j $(SIGNOFF_CORES) || status=1; \
+	status=0; signoff run signoff/adp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(CHECK_TARGETS) test-checks; do $(MAKE) --no-print-directory $$target || status=1; done; \
 	exit $$status
 
