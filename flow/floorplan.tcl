@@ -26,8 +26,9 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The die is fp_aspect times as tall as wide, and its width a whole number of fp_width_step, so that
-# the M7 tracks of abutted copies stay on one grid. Taps are estimated from the rows they will fill.
+# The die is fixed at freeze (fp_die). The derivation that gave it stays, for the report: the die is
+# fp_aspect times as tall as wide, and its width a whole number of fp_width_step, so that the M7 tracks
+# of abutted copies stay on one grid. Taps are estimated from the rows they will fill.
 set site ""
 foreach lib [$db getLibs] {
     if {$site eq ""} { set site [$lib findSite $kit_site] }
@@ -47,6 +48,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set rows [expr {round($core_height / $row_height)}]
     set taps_area [expr {$rows * (ceil($core_width / $fp_tap_distance) + 2) * $tap_area}]
 }
+set derived [format "%.3f x %.3f" $die_width $die_height]
+lassign $fp_die die_width die_height
+set core_width [expr {$die_width - 2 * $fp_core_margin}]
+set core_height [expr {$die_height - 2 * $fp_core_margin}]
+puts "Outline derived from this netlist: $derived um; fixed at freeze: [format "%.3f x %.3f" $die_width $die_height] um"
 set core [list $fp_core_margin $fp_core_margin [expr {$die_width - $fp_core_margin}] \
               [expr {$die_height - $fp_core_margin}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site $kit_site

@@ -47,6 +47,10 @@ foreach vt [lrange $kit_vts 1 end] {
 }
 
 # Floorplan
+# The outline is fixed at RTL freeze (Foshan-ADP plan and specification, RTL freeze and outline): it came
+# from 53% utilization of the scan netlist's cells, taps and macros at an aspect of 1.5, with the width
+# rounded up to a whole number of fp_width_step. The floorplan still derives it and reports both.
+set fp_die {158.976 238.410}
 set fp_utilization 0.53
 set fp_aspect 1.5
 set fp_width_step 1.728
