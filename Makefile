@@ -18,6 +18,7 @@ KIT_LEFS := $(shell echo 'source flow/settings.tcl; puts [kit_lefs]' | tclsh)
 export DESIGN_TOP DESIGN_FILES
 
 include tools/tools.mk
+include tools/checks.mk
 
 STAMP = $(PYTHON) scripts/stamp.py
 FLOW_COMMON = flow/settings.tcl flow/lib.tcl constraints/func.sdc constraints/common.sdc tools/tools.mk $(LAYOUT_HOOKS)
@@ -25,7 +26,7 @@ FLOW_COMMON = flow/settings.tcl flow/lib.tcl constraints/func.sdc constraints/co
 RUN = run() { log=$$1; shift; start=$$SECONDS; "$$@" > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
               echo "$$log: $$((SECONDS - start)) s"; }; run
 
-.PHONY: all synth floorplan place cts grt route eco final gds picture views signoff early check-floorplan check-clock equiv test-checks clean FORCE
+.PHONY: all synth floorplan place cts grt route eco final gds picture views handoff signoff early clock-trial equiv test-checks clean FORCE
 all: cts
 
 $(FLOW_OUT):
@@ -133,12 +134,22 @@ $(VIEWS_OUT)/adp_func.sdc $(VIEWS_OUT)/adp_raw.lef $(VIEWS_OUT)/adp.v &: $(VIEW_
 	mkdir -p $(VIEWS_OUT)
 	@$(RUN) $(VIEWS_OUT)/adp_func.log env VIEW_MODE=func $(LAYOUT) flow/views.tcl
 
-$(VIEWS_OUT)/adp.lef: $(VIEWS_OUT)/adp_raw.lef scripts/lef_abstract.py flow/settings.tcl
-	$(PYTHON) scripts/lef_abstract.py --settings flow/settings.tcl $< $@
+$(VIEWS_OUT)/adp.lef: $(VIEWS_OUT)/adp_raw.lef scripts/lef_abstract.py
+	$(PYTHON) scripts/lef_abstract.py $< $@
+
+# Hand-off views committed in views/: the LEF abstract, Liberty at each corner and the SDC of each mode.
+# The netlist, SPEF and GDS stay in the build. Sign-off's rebuilt check compares them with a fresh build.
+HANDOFF_FILES := views/adp.lef $(VIEW_CORNERS:%=views/adp_%.lib) $(VIEW_MODES:%=views/adp_%.sdc)
+
+handoff: $(HANDOFF_FILES)
+
+views/%: $(VIEWS_OUT)/%
+	cp $< $@
 
 # Sign-off: everything from the RTL to GDS and views, the sign-off run in full, then every check of the
 # project's own (targets check-*) and the tests of the checks. Each part runs even if one before failed.
 CHECK_TARGETS = $(sort $(shell sed -n 's/^\(check-[A-Za-z0-9_-]*\):.*/\1/p' $(MAKEFILE_LIST)))
+.PHONY: $(CHECK_TARGETS)
 SIGNOFF_CORES := 8
 SIGNOFF_FLAGS ?=
 
@@ -155,8 +166,34 @@ check-floorplan: $(FLOW_OUT)/3_3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --lef "$(KIT_LEFS)" \
 	    --floorplan $(FLOW_OUT)/2_3_pdn.def --placed $(FLOW_OUT)/3_3_place.def
 
-check-clock: $(FLOW_OUT)/4_cts.odb
+# Clock tree of the routed layout with its SS parasitics (clock-tree trial: make check-clock-trial)
+check-clock: $(FLOW_OUT)/6_final.odb $(VIEWS_OUT)/adp_ss.spef
+	CLOCK_DEF=$(FLOW_OUT)/6_final.def CLOCK_SPEF=$(VIEWS_OUT)/adp_ss.spef openroad -no_init -exit scripts/clock_report.tcl
+
+clock-trial: $(FLOW_OUT)/4_cts.odb
 	CLOCK_DEF=$(FLOW_OUT)/4_cts.def openroad -no_init -exit scripts/clock_report.tcl
+
+# The project's own checks of the routed macro and its views (scripts/checks/README.rst)
+CHECKS = $(PYTHON) scripts/checks
+
+check-scan: $(VIEWS_OUT)/adp.v
+	$(CHECKS)/scan_shift.py --simulator '$(CHECK_SIMULATE)' --netlist $<
+
+check-reset: $(VIEWS_OUT)/adp.v
+	$(CHECKS)/reset_x.py --simulator '$(CHECK_SIMULATE)' --netlist $<
+
+check-flat: $(VIEW_FILES)
+	$(CHECKS)/flat_pair.py --netlist $(VIEWS_OUT)/adp.v \
+	    $(foreach corner,$(VIEW_CORNERS),--corner $(shell echo $(corner) | tr a-z A-Z) $(VIEWS_OUT)/adp_$(corner).spef $(VIEWS_OUT)/adp_$(corner).lib)
+
+check-slvt: $(VIEWS_OUT)/adp.v
+	$(CHECKS)/slvt_share.py $<
+
+check-pins: $(VIEWS_OUT)/adp.lef
+	$(CHECKS)/lef_pins.py $<
+
+check-obstruction: $(VIEWS_OUT)/adp.lef $(FLOW_OUT)/6_final.gds
+	$(CHECKS)/m7_reserve.py $< --gds $(FLOW_OUT)/6_final.gds
 
 # Equivalence of the placed netlist, scan stitched, with the RTL
 EQUIV_DIR := $(FLOW_OUT)/equiv

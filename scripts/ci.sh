@@ -37,7 +37,7 @@ step "model and check tests" python3 -m pytest -q tests
 for unit in tests/units/*/run.sh; do
     step "unit $(basename "$(dirname "$unit")")" bash "$unit"
 done
-step "sign-off lock, design, bench, mutants" signoff_step function --only lock,design,bench,mutants -j 8
+step "sign-off lock, design, bench, coverage, mutants" signoff_step function --only lock,design,bench,coverage,mutants -j 8
 step "flow through placement" make place
 step "equivalence of the placed netlist" make equiv
 step "early sign-off on the placed layout" make early

@@ -1,5 +1,5 @@
 # Clock-tree figures of a layout at the slow corner: insertion delay, skew, and the spread of the
-# chain-port registers. Reads CLOCK_DEF; exits 1 on a figure over its limit or a figure it can't take.
+# chain-port registers. Reads CLOCK_DEF, and CLOCK_SPEF if set; exits 1 on a figure over its limit or a figure it can't take.
 source flow/settings.tcl
 source flow/lib.tcl
 
@@ -9,8 +9,13 @@ read_def $::env(CLOCK_DEF)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $kit_dir/setRC.tcl
-set_wire_rc -clock -layer $cts_wire_layer
-estimate_parasitics -placement
+# A routed layout comes with its extracted parasitics (CLOCK_SPEF); a placed one gets estimates
+if {[info exists ::env(CLOCK_SPEF)]} {
+    read_spef $::env(CLOCK_SPEF)
+} else {
+    set_wire_rc -clock -layer $cts_wire_layer
+    estimate_parasitics -placement
+}
 
 # A report that stops on an error fails
 if {[catch {

@@ -203,16 +203,16 @@ def pair(tmp_path_factory):
 
 def test_flat_pair_passes_matching_views(pair, tmp_path):
     netlist_path, spef_path, views = pair
-    result = check("flat_pair", "--netlist", netlist_path, "--spef-ss", spef_path, "--spef-ff", spef_path,
-                   "--lib-ss", views["SS"], "--lib-ff", views["FF"], "--work", tmp_path)
+    result = check("flat_pair", "--netlist", netlist_path, "--corner", "SS", spef_path, views["SS"],
+                   "--corner", "FF", spef_path, views["FF"], "--work", tmp_path)
     assert result.returncode == 0, result.stdout
     assert result.stdout.splitlines()[-1] == "PASS flat_pair"
 
 
 def test_flat_pair_fails_views_of_swapped_corners(pair, tmp_path):
     netlist_path, spef_path, views = pair
-    result = check("flat_pair", "--netlist", netlist_path, "--spef-ss", spef_path, "--spef-ff", spef_path,
-                   "--lib-ss", views["FF"], "--lib-ff", views["SS"], "--work", tmp_path)
+    result = check("flat_pair", "--netlist", netlist_path, "--corner", "SS", spef_path, views["FF"],
+                   "--corner", "FF", spef_path, views["SS"], "--work", tmp_path)
     assert result.returncode == 1, result.stdout
     assert "SS setup est_in_valid: flat" in result.stdout
     assert result.stdout.splitlines()[-1] == "FAIL flat_pair"
@@ -242,9 +242,9 @@ def test_slvt_share_fails_unparsed_netlist(tmp_path):
 
 
 # LEF abstract
-def abstract(width=9.6, moved_pin=None, reserved="open", spoilt_track=None):
-    """adp with its chain pins on M4 tracks, 0.096 um apart. Its M7 obstruction leaves the reserved
-    tracks and their spacing open, or covers them alone; spoilt_track widens or drops one shape."""
+def abstract(width=9.6, moved_pin=None, open_track=None):
+    """adp with its chain pins on M4 tracks, 0.096 um apart, and M7 obstructed over the whole outline;
+    open_track (x in um) leaves one track's wire open."""
     height = 20.0
     lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', "UNITS", "    DATABASE MICRONS 1000 ;",
              "END UNITS", "", "MACRO adp", "  CLASS BLOCK ;", f"  SIZE {width:.3f} BY {height} ;"]
@@ -256,16 +256,11 @@ def abstract(width=9.6, moved_pin=None, reserved="open", spoilt_track=None):
                       "      LAYER M4 ;", f"        RECT {x0:.3f} {y - 0.012:.3f} {x1:.3f} {y + 0.012:.3f} ;",
                       "    END", f"  END {name}"]
     lines += ["  OBS", "    LAYER M7 ;"]
-    track = 0
-    while 0.016 + 0.192 * track < width:
-        x = 0.016 + 0.192 * track
-        if reserved == "obstructed" and track != spoilt_track:
-            lines.append(f"     RECT {x - 0.016:.3f} 0 {x + 0.016:.3f} {height} ;")
-        elif reserved == "open":
-            left, right = x + 0.048, min(x + 0.192 - 0.048, width)
-            right += 0.016 if track == spoilt_track else 0
-            lines.append(f"     RECT {left:.3f} 0 {right:.3f} {height} ;")
-        track += 1
+    if open_track is None:
+        lines.append(f"     RECT 0 0 {width:.3f} {height} ;")
+    else:
+        lines.append(f"     RECT 0 0 {open_track - 0.008:.3f} {height} ;")
+        lines.append(f"     RECT {open_track + 0.008:.3f} 0 {width:.3f} {height} ;")
     lines += ["  END", "END adp", "", "END LIBRARY", ""]
     return "\n".join(lines)
 
@@ -289,24 +284,44 @@ def test_lef_pins_fail_missing_pin(tmp_path):
     assert "est_out_data[7]: no pin shape in the abstract" in result.stdout
 
 
-def test_m7_reserve_passes_open_tracks(tmp_path):
+def layout(path, wires, width=9.6, height=20.0):
+    """A GDS of adp with M7 wires 0.032 um wide at the given x centres (um), over the full height."""
+    import klayout.db as kdb
+
+    gds = kdb.Layout()
+    gds.dbu = 0.00025
+    top = gds.create_cell("adp")
+    top.shapes(gds.layer(235, 0)).insert(kdb.DBox(0, 0, width, height))
+    for x in wires:
+        top.shapes(gds.layer(70, 0)).insert(kdb.DBox(x - 0.016, 0, x + 0.016, height))
+    gds.write(str(path))
+    return path
+
+
+def test_m7_reserve_passes_whole_obstruction(tmp_path):
     result = check("m7_reserve", write(tmp_path / "good.lef", abstract()))
     assert result.returncode == 0, result.stdout
-    assert "50 reserved M7 tracks open and 100 own tracks obstructed" in result.stdout
+    assert "abstract: 50 reserved and 100 own M7 tracks obstructed over the full height of 20 um" in result.stdout
     assert "8 abutted copies: 400 reserved tracks, every 0.192 um" in result.stdout
 
 
-def test_m7_reserve_fails_obstruction_in_a_reserved_spacing(tmp_path):
-    result = check("m7_reserve", write(tmp_path / "spoilt.lef", abstract(spoilt_track=6)))
+def test_m7_reserve_fails_open_reserved_track(tmp_path):
+    result = check("m7_reserve", write(tmp_path / "gap.lef", abstract(open_track=1.360)))
     assert result.returncode == 1, result.stdout
-    assert "reserved M7 track at x 1.360 um: obstruction within its wire and spacing" in result.stdout
+    assert "reserved M7 track at x 1.360 um: not obstructed over the full height" in result.stdout
 
 
 def test_m7_reserve_fails_open_own_track(tmp_path):
-    text = abstract().replace("RECT 2.368 0 2.464 20.0 ;", "RECT 2.368 0 2.464 12.0 ;")
-    result = check("m7_reserve", write(tmp_path / "short.lef", text))
+    result = check("m7_reserve", write(tmp_path / "own.lef", abstract(open_track=2.384)))
     assert result.returncode == 1, result.stdout
     assert "own M7 track at x 2.384 um: not obstructed over the full height" in result.stdout
+
+
+def test_m7_reserve_fails_short_obstruction(tmp_path):
+    text = abstract().replace("RECT 0 0 9.600 20.0 ;", "RECT 0 0 9.600 12.0 ;")
+    result = check("m7_reserve", write(tmp_path / "short.lef", text))
+    assert result.returncode == 1, result.stdout
+    assert "reserved M7 track at x 0.016 um: not obstructed over the full height" in result.stdout
 
 
 def test_m7_reserve_fails_width_off_the_grid(tmp_path):
@@ -315,11 +330,31 @@ def test_m7_reserve_fails_width_off_the_grid(tmp_path):
     assert "width 9.664 um is not a whole number of 0.192 um periods" in result.stdout
 
 
-def test_m7_reserve_obstructed_reading(tmp_path):
-    good = check("m7_reserve", "--reserved", "obstructed",
-                 write(tmp_path / "bars.lef", abstract(reserved="obstructed")))
-    assert good.returncode == 0, good.stdout
-    bad = check("m7_reserve", "--reserved", "obstructed",
-                write(tmp_path / "gap.lef", abstract(reserved="obstructed", spoilt_track=7)))
-    assert bad.returncode == 1, bad.stdout
-    assert "reserved M7 track at x 1.360 um: not obstructed over the full height" in bad.stdout
+def test_m7_reserve_passes_layout_on_own_tracks(tmp_path):
+    # Own tracks on both sides of the reserved one at 1.360 um; their wires end just at its spacing
+    gds = layout(tmp_path / "good.gds", [0.080, 1.296, 1.424, 9.584])
+    result = check("m7_reserve", write(tmp_path / "good.lef", abstract()), "--gds", gds)
+    assert result.returncode == 0, result.stdout
+    assert "layout: 4 M7 shapes, none within a reserved track's wire and spacing over 20 um" in result.stdout
+
+
+def test_m7_reserve_fails_layout_metal_on_reserved_track(tmp_path):
+    gds = layout(tmp_path / "bad.gds", [0.080, 1.360])
+    result = check("m7_reserve", write(tmp_path / "good.lef", abstract()), "--gds", gds)
+    assert result.returncode == 1, result.stdout
+    assert ("layout M7 metal in a reserved track's wire or spacing: (1.344, 0.000) to (1.376, 20.000) um"
+            in result.stdout)
+
+
+def test_m7_reserve_fails_layout_wire_off_track_in_spacing(tmp_path):
+    gds = layout(tmp_path / "near.gds", [1.400])
+    result = check("m7_reserve", write(tmp_path / "good.lef", abstract()), "--gds", gds)
+    assert result.returncode == 1, result.stdout
+    assert "layout M7 metal in a reserved track's wire or spacing: (1.384, 0.000) to (1.408, 20.000) um" in result.stdout
+
+
+def test_m7_reserve_fails_layout_without_m7(tmp_path):
+    gds = layout(tmp_path / "empty.gds", [])
+    result = check("m7_reserve", write(tmp_path / "good.lef", abstract()), "--gds", gds)
+    assert result.returncode == 1, result.stdout
+    assert "no M7 shape at all on 70/0" in result.stdout

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 """Chain paths between two abutted adp copies, timed flat and with the macro's Liberty views.
 
-usage: flat_pair.py --netlist V --spef-ss F --spef-ff F --lib-ss F --lib-ff F [--work DIR]
+usage: flat_pair.py --netlist V --corner NAME SPEF LIB [--corner ...] [--work DIR]
 
-The SS files go with max RC and the FF files with min RC. The flat run reads the macro's netlist for
-both copies, each copy's SPEF by read_spef -path, and the nets that join the copies' ports stitched
-from the two halves. The other run takes the macro's view of the corner. Both read the same
-constraints with 5% OCV. Every path through a west chain pin of the east copy must meet setup and
-hold at both corners, and its slack must agree within 10 ps between the two runs.
+Each corner (SS, TT or FF) comes with the macro's SPEF and Liberty view of that corner. The flat run
+reads the macro's netlist for both copies with the kit's cells of the corner, each copy's SPEF by
+read_spef -path, and the nets that join the copies' ports stitched from the two halves. The other run
+takes the macro's view of the corner. Both read the same constraints with 5% OCV. Every path through a
+west chain pin of the east copy must meet setup and hold at every corner given, and its slack must
+agree within 10 ps between the two runs.
 """
 import argparse
 import os
@@ -170,18 +171,21 @@ def run_sta(env, log_path, out_path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    for name in ("netlist", "spef-ss", "spef-ff", "lib-ss", "lib-ff"):
-        parser.add_argument("--" + name, required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "SPEF", "LIB"))
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "flat_pair"))
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
     findings = 0
     try:
-        for path in (args.netlist, args.spef_ss, args.spef_ff, args.lib_ss, args.lib_ff):
-            if not os.path.isfile(path):
-                raise Unreadable(f"{path}: missing")
-        for corner in ("SS", "FF"):
-            spef = os.path.abspath(getattr(args, "spef_" + corner.lower()))
+        for name, spef, lib in args.corner:
+            if name not in ("SS", "TT", "FF"):
+                raise Unreadable(f"corner {name}: not SS, TT or FF")
+            for path in (args.netlist, spef, lib):
+                if not os.path.isfile(path):
+                    raise Unreadable(f"{path}: missing")
+        for corner, spef, lib in args.corner:
+            spef = os.path.abspath(spef)
             work = os.path.abspath(args.work)
             top_spef = os.path.join(work, f"pair_{corner}.spef")
             write_top_spef(spef, top_spef)
@@ -190,7 +194,7 @@ def main():
                 out = os.path.join(work, f"{mode}_{corner}.txt")
                 env = {"PAIR_MODE": mode, "PAIR_CORNER": corner, "PAIR_NETLIST": os.path.abspath(args.netlist),
                        "PAIR_SPEF": spef, "PAIR_TOP_SPEF": top_spef, "PAIR_OUT": out,
-                       "PAIR_LIB": os.path.abspath(getattr(args, "lib_" + corner.lower()))}
+                       "PAIR_LIB": os.path.abspath(lib)}
                 results[mode] = run_sta(env, os.path.join(work, f"{mode}_{corner}.log"), out)
 
             for check in ("setup", "hold"):

@@ -1,6 +1,6 @@
 # Chain paths between two abutted adp copies at one corner, timed flat or with the macro's Liberty view.
 # Run from the repository's root by scripts/checks/flat_pair.py, which sets PAIR_MODE (flat or views),
-# PAIR_CORNER (SS or FF), PAIR_NETLIST, PAIR_SPEF, PAIR_TOP_SPEF, PAIR_LIB and PAIR_OUT.
+# PAIR_CORNER (SS, TT or FF), PAIR_NETLIST, PAIR_SPEF, PAIR_TOP_SPEF, PAIR_LIB and PAIR_OUT.
 source flow/settings.tcl
 set mode $::env(PAIR_MODE)
 set corner $::env(PAIR_CORNER)
