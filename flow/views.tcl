@@ -5,6 +5,24 @@ source flow/settings.tcl
 source flow/lib.tcl
 
 set out $::env(VIEWS_OUT)
+
+# A view's first line names what made it: the make target and this script, so that the committed
+# hand-off copies (views/) equal a fresh build
+proc mark_generated {path} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    set first [string first "\n" $text]
+    set line [string range $text 0 [expr {$first - 1}]]
+    set close [expr {[string match {*\*/} $line] ? " */" : ""}]
+    if {![regsub {generated-by: .*} $line "generated-by: make views (flow/views.tcl)$close" line]} {
+        error "$path: no generated-by line to mark"
+    }
+    set handle [open $path w]
+    puts -nonewline $handle "$line[string range $text $first end]"
+    close $handle
+}
+
 set final $::env(FLOW_OUT)/6_final.odb
 set ::clock_tree_built 1
 
@@ -26,6 +44,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
     report_worst_slack -max
     report_worst_slack -min
     write_timing_model -library_name $name -cell_name $::env(DESIGN_TOP) $out/$name.lib
+    mark_generated $out/$name.lib
     exit
 }
 
@@ -34,8 +53,10 @@ foreach lib [kit_libs $kit_corner] { read_liberty $lib }
 read_db $final
 read_sdc constraints/$mode.sdc
 write_sdc $out/adp_$mode.sdc
+mark_generated $out/adp_$mode.sdc
 
 if {$mode eq "func"} {
     write_abstract_lef -bloat_occupied_layers $out/adp_raw.lef
+    mark_generated $out/adp_raw.lef
     write_verilog -remove_cells [concat $fp_tap_cell $fill_cells] $out/adp.v
 }

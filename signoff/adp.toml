@@ -7,6 +7,19 @@ synth = "build/flow/1_synth.v"
 def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
+# Hand-off views, committed by make handoff, equal a fresh make views
+[[rebuilt]]
+committed = "views/adp.lef"
+built = "build/views/adp.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
