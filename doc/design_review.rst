@@ -124,7 +124,7 @@ testbench, Runs) and make targets.
      - minor
      - Macros are placed R0 or MY only, the clock gates sit on the trunk, and the clock tree is tried on the first
        placement.
-     - The clock-tree trial's report (``make check-clock``): insertion 305 ps, skew 26 ps.
+     - The clock-tree trial's report (``make clock-trial``): insertion 305 ps, skew 26 ps.
    * - R16
      - K was both a synthesis size and a register, so a test at K = 16 could not run if synthesis settled at 14.
        The cell estimate also left out the stored predictions.

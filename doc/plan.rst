@@ -341,6 +341,38 @@ Clock insertion
   The south engine lies about 275 um of wire from the north pin, about 295 ps of the 350 ps limit with a BUFx12
   tree on M5, so macros stay R0 or MY and the clock gates sit on the trunk.
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at the commit that declares it in the README. The RTL and ``design.json`` are those of commit
+971a784, which run 1 first synthesized (48,108 cells); the synthesis script has changed since, and run 15 counts
+51,239 cells from the same RTL. The runs up to run 15 and the whole sign-off on its layout called for no RTL change: their misses
+were in the power grid (drop, runs 13 and 14), the macro placement (run 6), the reset bypass's mapping (run 11) and
+global-route capacity (run 12), each mended in the flow. After freeze an RTL change needs a reason from a report,
+a review or a failing test, and is listed here with it.
+
+The outline is fixed at freeze: die 158.976 x 238.410 um (``fp_die`` in ``flow/settings.tcl``). It comes from the
+scan netlist that enters placement (``build/flow/2_2_scan_swap.def``, 51,231 cells, measured in run 15):
+
+==============================================  ==========================================================
+item                                            figure
+==============================================  ==========================================================
+standard cells, flip-flops as scan flops        7,566.0 um^2
+macros                                          11,657.2 um^2
+taps, estimated from the rows                   229.6 um^2 (135.4 um^2 as placed)
+core needed at 53% utilization                  (7,566.0 + 11,657.2 + 229.6) / 0.53 = 36,703 um^2
+core width at 1.5 times as tall as wide         sqrt(36,703 / 1.5) = 156.4 um
+die width, with 1.08 um of margin each side     158.6 um, rounded up to 92 x 1.728 um = 158.976 um
+die height                                      1.5 x 158.976 = 238.464 um, to a whole row: 883 x 0.270 = 238.410 um
+core                                            156.816 x 236.250 um = 37,047.8 um^2
+utilization of the scan netlist                 52.3% with the taps as placed (52.5% with the estimate)
+==============================================  ==========================================================
+
+The height is 1.4997 times the width, the nearest whole row to 1.5. The width is a whole number of 1.728 um, so
+the reserved M7 tracks of eight abutted copies stay on one grid (Sizes and margins, Floorplan area). The floorplan
+stage still derives the outline from the netlist it reads and prints both figures beside each other; it builds
+the fixed one.
+
 Floorplan
 ---------
 
