@@ -134,7 +134,10 @@ the other domain runs on. Note that a copy in core reset cuts both chains, which
 Hand-off views
 --------------
 
-``make handoff`` builds the views for the top from the routed database.
+``make views`` builds the views for the top from the routed database into ``build/views``. The LEF abstract,
+the Liberty models and the SDC files are committed in ``views/`` (``make handoff`` copies them there), and the
+sign-off compares them with each fresh build. The GDS, the netlist and the SPEF stay in the build: ``make gds
+views`` makes them from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -167,4 +170,4 @@ The specification's limit of 3% static IR drop per rail applies to the whole pat
 block's cells. That drop is the top's drop down to the block's M9 supply pins plus the block's own drop from the
 pins to its cells, and the block's sign-off measures only the second. The top must therefore keep its own drop to
 the pins of every copy within what the block's measured figure leaves of the 3%. The block's figure is in its
-sign-off report.
+sign-off report: 1.56% on VDD and 1.34% on VSS in run 015, which leaves the top about 1.4% of the 3%.

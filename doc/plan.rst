@@ -344,12 +344,12 @@ Clock insertion
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at the commit that declares it in the README. The RTL and ``design.json`` are those of commit
-971a784, which run 1 first synthesized (48,108 cells); the synthesis script has changed since, and run 15 counts
-51,239 cells from the same RTL. The runs up to run 15 and the whole sign-off on its layout called for no RTL change: their misses
-were in the power grid (drop, runs 13 and 14), the macro placement (run 6), the reset bypass's mapping (run 11) and
-global-route capacity (run 12), each mended in the flow. After freeze an RTL change needs a reason from a report,
-a review or a failing test, and is listed here with it.
+The RTL is frozen. The RTL and ``design.json`` are those of commit 971a784, which run 1 first synthesized
+(48,108 cells); the synthesis script has changed since, and run 15 counts 51,231 standard cells and the eight
+macros from the same RTL. The runs up to run 15 and the whole sign-off on its layout called for no RTL change:
+their misses were in the power grid (drop, runs 13 and 14), the macro placement (run 6), the reset bypass's
+mapping (run 11) and global-route capacity (run 12), each mended in the flow. After freeze an RTL change needs a
+reason from a report, a review or a failing test, and is listed here with it.
 
 The outline is fixed at freeze: die 158.976 x 238.410 um (``fp_die`` in ``flow/settings.tcl``). It comes from the
 scan netlist that enters placement (``build/flow/2_2_scan_swap.def``, 51,231 cells, measured in run 15):

@@ -12,3 +12,4 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 012,grt-capacity,6_final,9.26,0.00,10.07,0,0,20033,adjustments M2 and M3 0.25 and M4 to M7 0.1; no overflow
 013,macro-straps-m2,6_final,31.64,0.00,10.15,0,0,20066,M5 straps over memories at 1.08 um; detailed routing from M2
 014,denser-grid,6_final,13.84,0.00,9.99,0,0,20067,"M7 straps 1.344 um apart, M8 and M9 10.8 um"
+015,freeze-outline,6_final,13.84,0.00,9.99,0,0,20067,outline fixed at 158.976 x 238.410 um; same layout as run 014

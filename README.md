@@ -6,7 +6,7 @@ strongest bins, runs a fourth-order NLMS predictor on each, and transforms the p
 west-to-east prediction chain. It is one ASAP7 hard macro at 1.0625 GHz (941 ps) with eight SRAM macros, and
 eight copies stand abutted in a row of the baseband SoC.
 
-![Routed layout of one copy, run 014](doc/layout.png)
+![Routed layout of one copy, run 015](doc/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), what is seen at the ports and registers is in
 [doc/interface.rst](doc/interface.rst), the row's duties in [doc/integration.rst](doc/integration.rst) and the
@@ -14,44 +14,59 @@ design review in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-Figures from the layout of run 014 (commit 2c0caf3, `runs/runs.csv`) and the whole sign-off run made
-before it on run 013's layout, whose ir and drc failures were then fixed and passed again by `signoff --only`
-on run 014. Figures that rest on the SRAMs' typical-only models are estimates.
+Figures from run 015 (the table and the record of run 15 in runs/): the whole sign-off,
+`make signoff` on a clean clone of commit 3e9db89, which rebuilt every result from synthesis to GDS and views and
+ran `signoff run signoff/adp.toml` in full and the project's own checks. Figures that rest on the SRAMs'
+typical-only models are estimates, as sign-off notes.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, setup at SS, 5% OCV | 941 ps, slack >= 0 | +13.8 ps (run 014), +19.5 ps in sign-off (run 013) | flow, sign-off slack |
-| hold at FF | slack >= 0 | +9.9 ps | sign-off slack (run 013) |
-| clock insertion | <= 350 ps | 242 ps mean at SS | sign-off clocks |
-| clock skew | <= 80 ps | 26 ps | sign-off clocks |
-| chain-port registers | within 30 ps | 11 ps | sign-off clocks |
-| SLVT share | <= 35% of cells | 5.0% | scripts/checks/slvt_share.py |
-| starting utilization | 53% | 51.5% at placement, 54.1% final | check-floorplan, sign-off placement |
-| static IR drop | <= 3% per rail | within 3% (run 014) | sign-off ir (--only) |
+| core clock, setup at SS, 5% OCV | 941 ps, slack >= 0 | +20.3 ps (+13.8 ps in the router's own report) | sign-off slack |
+| hold at FF | slack >= 0 | +10.1 ps | sign-off slack |
+| clock insertion | <= 350 ps | 280 ps latest, 240 to 262 ps at the registers | make check-clock |
+| clock skew | <= 80 ps | 21 ps (clk), 2 ps (apb_pclk) | make check-clock |
+| chain-port registers | within 30 ps | 11.4 ps; sign-off port skew 12.7 ps | make check-clock, sign-off clocks |
+| SLVT share | <= 35% of cells | 5.6% | make check-slvt |
+| starting utilization | 53% | 52.3% on the scan netlist, 54.2% final | make check-floorplan, sign-off placement |
+| static IR drop | <= 3% per rail | 1.56% VDD, 1.34% VSS | sign-off ir |
 | DRC, LVS | clean | clean | sign-off drc, lvs |
-| user period | <= 8,300 cycles | 8,248 | testbench workload |
-| two abutted copies, flat against models | within 10 ps | 2.9 ps | scripts/checks/flat_pair.py |
+| user period | <= 8,300 cycles | 8,248 | sign-off bench (workload) |
+| two abutted copies, flat against models | within 10 ps, setup and hold met | widest gap 3.3 ps; worst slack +109 ps (FF hold) | make check-flat |
+| scan shift through every chain | pass | 8 chains, 97 to 1,199 registers | make check-scan |
+| four-state reset | no unknown control output | pass | make check-reset |
+| west and east pins, M7 reserve | matched; drawn as obstruction | 170 pairs; 828 reserved tracks | make check-pins, check-obstruction |
 | coverage | 90% lines and branches | 99.8%, 98.7% | sign-off coverage |
 | mutants | 85% and 70% | 90%, 95% | sign-off mutants |
-| cells | about 50,000 | 48,108 synthesized, 58,140 placed with fill-free count | runs/001 |
+| cells | about 50,000 | 51,231 synthesized, 58,518 placed | sign-off design, placement |
+| power | (estimate) | 66.0 mW | sign-off power |
 
+Excerpts of the sign-off report and of the own checks' output stand in the record of run 15 in runs/.
 
 ## Status
 
-Not signed off. No whole sign-off run has given SIGNOFF PASS yet.
+RTL freeze is declared: the frozen RTL is that of commit 971a784, unchanged through run 15, and the outline is
+fixed at 158.976 x 238.410 um, derived as the Foshan-ADP plan and specification shows (RTL freeze and outline).
+After freeze an RTL change needs a reason from a report, a review or a failing test.
+
+Signed off: `make signoff` on a clean clone of commit 3e9db89 ended with `SIGNOFF PASS adp: 30 passed; not
+applicable: frozen, antenna, levels, faults`, and every own check and the checks' tests passed (run 015). Sign-off
+notes that stand: the DRC deck ran on 77 of the die's 384 windows, as the command draws them; asap7 has no LVS
+deck, so LVS traced metal and vias to the cells' pins without extracting devices; the memories' views are typical
+only; 957 of 26,922 RTL compare points rest on 20,000 random cycles rather than a proof. The pending list is
+empty.
 
 Closed: the specification, interface and integration notes; the reference model; the RTL at full size
 (`K_MAX` = 16); the testbench (twelve runs, all passing); constraints for both modes; the flow from synthesis to
-GDS and hand-off views; the project's own checks.
+GDS; the hand-off views (views/, compared with each fresh build by sign-off); the project's own checks, each with
+its make target and each seen to fail on a bad input (`tests/test_own_checks.py`, `tests/test_checks.py`).
 
-Open:
-- The whole sign-off run on the final layout (run 014) with `--record` (signoff/pending).
-- The own checks (scan shift, four-state reset, flat timing, SLVT, pin match, M7 obstruction) run from
-  scripts/checks/ and their self-tests; their make targets and their place in `make signoff` are still to come.
-- The LEF abstract draws the reserved M7 tracks as obstruction, as the requirements ask; the abstract writer and
-  its check still default to leaving them open, and must be switched.
-- RTL freeze and the fixed outline (158.976 x 238.410 um) are not declared yet, and coverage joins CI then.
-
+Open and listed:
+- Four mutants that no port-level run can catch (Foshan-ADP testbench, Mutants); sign-off's own draw leaves 3 of
+  30 and 1 of 20 alive.
+- The memories' timing and power views are typical only, so paths into them and the drop near them are
+  estimates.
+- The LEF abstract draws the reserved M7 tracks as obstruction, as the requirements ask; the top places its
+  buses there as pre-routed wires (Foshan-ADP integration notes, Abutment).
 
 ## Building and testing
 
@@ -59,12 +74,19 @@ The test command, which CI runs on every landing through `.ci/run`:
 
     make ci
 
-It runs the model and check tests, the unit tests, `signoff run signoff/adp.toml --only lock,design,bench,mutants`,
+It runs the model and check tests, the unit tests,
+`signoff run signoff/adp.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement with its gates, the equivalence check of the placed netlist against the RTL,
 `signoff run --early` on the placed layout and the floorplan check, and ends with a line `N passed, N failed`.
 
-Other targets: `make synth`, `make place`, `make cts` (clock-tree trial), `make early`, `make check-floorplan`,
-`make check-clock`, `make equiv`.
+Other targets: `make synth`, `make place`, `make cts` (clock-tree trial), `make route`, `make final`, `make gds`,
+`make views` (into build/views), `make handoff` (copies the committed views into views/), `make picture`,
+`make early`, `make equiv`, `make clock-trial`, and the own checks `make check-floorplan check-clock check-scan
+check-reset check-flat check-slvt check-pins check-obstruction`.
+
+`make signoff` rebuilds everything from a clean checkout to GDS and views, runs `signoff run signoff/adp.toml` in
+full, then every own check and the checks' tests; it fails if any of them fails. It takes about an hour on 8
+cores.
 
 ## Tools
 
@@ -85,6 +107,7 @@ and versions of the synthesis, layout, equivalence and simulation tools are in [
 | flow/ | one Tcl script per layout stage |
 | tools/ | tool commands, the synthesis script and versions |
 | scripts/ | the project's own checks and generators |
-| signoff/ | sign-off configuration, the specification's limits and the pending list |
+| signoff/ | sign-off configuration and the specification's limits |
+| views/ | the hand-off views: LEF abstract, Liberty at SS, TT and FF, SDC of both modes |
 | runs/ | the table of runs and a record of each run that decided something |
 | doc/ | specification, interface, integration notes, design review |
