@@ -40,7 +40,15 @@ typical-only models are estimates, as sign-off notes.
 | cells | about 50,000 | 51,231 synthesized, 58,518 placed | sign-off design, placement |
 | power | (estimate) | 66.0 mW | sign-off power |
 
-Excerpts of the sign-off report and of the own checks' output stand in the record of run 15 in runs/.
+From the sign-off report of that run; more excerpts, with the own checks' output, stand in the record of run 15
+in runs/:
+
+    SIGNOFF PASS adp: 30 passed; not applicable: frozen, antenna, levels, faults
+    pass slack setup/func/SS: 0.020331 ns (at least 0), u_engine.u_fft.stages[3].u_stage.constant.v_re[0]$_DFF_P_/QN
+         to u_engine.u_fft.stages[3].u_stage.constant.p_re[23]$_DFF_P_/D
+    pass slack hold/func/FF: 0.010103 ns (at least 0), u_tap.tap_open_carrier[0]$_DFFE_PP_/QN to u_est.middle_side[9]$_SDFF_PP0_/SI
+    pass ir drop/VDD: 1.5623 % (at most 3), 10.9 mV at u_engine.u_fft.u_stage0.u_line.u_macro (84.688, 9.648)
+    pass clocks port_skew/func/SS/clk: 0.012746 ns (at most 0.04705), mean 0.2441; 0 of 340 port registers over
 
 ## Status
 
