@@ -186,6 +186,10 @@ check-flat: $(VIEW_FILES)
 	$(CHECKS)/flat_pair.py --netlist $(VIEWS_OUT)/adp.v \
 	    $(foreach corner,$(VIEW_CORNERS),--corner $(shell echo $(corner) | tr a-z A-Z) $(VIEWS_OUT)/adp_$(corner).spef $(VIEWS_OUT)/adp_$(corner).lib)
 
+# The bench's runs with the checks inside the design bound in, which sign-off's bench may not hold
+check-inside:
+	$(CHECKS)/bench_inside.py --simulator '$(CHECK_SIMULATE)'
+
 check-slvt: $(VIEWS_OUT)/adp.v
 	$(CHECKS)/slvt_share.py $<
 

@@ -358,3 +358,48 @@ def test_m7_reserve_fails_layout_without_m7(tmp_path):
     result = check("m7_reserve", write(tmp_path / "good.lef", abstract()), "--gds", gds)
     assert result.returncode == 1, result.stdout
     assert "no M7 shape at all on 70/0" in result.stdout
+
+
+def planted(tmp_path, name, changes):
+    """A copy of one RTL file with its text changed, as --replace takes it. Each change replaces the
+    last occurrence of its old text."""
+    text = (ROOT / "rtl" / name).read_text()
+    for old, new in changes:
+        at = text.rindex(old)
+        text = text[:at] + new + text[at + len(old):]
+    path = tmp_path / name
+    path.write_text(text)
+    return f"rtl/{name}={path}"
+
+
+def bench_inside(tmp_path, *replace):
+    words = ["--simulator", simulator(), "--test", "config", "--work", tmp_path / "work"]
+    for pair in replace:
+        words += ["--replace", pair]
+    return check("bench_inside", *words)
+
+
+def test_bench_inside_passes_the_rtl(tmp_path):
+    result = bench_inside(tmp_path)
+    assert result.returncode == 0, result.stdout
+    assert result.stdout.splitlines() == ["config: pass", "PASS bench_inside"]
+
+
+@pytest.mark.parametrize("name, changes, message", [
+    # The core copies the configuration word in every cycle (the last 'if (take)', on cfg_carrier)
+    ("adp_cfg_core.sv", [("if (take) begin", "if (1'b1) begin")], "core configuration changed without a take"),
+    ("adp_select.sv", [("settle     <= shift_valid;", "settle     <= 1'b1;")], "selector clock runs after"),
+    # The APB side's copy of the core's status request is inverted
+    ("adp_cfg_apb.sv", [(".q   (status_request_sync)", ".q   (status_request_sampled)"),
+                        ("    logic status_request_sync;\n",
+                         "    logic status_request_sync;\n    logic status_request_sampled;\n\n"
+                         "    assign status_request_sync = !status_request_sampled;\n")],
+     "STATUS copied from a status request that the synchronizer had not carried"),
+    ("adp_select.sv", [("shift_index[5:0] == 6'd63", "shift_index[5:0] != 6'd63")],
+     "free before all their bins entered the sorter"),
+])
+def test_bench_inside_fails_a_planted_fault(tmp_path, name, changes, message):
+    result = bench_inside(tmp_path, planted(tmp_path, name, changes))
+    assert result.returncode == 1, result.stdout
+    assert message in result.stdout
+    assert result.stdout.splitlines()[-1] == "FAIL bench_inside"

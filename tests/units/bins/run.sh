@@ -45,7 +45,7 @@ mkdir -p $work/bins
       $root/$rtl/adp_predict.sv $root/$rtl/adp_predict_slots.sv $root/$rtl/adp_predict_nlms.sv \
       $root/$rtl/adp_predict_mac.sv $root/$rtl/adp_recon.sv $root/$rtl/adp_clock_gate.sv \
       $root/$rtl/adp_sram_256x256.sv $root/$rtl/adp_sram_256x32.sv $root/$rtl/models/ICGx1_ASAP7_75t_L.v \
-      $root/$here/models/fakeram7_256x256.sv $root/$here/models/fakeram7_256x32.sv \
+      $root/tb/models/fakeram7_256x256.sv $root/tb/models/fakeram7_256x32.sv \
       $root/$here/tb_bins.sv -o tb > build.log 2>&1 &&
   ./obj_dir/tb > sim.log 2>&1 && python3 $root/$here/check.py $k_max ) || { tail -n 5 $work/bins/*.log; false; }
 result bins $?

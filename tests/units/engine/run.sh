@@ -28,7 +28,7 @@ mkdir -p $work
       $root/$rtl/adp_fft.sv $root/$rtl/adp_fft_stage0.sv $root/$rtl/adp_fft_stage.sv $root/$rtl/adp_fft_cmul.sv \
       $root/$rtl/adp_twiddle_rom.sv $root/$rtl/adp_drain.sv $root/$rtl/adp_sram_256x128.sv \
       $root/$rtl/adp_regfile_32x46.sv $root/$rtl/adp_clock_gate.sv $root/$rtl/models/fakeregfile_32x46.v \
-      $root/$rtl/models/ICGx1_ASAP7_75t_L.v $root/$here/models/fakeram_256x128.sv $root/$here/tb_engine.sv \
+      $root/$rtl/models/ICGx1_ASAP7_75t_L.v $root/tb/models/fakeram_256x128.sv $root/$here/tb_engine.sv \
       -o tb > build.log 2>&1 ) || { tail -n 5 $work/build.log; false; }
 built=$?
 

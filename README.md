@@ -34,6 +34,7 @@ typical-only models are estimates, as sign-off notes.
 | two abutted copies, flat against models | within 10 ps, setup and hold met | widest gap 3.3 ps; worst slack +109 ps (FF hold) | make check-flat |
 | scan shift through every chain | pass | 8 chains, 97 to 1,199 registers | make check-scan |
 | four-state reset | no unknown control output | pass | make check-reset |
+| checks inside the design (handshakes, clock gate, row bookkeeping) | pass in every bench run | 12 of 12 runs (added after run 15, same RTL) | make check-inside |
 | west and east pins, M7 reserve | matched; drawn as obstruction | 170 pairs; 828 reserved tracks | make check-pins, check-obstruction |
 | coverage | 90% lines and branches | 99.8%, 98.7% | sign-off coverage |
 | mutants | 85% and 70% | 90%, 95% | sign-off mutants |
@@ -70,7 +71,8 @@ its make target and each seen to fail on a bad input (`tests/test_own_checks.py`
 
 Open and listed:
 - Four mutants that no port-level run can catch (Foshan-ADP testbench, Mutants); sign-off's own draw leaves 3 of
-  30 and 1 of 20 alive.
+  30 and 1 of 20 alive. Checks bound inside the design catch each of them (`make check-inside`), but sign-off's
+  bench may not reach inside the design, so its mutant figures stay at 90% and 95%.
 - The memories' timing and power views are typical only, so paths into them and the drop near them are
   estimates.
 - The LEF abstract draws the reserved M7 tracks as obstruction, as the requirements ask; the top places its
@@ -90,7 +92,7 @@ the flow through placement with its gates, the equivalence check of the placed n
 Other targets: `make synth`, `make place`, `make cts` (clock-tree trial), `make route`, `make final`, `make gds`,
 `make views` (into build/views), `make handoff` (copies the committed views into views/), `make picture`,
 `make early`, `make equiv`, `make clock-trial`, and the own checks `make check-floorplan check-clock check-scan
-check-reset check-flat check-slvt check-pins check-obstruction`.
+check-reset check-flat check-inside check-slvt check-pins check-obstruction`.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and views, runs `signoff run signoff/adp.toml` in
 full, then every own check and the checks' tests; it fails if any of them fails. It takes about an hour on 8
