@@ -73,3 +73,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_user_cycles"
 max = 8300
+
+# Outline fixed at RTL freeze: 158.976 x 238.410 um, 1.5 times as tall as wide, from 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 37902
