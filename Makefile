@@ -183,7 +183,7 @@ check-reset: $(VIEWS_OUT)/adp.v
 	$(CHECKS)/reset_x.py --simulator '$(CHECK_SIMULATE)' --netlist $<
 
 check-flat: $(VIEW_FILES)
-	$(CHECKS)/flat_pair.py --netlist $(VIEWS_OUT)/adp.v \
+	$(CHECKS)/flat_pair.py --netlist $(VIEWS_OUT)/adp.v --lef $(VIEWS_OUT)/adp.lef \
 	    $(foreach corner,$(VIEW_CORNERS),--corner $(shell echo $(corner) | tr a-z A-Z) $(VIEWS_OUT)/adp_$(corner).spef $(VIEWS_OUT)/adp_$(corner).lib)
 
 # The bench's runs with the checks inside the design bound in, which sign-off's bench may not hold

@@ -1,5 +1,6 @@
-# Clock-tree figures of a layout at the slow corner: insertion delay, skew, and the spread of the
-# chain-port registers. Reads CLOCK_DEF, and CLOCK_SPEF if set; exits 1 on a figure over its limit or a figure it can't take.
+# Clock-tree figures of a layout at the slow corner: insertion delay and skew over the registers and the
+# memory clock pins, and the spread of the chain-port registers. Reads CLOCK_DEF, and CLOCK_SPEF if set;
+# exits 1 on a figure over its limit or a figure it can't take.
 source flow/settings.tcl
 source flow/lib.tcl
 
@@ -42,7 +43,41 @@ set failed 0
 proc judge {what value limit} {
     set verdict [expr {$value <= $limit ? "ok" : "FAIL"}]
     if {$verdict ne "ok"} { set ::failed 1 }
-    puts [format "%-44s %8.1f ps  limit %6.1f  %s" $what $value $limit $verdict]
+    puts [format "%-52s %8.1f ps  limit %6.1f  %s" $what $value $limit $verdict]
+}
+
+# Memory clock pins, by the clock that reaches them
+# A memory pin on a data net still has arrivals, so a pin counts as clocked only when a clock reaches it.
+set blocks 0
+set memory_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    incr blocks
+    foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]] -filter "is_clock == 1"] {
+        lappend memory_pins $pin
+    }
+}
+if {$blocks && ![llength $memory_pins]} {
+    puts "FAIL: $blocks memories, but no memory clock pin"
+    set failed 1
+}
+set memory_clocks [dict create]
+foreach pin $memory_pins {
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks] || [latency $pin] eq ""} {
+        puts "FAIL: memory clock pin [get_full_name $pin] has no clock arrival"
+        set failed 1
+        continue
+    }
+    foreach clock $clocks {
+        set name [get_name $clock]
+        if {$name ni {clk apb_pclk}} {
+            puts "FAIL: memory clock pin [get_full_name $pin] is on $name, which the report doesn't judge"
+            set failed 1
+            continue
+        }
+        dict lappend memory_clocks $name $pin
+    }
 }
 
 foreach clock {clk apb_pclk} {
@@ -70,6 +105,30 @@ foreach clock {clk apb_pclk} {
     puts [format "%s: %d registers, latency %.1f to %.1f ps" $clock [llength $middles] $first $last]
     judge "$clock insertion delay (late)" [tcl::mathfunc::max {*}$lates] $cts_insertion_limit
     judge "$clock skew (spread of register latencies)" [expr {$last - $first}] $cts_skew_limit
+
+    # Memories against the registers
+    if {![dict exists $memory_clocks $clock]} continue
+    set pins [dict get $memory_clocks $clock]
+    foreach pin $pins {
+        lassign [latency $pin] middle late
+        lappend middles $middle
+        lappend lates $late
+        if {$middle > $last} {
+            set offset [format "%+.1f ps past the latest register" [expr {$middle - $last}]]
+        } elseif {$middle < $first} {
+            set offset [format "%+.1f ps before the earliest register" [expr {$middle - $first}]]
+        } else {
+            set offset "within the registers"
+        }
+        puts [format "memory clock %-44s %8.1f ps  late %8.1f ps  %s" [get_full_name $pin] $middle $late $offset]
+    }
+    set middles [lsort -real $middles]
+    set first [lindex $middles 0]
+    set last [lindex $middles end]
+    puts [format "%s: %d registers and %d memory clock pins, latency %.1f to %.1f ps" \
+              $clock [expr {[llength $middles] - [llength $pins]}] [llength $pins] $first $last]
+    judge "$clock insertion delay (late), memories included" [tcl::mathfunc::max {*}$lates] $cts_insertion_limit
+    judge "$clock skew (registers and memory clock pins)" [expr {$last - $first}] $cts_skew_limit
 }
 
 # Registers on the chain ports: the first behind each west input and the last before each east
@@ -126,15 +185,6 @@ if {![llength $port_pins]} {
     set last [lindex $middles end]
     puts [format "chain-port registers: %d, latency %.1f to %.1f ps" [llength $middles] $first $last]
     judge "spread of the west and east chain-port registers" [expr {$last - $first}] $cts_port_spread_limit
-}
-
-# Memories hang on the register tree
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]] -filter "is_clock == 1"] {
-        set figures [latency $pin]
-        if {$figures ne ""} { puts [format "memory clock %-40s %8.1f ps" [get_full_name $pin] [lindex $figures 0]] }
-    }
 }
 } error]} {
     puts "FAIL: the report stopped: $error"

@@ -28,17 +28,23 @@ def run(command, **options):
     return subprocess.run(command, cwd=ROOT, capture_output=True, text=True, **options)
 
 
-def skewed_netlist(buffers):
-    """adp's ports; the west chain register on clk, the east one behind a row of buffers."""
+def clocked_netlist(buffers, east_clock, memory_clock=None):
+    """adp's ports, a row of buffers on clk ending in clock_last, the west chain register on clk and the
+    east one on east_clock. A register file (small enough for the die of tests/place_case.tcl) is clocked
+    by memory_clock if given."""
     lines = ["module adp (" + ", ".join(name for _, name, _ in PORTS) + ");"]
     lines += [f"  {kind} {'[%d:0] ' % (width - 1) if width > 1 else ''}{name};" for kind, name, width in PORTS]
-    lines += ["  wire west_q, apb_q;"] + [f"  wire clock_{n};" for n in range(buffers + 1)]
-    lines += ["  BUFx2_ASAP7_75t_L clock_buffer_start (.A(clk), .Y(clock_0));"]
-    lines += [f"  BUFx2_ASAP7_75t_L clock_buffer_{n} (.A(clock_{n}), .Y(clock_{n + 1}));" for n in range(buffers)]
+    lines += ["  wire west_q, apb_q, clock_last;"] + [f"  wire clock_{n};" for n in range(buffers)]
+    row = ["clk"] + [f"clock_{n}" for n in range(buffers)] + ["clock_last"]
+    lines += [f"  BUFx2_ASAP7_75t_L clock_buffer_{n} (.A({net}), .Y({row[n + 1]}));" for n, net in enumerate(row[:-1])]
     lines += ["  DFFHQNx1_ASAP7_75t_L west (.CLK(clk), .D(est_in_valid), .QN(west_q));",
-              f"  DFFHQNx1_ASAP7_75t_L east (.CLK(clock_{buffers}), .D(west_q), .QN(est_out_valid));",
+              f"  DFFHQNx1_ASAP7_75t_L east (.CLK({east_clock}), .D(west_q), .QN(est_out_valid));",
               "  DFFHQNx1_ASAP7_75t_L apb (.CLK(apb_pclk), .D(apb_psel), .QN(apb_q));",
-              "  assign apb_pready = apb_q;", "endmodule", ""]
+              "  assign apb_pready = apb_q;"]
+    if memory_clock:
+        lines.append(f"  fakeregfile_32x46 memory (.wclk({memory_clock}), .rclk({memory_clock}), .wen_in(west_q), "
+                     ".ren_in(west_q));")
+    lines += ["endmodule", ""]
     return "\n".join(lines)
 
 
@@ -135,19 +141,45 @@ class FloorplanCheck(unittest.TestCase):
 
 
 class ClockReport(unittest.TestCase):
-    def test_skewed_tree_fails(self):
+    def report(self, text):
         with tempfile.TemporaryDirectory() as folder:
             netlist, layout = os.path.join(folder, "case.v"), os.path.join(folder, "case.def")
             with open(netlist, "w") as handle:
-                handle.write(skewed_netlist(10))
+                handle.write(text)
             placed = run(["openroad", "-no_init", "-exit", "tests/place_case.tcl"],
                          env=dict(os.environ, CASE_NETLIST=netlist, CASE_DEF=layout))
             self.assertEqual(placed.returncode, 0, placed.stdout + placed.stderr)
-            report = run(["openroad", "-no_init", "-exit", "scripts/clock_report.tcl"],
-                         env=dict(os.environ, CLOCK_DEF=layout))
+            return run(["openroad", "-no_init", "-exit", "scripts/clock_report.tcl"],
+                       env=dict(os.environ, CLOCK_DEF=layout))
+
+    def test_skewed_tree_fails(self):
+        report = self.report(clocked_netlist(10, "clock_last"))
         self.assertEqual(report.returncode, 1, report.stdout)
         self.assertRegex(report.stdout, r"spread of the west and east chain-port registers .* FAIL")
         self.assertIn("clock_report: FAIL", report.stdout)
+
+    def test_memory_on_the_register_tree_passes(self):
+        report = self.report(clocked_netlist(0, "clk", memory_clock="clk"))
+        self.assertEqual(report.returncode, 0, report.stdout)
+        self.assertRegex(report.stdout, r"memory clock memory/wclk .* within the registers")
+        self.assertIn("clk: 2 registers and 2 memory clock pins", report.stdout)
+        self.assertEqual(report.stdout.splitlines()[-1], "clock_report: pass")
+
+    def test_memory_behind_a_row_of_buffers_fails(self):
+        # Five buffers put the memory about 240 ps after the registers, past the skew limit and short of the
+        # insertion limit
+        report = self.report(clocked_netlist(4, "clk", memory_clock="clock_last"))
+        self.assertEqual(report.returncode, 1, report.stdout)
+        self.assertRegex(report.stdout, r"clk skew \(spread of register latencies\) .* ok")
+        self.assertRegex(report.stdout, r"memory clock memory/rclk .* ps past the latest register")
+        self.assertRegex(report.stdout, r"clk skew \(registers and memory clock pins\) .* FAIL")
+        self.assertEqual(report.stdout.splitlines()[-1], "clock_report: FAIL")
+
+    def test_memory_without_a_clock_fails(self):
+        report = self.report(clocked_netlist(0, "clk", memory_clock="est_in_side[0]"))
+        self.assertEqual(report.returncode, 1, report.stdout)
+        self.assertIn("FAIL: memory clock pin memory/wclk has no clock arrival", report.stdout)
+        self.assertEqual(report.stdout.splitlines()[-1], "clock_report: FAIL")
 
 
 class UnitCells(unittest.TestCase):

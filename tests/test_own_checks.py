@@ -203,19 +203,71 @@ def pair(tmp_path_factory):
 
 def test_flat_pair_passes_matching_views(pair, tmp_path):
     netlist_path, spef_path, views = pair
-    result = check("flat_pair", "--netlist", netlist_path, "--corner", "SS", spef_path, views["SS"],
-                   "--corner", "FF", spef_path, views["FF"], "--work", tmp_path)
+    result = check("flat_pair", "--netlist", netlist_path, "--lef", write(tmp_path / "adp.lef", abstract()),
+                   "--corner", "SS", spef_path, views["SS"], "--corner", "FF", spef_path, views["FF"],
+                   "--work", tmp_path)
     assert result.returncode == 0, result.stdout
+    for line in ("SS setup: 170 chain paths", "SS hold: 170 chain paths", "FF hold: 170 chain paths"):
+        assert line in result.stdout
     assert result.stdout.splitlines()[-1] == "PASS flat_pair"
 
 
 def test_flat_pair_fails_views_of_swapped_corners(pair, tmp_path):
     netlist_path, spef_path, views = pair
-    result = check("flat_pair", "--netlist", netlist_path, "--corner", "SS", spef_path, views["FF"],
-                   "--corner", "FF", spef_path, views["SS"], "--work", tmp_path)
+    result = check("flat_pair", "--netlist", netlist_path, "--lef", write(tmp_path / "adp.lef", abstract()),
+                   "--corner", "SS", spef_path, views["FF"], "--corner", "FF", spef_path, views["SS"],
+                   "--work", tmp_path)
     assert result.returncode == 1, result.stdout
     assert "SS setup est_in_valid: flat" in result.stdout
     assert result.stdout.splitlines()[-1] == "FAIL flat_pair"
+
+
+@pytest.mark.parametrize("old, new, count", [("est_in_side[19]", "spare_side", 169),
+                                             ("est_out_valid", "est_in_spare", 171)])
+def test_flat_pair_fails_chain_pins_other_than_the_lef(pair, tmp_path, old, new, count):
+    netlist_path, spef_path, views = pair
+    text = abstract().replace(f"PIN {old}", f"PIN {new}").replace(f"END {old}", f"END {new}")
+    result = check("flat_pair", "--netlist", netlist_path, "--lef", write(tmp_path / "changed.lef", text),
+                   "--corner", "SS", spef_path, views["SS"], "--work", tmp_path)
+    assert result.returncode == 1, result.stdout
+    assert f"found 170 west chain pins on u_east, the LEF has {count}" in result.stdout
+    assert result.stdout.splitlines()[-1] == "FAIL flat_pair"
+
+
+def group_end(text, start):
+    """Index just past the Liberty group whose header begins at start."""
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[index], 0)
+        if depth == 0:
+            return index + 1
+    raise ValueError("unclosed group")
+
+
+def test_flat_pair_fails_pin_without_a_path_in_the_view(pair, tmp_path):
+    netlist_path, spef_path, views = pair
+    text = views["SS"].read_text()
+    start = text.index('pin("est_in_valid")')
+    end = group_end(text, start)
+    pin = text[start:end]
+    while "timing()" in pin:
+        arc = pin.index("timing()")
+        pin = pin[:arc] + pin[group_end(pin, arc):]
+    view = write(tmp_path / "adp_SS.lib", text[:start] + pin + text[end:])
+    result = check("flat_pair", "--netlist", netlist_path, "--lef", write(tmp_path / "adp.lef", abstract()),
+                   "--corner", "SS", spef_path, view, "--work", tmp_path)
+    assert result.returncode == 1, result.stdout
+    assert "SS hold est_in_valid: no path" in result.stdout
+    assert "SS setup: 169 chain paths for the 170 west chain pins of the LEF" in result.stdout
+    assert result.stdout.splitlines()[-1] == "FAIL flat_pair"
+
+
+def test_flat_pair_fails_missing_lef(pair, tmp_path):
+    netlist_path, spef_path, views = pair
+    result = check("flat_pair", "--netlist", netlist_path, "--lef", tmp_path / "none.lef",
+                   "--corner", "SS", spef_path, views["SS"], "--work", tmp_path)
+    assert result.returncode == 1, result.stdout
+    assert "none.lef: missing" in result.stdout
 
 
 # SLVT share

@@ -1,20 +1,23 @@
 #!/usr/bin/env python3
 """Chain paths between two abutted adp copies, timed flat and with the macro's Liberty views.
 
-usage: flat_pair.py --netlist V --corner NAME SPEF LIB [--corner ...] [--work DIR]
+usage: flat_pair.py --netlist V --lef LEF --corner NAME SPEF LIB [--corner ...] [--work DIR]
 
 Each corner (SS, TT or FF) comes with the macro's SPEF and Liberty view of that corner. The flat run
 reads the macro's netlist for both copies with the kit's cells of the corner, each copy's SPEF by
 read_spef -path, and the nets that join the copies' ports stitched from the two halves. The other run
 takes the macro's view of the corner. Both read the same constraints with 5% OCV. Every path through a
 west chain pin of the east copy must meet setup and hold at every corner given, and its slack must
-agree within 10 ps between the two runs.
+agree within 10 ps between the two runs. The LEF abstract gives the west chain pins (est_in_*, pred_in_*):
+the east copy must have as many, and each must have a timed path in both runs.
 """
 import argparse
 import os
 import re
 import subprocess
 import sys
+
+from lef import LefError, read_macro
 
 TOLERANCE_PS = 10.0
 TIME_OUT_S = 1200
@@ -75,6 +78,15 @@ def read_port_nets(path):
         net["cap_lines"] = [[resolve(words[0]), words[-1]] for words in net["cap_lines"]]
         net["res_lines"] = [[resolve(words[0]), resolve(words[1]), words[2]] for words in net["res_lines"]]
     return units, nets
+
+
+def lef_chain_pins(path):
+    """Names of the west chain pins of the macro's LEF abstract."""
+    macro, _ = read_macro(path, "adp")
+    pins = sorted(name for name in macro["pins"] if re.match(r"(est|pred)_in_", name))
+    if not pins:
+        raise Unreadable(f"{path}: no west chain pin (est_in_*, pred_in_*)")
+    return pins
 
 
 def pair_connections():
@@ -139,7 +151,7 @@ def write_top_spef(macro_spef, out_path):
         handle.write("\n".join(lines) + "\n")
 
 
-def run_sta(env, log_path, out_path):
+def run_sta(env, log_path, out_path, chain_pins):
     """Slack by check and pin of one run; a flat run must have annotated every net it reaches in full."""
     if os.path.exists(out_path):
         os.remove(out_path)
@@ -151,7 +163,10 @@ def run_sta(env, log_path, out_path):
         except subprocess.TimeoutExpired:
             raise Unreadable(f"sta took over {TIME_OUT_S} s (log {log_path})")
     if result.returncode != 0:
-        raise Unreadable(f"sta exited with {result.returncode} (log {log_path})")
+        with open(log_path) as handle:
+            errors = [line.strip() for line in handle if line.startswith("Error")]
+        reason = f": {errors[-1]}" if errors else ""
+        raise Unreadable(f"sta exited with {result.returncode}{reason} (log {log_path})")
     if env["PAIR_MODE"] == "flat":
         with open(log_path) as handle:
             partial = re.findall(r"Found (\d+) partially unannotated drivers", handle.read())
@@ -164,14 +179,18 @@ def run_sta(env, log_path, out_path):
             if len(words) != 3:
                 raise Unreadable(f"{out_path}: unparsed line {line.strip()!r}")
             slacks[(words[0], words[1])] = None if words[2] == "none" else float(words[2])
-    if len(slacks) != 340:
-        raise Unreadable(f"{out_path}: {len(slacks)} results, not 340")
+    if len(slacks) != 2 * len(chain_pins):
+        raise Unreadable(f"{out_path}: {len(slacks)} results, not {2 * len(chain_pins)}")
+    stray = sorted({pin for _, pin in slacks} ^ set(chain_pins))
+    if stray:
+        raise Unreadable(f"{out_path}: chain pins of the netlist and the LEF differ in {', '.join(stray[:4])}")
     return slacks
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", required=True)
     parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "SPEF", "LIB"))
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "flat_pair"))
     args = parser.parse_args()
@@ -181,9 +200,10 @@ def main():
         for name, spef, lib in args.corner:
             if name not in ("SS", "TT", "FF"):
                 raise Unreadable(f"corner {name}: not SS, TT or FF")
-            for path in (args.netlist, spef, lib):
+            for path in (args.netlist, args.lef, spef, lib):
                 if not os.path.isfile(path):
                     raise Unreadable(f"{path}: missing")
+        chain_pins = lef_chain_pins(args.lef)
         for corner, spef, lib in args.corner:
             spef = os.path.abspath(spef)
             work = os.path.abspath(args.work)
@@ -194,12 +214,13 @@ def main():
                 out = os.path.join(work, f"{mode}_{corner}.txt")
                 env = {"PAIR_MODE": mode, "PAIR_CORNER": corner, "PAIR_NETLIST": os.path.abspath(args.netlist),
                        "PAIR_SPEF": spef, "PAIR_TOP_SPEF": top_spef, "PAIR_OUT": out,
-                       "PAIR_LIB": os.path.abspath(lib)}
-                results[mode] = run_sta(env, os.path.join(work, f"{mode}_{corner}.log"), out)
+                       "PAIR_LIB": os.path.abspath(lib), "PAIR_CHAIN_PINS": str(len(chain_pins))}
+                results[mode] = run_sta(env, os.path.join(work, f"{mode}_{corner}.log"), out, chain_pins)
 
             for check in ("setup", "hold"):
                 worst = {"flat": None, "views": None}
                 spread = 0.0
+                paths = 0
                 for key in sorted(results["flat"]):
                     if key[0] != check:
                         continue
@@ -208,6 +229,7 @@ def main():
                         print(f"{corner} {check} {key[1]}: no path (flat {flat}, views {views})")
                         findings += 1
                         continue
+                    paths += 1
                     for mode, slack in (("flat", flat), ("views", views)):
                         worst[mode] = slack if worst[mode] is None else min(worst[mode], slack)
                         if slack < 0:
@@ -218,9 +240,13 @@ def main():
                         print(f"{corner} {check} {key[1]}: flat {flat:.1f} ps, views {views:.1f} ps, "
                               f"{views - flat:+.1f} ps apart")
                         findings += 1
-                print(f"{corner} {check}: 170 chain paths, worst slack flat {worst['flat']} ps, "
+                print(f"{corner} {check}: {paths} chain paths, worst slack flat {worst['flat']} ps, "
                       f"views {worst['views']} ps, widest gap {spread:.1f} ps")
-    except (Unreadable, OSError, ValueError, IndexError, KeyError) as error:
+                if paths != len(chain_pins):
+                    print(f"{corner} {check}: {paths} chain paths for the {len(chain_pins)} west chain pins "
+                          f"of the LEF")
+                    findings += 1
+    except (Unreadable, LefError, OSError, ValueError, IndexError, KeyError) as error:
         print(f"can't run: {error}")
         findings += 1
     print(f"{'FAIL' if findings else 'PASS'} flat_pair")

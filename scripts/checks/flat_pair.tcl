@@ -1,6 +1,7 @@
 # Chain paths between two abutted adp copies at one corner, timed flat or with the macro's Liberty view.
 # Run from the repository's root by scripts/checks/flat_pair.py, which sets PAIR_MODE (flat or views),
-# PAIR_CORNER (SS, TT or FF), PAIR_NETLIST, PAIR_SPEF, PAIR_TOP_SPEF, PAIR_LIB and PAIR_OUT.
+# PAIR_CORNER (SS, TT or FF), PAIR_NETLIST, PAIR_SPEF, PAIR_TOP_SPEF, PAIR_LIB, PAIR_OUT and PAIR_CHAIN_PINS,
+# the number of west chain pins in the LEF abstract.
 source flow/settings.tcl
 set mode $::env(PAIR_MODE)
 set corner $::env(PAIR_CORNER)
@@ -28,7 +29,8 @@ read_sdc scripts/checks/adp_pair.sdc
 
 # Worst setup and hold slack through each west chain pin of the east copy
 set links [get_pins {u_east/est_in_* u_east/pred_in_*}]
-if {[llength $links] != 170} { error "found [llength $links] west chain pins on u_east, not 170" }
+set lef_pins $::env(PAIR_CHAIN_PINS)
+if {[llength $links] != $lef_pins} { error "found [llength $links] west chain pins on u_east, the LEF has $lef_pins" }
 set out [open $::env(PAIR_OUT) w]
 foreach {check delay} {setup max hold min} {
     foreach pin $links {
