@@ -1,4 +1,4 @@
-# Layout flow of adp, from synthesis through placement and a clock-tree trial.
+# Layout flow of adp, from synthesis to the routed macro, its GDS and the views for the top.
 # Each stage redoes its work when the contents of its inputs change (build/flow/*.stamp).
 
 SHELL := bash
@@ -26,7 +26,7 @@ FLOW_COMMON = flow/settings.tcl flow/lib.tcl constraints/func.sdc constraints/co
 RUN = run() { log=$$1; shift; start=$$SECONDS; "$$@" > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
               echo "$$log: $$((SECONDS - start)) s"; }; run
 
-.PHONY: all synth floorplan place cts grt route eco final gds picture views handoff signoff early clock-trial equiv test-checks clean FORCE
+.PHONY: all synth floorplan place cts grt route eco final gds picture views handoff signoff early clock-cts equiv test-checks clean FORCE
 all: cts
 
 $(FLOW_OUT):
@@ -69,7 +69,7 @@ $(FLOW_OUT)/3_3_place.checked: $(FLOW_OUT)/3_3_place.odb flow/check_placed.tcl c
 	@$(RUN) $(FLOW_OUT)/3_3_place_check.log $(LAYOUT) flow/check_placed.tcl
 	touch $@
 
-# Clock-tree trial
+# Clock tree
 cts: $(FLOW_OUT)/4_cts.odb
 
 $(eval $(call stage,4_cts,$(FLOW_OUT)/3_3_place.odb,cts))
@@ -108,7 +108,7 @@ doc/layout.png: $(FLOW_OUT)/6_final.odb scripts/layout_image.tcl
 	    IMAGE_PNG=$@ IMAGE_WIDTH=300 openroad -threads 1 -no_init -exit scripts/layout_image.tcl
 	@size=$$(stat -c %s $@); [ $$size -lt 204800 ] || { echo "$@: $$size bytes, over 200 KB"; rm -f $@; exit 1; }
 
-# Views for the top: LEF abstract, Liberty and SPEF at each corner, netlist, SDC of each mode
+# Views for the top: GDS, LEF abstract, Liberty and SPEF at each corner, netlist, SDC of each mode
 VIEWS_OUT := build/views
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
@@ -117,7 +117,7 @@ VIEW_FILES := $(VIEWS_OUT)/adp.lef $(VIEWS_OUT)/adp.v $(VIEW_MODES:%=$(VIEWS_OUT
 VIEW_INPUTS := $(FLOW_OUT)/6_final.odb flow/views.tcl $(FLOW_COMMON) constraints/shift.sdc
 export VIEWS_OUT
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(FLOW_OUT)/6_final.gds
 
 $(VIEWS_OUT)/sdc/func.sdc: constraints/func.sdc constraints/common.sdc constraints/shift.sdc
 	mkdir -p $(@D)
@@ -166,11 +166,12 @@ check-floorplan: $(FLOW_OUT)/3_3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --lef "$(KIT_LEFS)" \
 	    --floorplan $(FLOW_OUT)/2_3_pdn.def --placed $(FLOW_OUT)/3_3_place.def
 
-# Clock tree of the routed layout with its SS parasitics (clock-tree trial: make check-clock-trial)
+# Clock tree of the routed layout with its SS parasitics; make clock-cts reads the clock stage's layout
+# with estimated wires
 check-clock: $(FLOW_OUT)/6_final.odb $(VIEWS_OUT)/adp_ss.spef
 	CLOCK_DEF=$(FLOW_OUT)/6_final.def CLOCK_SPEF=$(VIEWS_OUT)/adp_ss.spef openroad -no_init -exit scripts/clock_report.tcl
 
-clock-trial: $(FLOW_OUT)/4_cts.odb
+clock-cts: $(FLOW_OUT)/4_cts.odb
 	CLOCK_DEF=$(FLOW_OUT)/4_cts.def openroad -no_init -exit scripts/clock_report.tcl
 
 # The project's own checks of the routed macro and its views (scripts/checks/README.rst)

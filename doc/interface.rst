@@ -248,4 +248,6 @@ Scan
 
 In the RTL ``scan_out`` is tied low. The layout flow stitches eight chains: chains 0 to 6 on ``clk``, chain 7 on
 ``apb_pclk``. With ``scan_mode`` high the resets come from the pins, and with ``scan_en`` high every clock gate is
-open and every chain shifts one bit a cycle from ``scan_in[i]`` to ``scan_out[i]``.
+open and every chain shifts one bit a cycle from ``scan_in[i]`` to ``scan_out[i]``. The kit's scan flip-flop has
+only an inverting output, so every register of a chain inverts the bit it passes on. The lengths, and which
+chains return their input inverted, are given in Foshan-ADP integration notes, Scan test.

@@ -1,4 +1,4 @@
-# Clock-tree trial: a BUFx12-class tree priced on M5, the memories hung on the register tree after it,
+# Clock tree: a BUFx12-class tree priced on M5, the memories hung on the register tree after it,
 # then timing repair against the propagated clocks
 source flow/settings.tcl
 source flow/lib.tcl

@@ -118,7 +118,7 @@ set repair_setup_margin 0.0
 set repair_hold_margin 10
 set repair_max_utilization 75
 
-# Clock tree trial
+# Clock tree
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_memory_buffer BUFx12_ASAP7_75t_L

@@ -89,9 +89,9 @@ It runs the model and check tests, the unit tests,
 the flow through placement with its gates, the equivalence check of the placed netlist against the RTL,
 `signoff run --early` on the placed layout and the floorplan check, and ends with a line `N passed, N failed`.
 
-Other targets: `make synth`, `make place`, `make cts` (clock-tree trial), `make route`, `make final`, `make gds`,
+Other targets: `make synth`, `make place`, `make cts` (the clock stage), `make route`, `make final`, `make gds`,
 `make views` (into build/views), `make handoff` (copies the committed views into views/), `make picture`,
-`make early`, `make equiv`, `make clock-trial`, and the own checks `make check-floorplan check-clock check-scan
+`make early`, `make equiv`, `make clock-cts` (clock figures after the clock stage), and the own checks `make check-floorplan check-clock check-scan
 check-reset check-flat check-inside check-slvt check-pins check-obstruction`.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and views, runs `signoff run signoff/adp.toml` in
