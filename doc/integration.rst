@@ -7,6 +7,9 @@ the estimate chain and offers empty beats on the prediction chain. Each copy tak
 fills the empty beats of its own slots with predictions, which leave the row at its east end. The ports and
 registers of one copy are given in Foshan-ADP interface.
 
+Figures of the layout are those of run 015, the signed-off layout (record "Run 15: fixed outline, hand-off views and
+the whole sign-off from a clean checkout"). Its views are the ones committed for the top.
+
 Row traffic
 -----------
 
@@ -27,17 +30,24 @@ The row must keep these rules.
      - A user that spreads further completes late, so its engine run and then its drain start late, and the tap
        would catch up with that drain and drop a later user as an overrun.
    * - One carrier's users start at least 8,300 cycles apart.
-     - The engine takes 8,248 cycles for a user.
+     - The engine takes 8,248 cycles for a user (sign-off bench of run 015).
    * - Each copy owns two of the sixteen slots (two bits set in SLOTMAP), and no two copies own the same slot.
      - Two slots drain a user's 1,024 result beats in 8,192 cycles, within one user period.
    * - The head drives the slot number (side[3:0], 0 to 15) and sets slot-valid (side[4]) on every empty beat it
        offers, so that every slot comes once in 16 cycles.
      - A copy fills an empty beat only when slot-valid is set and the slot is one of its own.
+   * - The head sends only empty beats (``pred_in_valid`` low) into the first copy.
+     - A valid beat is passed on and never filled, so its slot is lost to the row.
 
 The rate and span rules leave little freedom. A user's 1,023 gaps of at least eight cycles already span 8,184
 cycles, so there are only eight cycles of slack in a user, and in practice the head sends the carriers in a fixed
 rotation, one beat of each carrier in every eight cycles. The estimate chain then carries 8,192 beats in every
-8,300 cycles.
+8,300 cycles. With all sixteen slots owned, the prediction chain leaves the row with up to one result beat a cycle,
+and the receiver at the east end must take every beat. The estimates leave the east end unchanged, and the row
+needs nothing from them.
+
+A simple slot plan gives copy k the slots k and k + 8 (SLOTMAP = 2^k + 2^(k+8)), so that each copy sees one of its
+slots every eight cycles.
 
 Chain latency and gain
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -52,13 +62,137 @@ channel's level. A single path of amplitude 0.5 returns at about 8 LSB, and one 
 and it sees them with a resolution of 1/16 of full scale. Weak paths come back as a few LSB or as zero, so the
 estimates should reach the row at as high a level as their format allows.
 
+Configuration
+-------------
+
+Each copy is configured over its own APB slave (Foshan-ADP interface, APB). Written values reach the core by a
+handshake of about four ``apb_pclk`` and four ``clk`` cycles, and no register shows when the core has taken them,
+so the top waits a fixed time. A bring-up runs as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 44
+
+   * - Step
+     - Action
+     - Note
+   * - 1
+     - Start ``clk`` and ``apb_pclk`` with ``rst_n`` and ``apb_presetn`` low on every copy, and ``scan_en`` and
+       ``scan_mode`` low.
+     - The synchronizers need running clocks to release.
+   * - 2
+     - Release ``apb_presetn`` and ``rst_n`` of all eight copies.
+     - A copy still in core reset cuts both chains for every copy east of it.
+   * - 3
+     - From the third ``apb_pclk`` edge on, read INFO (0x14) for K_MAX.
+     - Accesses wait with ``apb_pready`` low before then.
+   * - 4
+     - Write CARRIER (0x00), then STEP (0x08) and KBINS (0x0C) if the reset values (2 and K_MAX) don't suit.
+     - A K outside 1 to K_MAX is refused with ``apb_pslverr``.
+   * - 5
+     - Write SLOTMAP (0x04) with the copy's two slots.
+     - SLOTMAP 0 after reset keeps the drain waiting.
+   * - 6
+     - Wait at least 100 ``apb_pclk`` cycles, then let the head send the first users.
+     - A write that meets a transfer in flight goes with the next one, and the wait covers that with a wide
+       margin.
+
+CARRIER is taken only between users, and a new carrier ID marks every stored bin stale, so it is written once at
+bring-up. STEP and K are taken when the engine starts a user. STATUS (0x10) counts users dropped by overrun (bits
+15:0) and as broken (bits 31:16). Both stay at zero in steady traffic. An overrun points to the rates or the slot
+plan, and a broken user to the order of the estimate beats. After a core reset alone the copy fetches its
+registers itself. After an APB reset the top writes steps 4 and 5 again.
+
 Abutment
 --------
 
-The copies are placed side by side in the same orientation (R0), so that the east chain pins of one copy meet the
-west chain pins of the next. The chain pins sit on M4 and M6 in the middle band of the outline, at identical
-offsets, layers and tracks on both edges, and no wire is needed between copies. The outline is 1.5 times as tall
-as it is wide. Clock, reset, APB and test pins are on the north edge on M5, with ``clk`` at its centre.
+Every copy is placed in orientation R0, the eight side by side with no gap, so that the east chain pins of one
+copy meet the west chain pins of the next and no wire is needed between copies. Any other orientation moves the
+chain pins off their partners, and a copy mirrored about the y axis also puts its M7 tracks half a pitch off the
+grid. The outline is 158.976 x 238.410 um, so copy k (0 at the west end) has its origin at (x0 + 158.976 k, y0),
+and the row is 1,271.808 um long.
+
+Pins
+~~~~
+
+The offsets below are from the copy's origin, in the LEF of run 015. Every signal pin is a single rectangle at the
+edge, 0.48 um long into the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 7 33 18
+
+   * - Pins, in order of increasing offset
+     - Edge
+     - Layer
+     - Centres (um)
+     - Pitch, width (um)
+   * - ``est_in_data[0]`` to ``[63]``, ``est_in_side[0]`` to ``[19]``, ``est_in_valid``
+     - west
+     - M4
+     - y = 102.876 to 135.132
+     - 0.384, 0.024
+   * - ``est_out_*``, as ``est_in_*``
+     - east
+     - M4
+     - y = 102.876 to 135.132
+     - 0.384, 0.024
+   * - ``pred_in_data[0]`` to ``[63]``, ``pred_in_side[0]`` to ``[19]``, ``pred_in_valid``
+     - west
+     - M6
+     - y = 102.864 to 135.120
+     - 0.384, 0.032
+   * - ``pred_out_*``, as ``pred_in_*``
+     - east
+     - M6
+     - y = 102.864 to 135.120
+     - 0.384, 0.032
+   * - ``apb_pslverr``, ``apb_pready``, ``apb_prdata[31]`` to ``[0]``
+     - north
+     - M5
+     - x = 41.580 to 57.420
+     - 0.48, 0.024
+   * - ``apb_pwdata[31]`` to ``[0]``
+     - north
+     - M5
+     - x = 57.900 to 72.780
+     - 0.48, 0.024
+   * - ``apb_paddr[7]`` to ``[0]``, ``apb_pwrite``, ``apb_penable``, ``apb_psel``, ``apb_presetn``
+     - north
+     - M5
+     - x = 73.260 to 78.540
+     - 0.48, 0.024
+   * - ``apb_pclk``, ``clk``, ``rst_n``
+     - north
+     - M5
+     - x = 79.020, 79.500, 79.980
+     - 0.48, 0.024
+   * - ``scan_en``, ``scan_mode``, ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
+     - north
+     - M5
+     - x = 80.460 to 88.620
+     - 0.48, 0.024
+   * - ``VSS``, ``VDD``
+     - inside
+     - M9
+     - see Power
+     -
+
+Each chain is one run of 85 pins. Estimate pin n (data bits 0 to 63, then side bits 0 to 19 as n = 64 to 83,
+then valid as n = 84) is centred at y = 102.876 + 0.384 n, and prediction pin n at y = 102.864 + 0.384 n, so the
+chain band spans y = 102.848 to 135.144 um. Every west pin has its east partner at exactly the same layer, shape
+and y (170 pairs, checked on the LEF of run 015), and ``clk`` sits at the centre of the north edge. The chain pins
+lie on the block's M4 and M6 tracks (0.048 um pitch from 0.012 um, and 0.064 um pitch from 0.016 um). With y0 a
+multiple of 0.192 um they also lie on the chip's tracks, if the chip keeps the kit's track offsets, where the head
+and the receiver connect to the row's end pins.
+
+The block's DRC checked one copy alone, on 77 of its 384 windows as the sign-off draws them (run 015). The seams
+between abutted copies are first checked by the top's DRC of the row.
+
+Layers and the reserved M7 tracks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The LEF draws obstruction over the whole outline on every layer from M1 to M9, pins excepted.
 
 .. list-table::
    :header-rows: 1
@@ -68,43 +202,222 @@ as it is wide. Clock, reset, APB and test pins are on the north edge on M5, with
      - Use over the row
    * - M1 to M6
      - The block's own signals, power rails and straps
-   * - M7
-     - Two tracks in three for the block, and one in three reserved for the top's buses that pass over the row
+   * - M7 (vertical)
+     - Two tracks in three for the block's signals and its 0.032 um straps, and one in three reserved for the
+       top's buses that pass over the row from north to south
    * - M8, M9
      - The block's power mesh, with the supply pins on M9
 
-The width is a multiple of 1.728 um (32 sites of 54 nm, 27 M7 tracks of 64 nm). The pattern of reserved tracks
-repeats every three tracks, so it repeats exactly from one copy to the next. Once the first copy's M7 tracks lie on
-the chip's M7 grid, the reserved tracks of all eight copies lie on one grid across the row. The block's layout holds
-no metal on a reserved track, but the LEF abstract draws the reserved tracks as obstruction like the rest of M7, so
-the top places its buses on them as pre-routed wires rather than by its router. The top
-connects its power grid to the supply pins on M9.
+The block's M7 tracks lie at x = 0.016 + 0.064 n um, with the kit's pitch of 0.064 um. The reserved ones are every
+third track counted from the west edge, the first at x = 0.016 um, so they lie at x = 0.016 + 0.192 m um (m = 0 to
+827, 828 in each copy and 6,624 over the row). The width is 828 periods of 0.192 um (92 x 1.728 um, where 1.728 um
+is 32 sites of 54 nm and 27 M7 tracks), so the pattern runs on unbroken from one copy to the next. The top places
+copy 0 so that x0 + 0.016 um falls on one of its own bus tracks, and then the reserved tracks of all eight copies
+lie on one grid. If the chip's M7 tracks start at 0.016 um from its origin, as the block's do, and its buses take
+every third track from there, x0 must be a multiple of 0.192 um. A multiple of 1.728 um also keeps the block's
+sites and north pins on the chip's grids.
+
+The layout of run 015 holds no M7 within 0.048 um of a reserved track's centre line, which is half the least M7
+width (0.032 um) plus the least spacing (0.032 um). Its 22,512 M7 shapes were checked against every reserved
+track. A bus of the top must therefore be a least-width M7 wire on the centre line, running over the full height.
+The LEF draws the reserved tracks as obstruction like the rest of M7, so the top's router must never route M7 over
+the row by itself. The top draws its buses as fixed pre-routed wires on the reserved centre lines and keeps them
+out of the router's search, and its DRC of those wires against the block must read the merged GDS rather than
+the abstract.
+
+Power
+-----
+
+The supply pins are 30 vertical M9 stripes in each copy, 1.6 um wide and running from y = 1.071 to 237.339 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Net
+     - Stripe j (j = 0 to 14), x range (um)
+     - Pitch
+   * - ``VSS``
+     - 2.28 + 10.8 j to 3.88 + 10.8 j
+     - 10.8 um, 15 stripes
+   * - ``VDD``
+     - 5.48 + 10.8 j to 7.08 + 10.8 j
+     - 10.8 um, 15 stripes
+
+The stripes are the block's M9 mesh (1.6 um straps, 1.6 um apart, 10.8 um pitch per net, the first centred 2.0 um
+from the core's corner at 1.08 um). Below them an M8 mesh of the same size and narrow M7 straps every 1.344 um
+carry the supply down to M5, M6 and the rails. The layout has no other M9.
+
+The width is not a whole number of 10.8 um, so the stripes do not continue one pitch across the row. At each seam
+the last VDD stripe of copy k (156.68 to 158.28 um) and the first VSS stripe of copy k + 1 (2.28 um into it) stand
+2.976 um apart, against 1.6 and 6.0 um inside a copy. The top's grid must follow each copy's own stripes. Because
+M9 is obstructed over the outline apart from the pins, and the pins stop 1.071 um short of the north and south
+edges, the top's router finds no way in. The top draws its straps over every stripe, at the same x and width and
+on the same net, as fixed special wires, and checks the joins on the merged GDS.
+
+IR drop
+~~~~~~~
+
+The specification's limit of 3% static IR drop per rail applies to the whole path from the chip's supply to the
+block's cells. That drop is the top's drop down to the block's M9 supply pins plus the block's own drop from the
+pins to its cells, and the block's sign-off measures only the second, with every one of the 30 stripes held at an
+ideal supply. The top must therefore feed every stripe of every copy and keep its own drop to them within what the
+block leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Rail
+     - Block, pins to cells (run 015)
+     - Left for the top (3% of 0.70 V is 21.0 mV)
+     - Worst point in the block
+   * - VDD
+     - 1.56% (10.9 mV)
+     - 1.44% (10.1 mV)
+     - delay-line register file (84.688, 9.648) um
+   * - VSS
+     - 1.34% (9.38 mV)
+     - 1.66% (11.6 mV)
+     - delay-line register file (84.688, 8.88) um
+
+One copy draws 66.0 mW at TT on the sign-off workload of run 015, so the row draws about 528 mW. Both figures are
+estimates, because the memories' power is only what their typical views state.
 
 Clocks and resets
 -----------------
 
+Both clocks enter each copy at its north edge on M5, and each copy builds its own trees below the pins. The
+figures of the table are those of the routed layout of run 015 at SS, from ``make check-clock``, where a latency is
+midway between a pin's early and late arrival.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 26 18 18 38
 
-   * - Clock
-     - Period
-     - Use
-   * - ``clk``
+   * - Figure (run 015, SS)
+     - ``clk``
+     - ``apb_pclk``
+     - Note
+   * - Period, functional mode
      - 941 ps
-     - Core and both chains
-   * - ``apb_pclk``
      - 5 ns
-     - APB slave, asynchronous to ``clk``
+     - The block is signed off at these and not faster. In shift mode both run at 10 ns.
+   * - Pin capacitance (SS model)
+     - 14.1 fF
+     - 6.1 fF
+     -
+   * - Registers
+     - 8,393
+     - 99
+     -
+   * - Latency at the registers
+     - 240.4 to 261.6 ps
+     - 108.5 to 110.6 ps
+     -
+   * - Late insertion delay
+     - 280.2 ps
+     - 121.2 ps
+     - Limit 350 ps
+   * - Skew over the registers
+     - 21.2 ps
+     - 2.2 ps
+     - Limit 80 ps
+   * - Latency at the 9 memory clock pins
+     - 258.9 to 277.7 ps
+     -
+     - Late 296.3 ps. Skew with the registers 37.3 ps.
+   * - Latency at the 170 chain-port registers
+     - 245.4 to 256.9 ps
+     -
+     - Spread 11.4 ps, limit 30 ps
 
-In shift mode both clocks run at 10 ns. ``scan_en`` and ``scan_mode`` must be held low in functional operation.
+The Liberty models also carry the insertion delay, as min and max clock-tree path arcs of ``clk`` and
+``apb_pclk``, for the top's clock tree to balance against.
 
-The chain paths between neighbouring copies are timed by the top with the Liberty models. The block repairs hold on
-its chain inputs assuming that the ``clk`` pins of neighbouring copies switch together, so any skew that the top
-adds between them must be checked for hold at FF.
+Between neighbouring copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each copy has a core reset (``rst_n``) and an APB reset (``apb_presetn``), and either can be asserted alone while
-the other domain runs on. Note that a copy in core reset cuts both chains, which affects the whole row east of it.
+The chain paths between copies run from an east port register of one copy to a west port register of the next.
+The block repairs hold on its chain inputs against a minimum input delay of -5 ps from the mean clock arrival at
+its registers. That figure is the neighbour's fastest clock-to-output (SDFHx1, LVT, 26.8
+ps at FF with the least slew and load) times the early derate of 0.95, less 30 ps by which the neighbour's port
+registers may be clocked ahead of its mean (26.8 x 0.95 - 30 = -4.5 ps). It holds when the ``clk`` pins of
+neighbouring copies switch together. The block's constraint leaves nothing for skew that the top adds between
+them, and any delay of the east copy's ``clk`` behind the west copy's comes straight off the chain's hold margin.
+
+The top must therefore deliver ``clk`` to the eight pins as one balanced group, and time the 170 chain paths of
+each seam with the Liberty models and its real clock arrivals, hold at FF and setup at SS. In run 015 two abutted
+copies with both ``clk`` pins fed from one point were timed flat and with the models (``make check-flat``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Chain paths (run 015)
+     - Worst slack, flat
+     - Worst slack, models
+     - Widest gap
+   * - Setup at SS
+     - 269.45 ps
+     - 268.79 ps
+     - 3.3 ps
+   * - Hold at TT
+     - 156.09 ps
+     - 156.08 ps
+     - 0.6 ps
+   * - Hold at FF
+     - 109.09 ps
+     - 109.03 ps
+     - 0.5 ps
+
+Skew that the top adds must stay well inside these slacks less its own margins, and only the top's timing of the
+row can show that.
+
+Resets and synchronizers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each copy has a core reset (``rst_n``) and an APB reset (``apb_presetn``). Each asserts asynchronously and is
+released through its own two-flop synchronizer, so the top may drive them from any domain as long as they are
+free of glitches. The block bounds each reset's paths from its pin by one period of that clock (941 ps and 5 ns)
+and cuts hold on them. The top owes them no timing. With ``scan_mode`` high the resets come
+straight from the pins, past the synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Synchronizer
+     - Clock
+     - Carries
+   * - ``u_rst_core``
+     - ``clk``
+     - Release of ``rst_n``
+   * - ``u_rst_apb``
+     - ``apb_pclk``
+     - Release of ``apb_presetn``
+   * - ``u_cfg.u_core_side.u_sync_request``
+     - ``clk``
+     - Request of a configuration transfer, which qualifies the 28-bit held word of CARRIER, SLOTMAP, STEP and K
+   * - ``u_cfg.u_apb_side.u_sync_acknowledge``
+     - ``apb_pclk``
+     - Its acknowledge
+   * - ``u_cfg.u_apb_side.u_sync_reload``
+     - ``apb_pclk``
+     - The core's reload request after a core reset
+   * - ``u_cfg.u_apb_side.u_sync_status_request``
+     - ``apb_pclk``
+     - Request of the status return, which qualifies the 32-bit held word of the two drop counts
+   * - ``u_cfg.u_core_side.u_sync_status_acknowledge``
+     - ``clk``
+     - Its acknowledge
+
+The held words cross without synchronizers and are bounded to one ``clk`` period (941 ps) in both directions,
+with hold cut, so each word settles before its qualifier arrives. The Liberty models hold no arc between the two
+clocks, and the top declares ``clk`` and ``apb_pclk`` asynchronous to each other.
+
+Either reset can be asserted alone while the other domain runs on. Note that a copy in core reset cuts both chains,
+which affects the whole row east of it.
 
 .. list-table::
    :header-rows: 1
@@ -134,10 +447,10 @@ the other domain runs on. Note that a copy in core reset cuts both chains, which
 Hand-off views
 --------------
 
-``make views`` builds the views for the top from the routed database into ``build/views``. The LEF abstract,
-the Liberty models and the SDC files are committed in ``views/`` (``make handoff`` copies them there), and the
-sign-off compares them with each fresh build. The GDS, the netlist and the SPEF stay in the build: ``make gds
-views`` makes them from a clean checkout.
+``make views`` builds the views for the top from the routed database into ``build/views``, and ``make gds views``
+makes them from a clean checkout. The LEF abstract, the Liberty models and the SDC files are committed in
+``views/`` (``make handoff`` copies them there), and the sign-off compares them with each fresh build. The GDS, the
+netlist and the SPEF stay in the build.
 
 .. list-table::
    :header-rows: 1
@@ -146,28 +459,188 @@ views`` makes them from a clean checkout.
    * - View
      - Contents
    * - GDS
-     - The layout with the kit's standard cells merged in. The kit has no layout of its SRAM macros, so the GDS
-       cannot contain them.
-   * - LEF
-     - The abstract with outline, pins and obstruction. On M7 the obstruction covers the whole outline, the
-       reserved tracks included, so that the top's router takes no M7 track over the block by itself.
-   * - Liberty
-     - Timing models at SS (0.63 V, 100 °C), TT and FF
-   * - Netlist
+     - The layout with the kit's standard cells merged in. The kit has no layout of its SRAM macros, so their cells
+       stand empty and the top merges its own memory layouts into them.
+   * - LEF (``adp.lef``)
+     - The abstract with outline, pins and obstruction on M1 to M9 over the whole outline, the reserved M7 tracks
+       included
+   * - Liberty (``adp_ss.lib``, ``adp_tt.lib``, ``adp_ff.lib``)
+     - Timing models at SS (0.63 V, 100 °C), TT (0.70 V, 25 °C) and FF (0.77 V, 0 °C), functional mode
+   * - Netlist (``adp.v``)
      - The routed netlist with the scan chains stitched
    * - SPEF
-     - Parasitics extracted from the routed layout
-   * - SDC
+     - Parasitics extracted from the routed layout at each corner
+   * - SDC (``adp_func.sdc``, ``adp_shift.sdc``)
      - The constraints of the functional and shift modes
 
-The kit's SRAMs have a typical view only, which the block's timing covers with a derate. No port path passes
-through an SRAM, so the port timing in the Liberty models does not rest on that view.
+Each Liberty model is written in a session of its own, with that corner's libraries alone, the layout's
+parasitics at that corner and the functional constraints without ``set_driving_cell``, so that the clock port's
+driver is not counted into every arc. The models' area attribute (19,708 um^2) is not the outline, which the top
+takes from the LEF (37,902 um^2).
 
-IR drop
--------
+Timing models
+~~~~~~~~~~~~~
 
-The specification's limit of 3% static IR drop per rail applies to the whole path from the chip's supply to the
-block's cells. That drop is the top's drop down to the block's M9 supply pins plus the block's own drop from the
-pins to its cells, and the block's sign-off measures only the second. The top must therefore keep its own drop to
-the pins of every copy within what the block's measured figure leaves of the 3%. The block's figure is in its
-sign-off report: 1.56% on VDD and 1.34% on VSS in run 015, which leaves the top about 1.4% of the 3%.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Pins
+     - Arcs in the Liberty models
+   * - Chain inputs
+     - Setup and hold to ``clk``
+   * - Chain outputs
+     - From ``clk``
+   * - APB inputs
+     - Setup and hold to ``apb_pclk``
+   * - ``apb_prdata``
+     - From ``apb_pclk``, and combinational from ``apb_paddr``
+   * - ``apb_pslverr``
+     - Combinational from ``apb_paddr``, ``apb_pwdata``, ``apb_psel``, ``apb_penable`` and ``apb_pwrite``
+   * - ``apb_pready``
+     - From ``apb_pclk``
+   * - ``rst_n``, ``apb_presetn``
+     - Setup only, from the bound of one period
+   * - ``clk``, ``apb_pclk``
+     - Minimum period, pulse width, and min and max clock-tree path
+   * - ``scan_out``
+     - From ``clk`` (0 to 6) and ``apb_pclk`` (7), although the functional mode cuts them. The top cuts them too.
+   * - ``scan_en``, ``scan_mode``, ``scan_in``
+     - None, since the functional mode holds them at 0
+
+The APB read and error responses pass through the copy combinationally. The block's constraints assume that the
+APB inputs arrive 2.2 ns after the ``apb_pclk`` edge and that the outputs are needed 2.2 ns before the next one,
+and the top times its APB paths through the copy with the models. The models hold no shift-mode timing, so the
+top's test pins keep to the budgets of the shift mode (see Scan test).
+
+The SDC files are the block's own constraints. Their port delays refer to an internal register's clock pin near
+the mean clock arrival, so they serve to time the block with its netlist and SPEF. The top times the row with the
+models under its own constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Functional mode
+     - Shift mode
+   * - Clocks
+     - ``clk`` 941 ps, ``apb_pclk`` 5 ns
+     - Both 10 ns
+   * - Uncertainty
+     - 28 ps setup, 8 ps hold
+     - As functional
+   * - Test pins
+     - ``scan_en``, ``scan_mode`` and ``scan_in`` at 0
+     - ``scan_en`` and ``scan_mode`` at 1
+   * - Chain ports on ``clk``
+     - Inputs 330 ps max and -5 ps min, outputs 330 ps max and 0 min, from the mean clock arrival. Outputs load
+       4 fF.
+     - 3 ns max and 0 min on both sides. Outputs load 10 fF.
+   * - APB ports on ``apb_pclk``
+     - 2.2 ns max and 0 min on both sides
+     - 3 ns max and 0 min on both sides
+   * - Scan ports
+     - ``scan_out`` cut
+     - ``scan_in[0:6]``, ``scan_out[0:6]``, ``scan_en``, ``scan_mode`` on ``clk``, and ``scan_in[7]``,
+       ``scan_out[7]`` on ``apb_pclk``, 3 ns max and 0 min
+   * - Resets
+     - Bound of one period from the pin, hold cut
+     - Bound of 3 ns plus one period, hold cut
+   * - Crossings
+     - 941 ps both ways, hold cut
+     - As functional
+   * - Drivers and loads
+     - BUFx4 on every input, 10 fF on every other output
+     - As functional
+   * - On-chip variation
+     - 5% on every cell and net, early and late
+     - As functional
+   * - Memories
+     - Cell delays 0.90 early and 1.10 late
+     - As functional
+
+The flat timing of two abutted copies in run 015 applied 5% OCV to cells, nets and the models alike and agreed
+within 3.3 ps, so the top derates the models as it derates its own cells.
+
+The kit's memories have a typical timing view only, which is read at every corner, and the block's constraints
+derate their cell delays by 10% either way. No port path passes through a memory. A trace of the routed netlist of
+run 015 finds every path from an input pin ending at a flip-flop, a clock gate or an output pin, and every path to
+an output pin starting at a flip-flop or an input pin. The port arcs of the models therefore do not rest on the
+memories' views. The block's own paths into and out of the memories, its power and its drop near them do, and
+they remain estimates.
+
+Scan test
+---------
+
+The layout flow stitches eight chains, each from ``scan_in[i]`` to ``scan_out[i]``, with no chain mixing clocks.
+To shift, the top holds ``scan_mode`` and ``scan_en`` high and runs both clocks. With ``scan_en`` high every clock
+gate is open, and with ``scan_mode`` high the resets come from the pins. In run 015 every chain shifted random bits
+through at 10 ns on both clocks, with both resets held high (``make check-scan``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 18 16 38
+
+   * - Chain (run 015)
+     - Clock
+     - Registers
+     - Inverts
+     - Lockup latches
+   * - 0
+     - ``clk``
+     - 1,198
+     - no
+     - 4
+   * - 1
+     - ``clk``
+     - 1,199
+     - yes
+     - 4
+   * - 2
+     - ``clk``
+     - 1,199
+     - yes
+     - 4
+   * - 3
+     - ``clk``
+     - 1,198
+     - no
+     - 4
+   * - 4
+     - ``clk``
+     - 1,199
+     - yes
+     - 3
+   * - 5
+     - ``clk``
+     - 1,199
+     - yes
+     - 3
+   * - 6
+     - ``clk``
+     - 1,199
+     - yes
+     - 1
+   * - 7
+     - ``apb_pclk``
+     - 97
+     - yes
+     - 1
+
+Every scan register is an SDFH cell (8,468 SDFHx1, 14 SDFHx2 and 6 SDFHx3), which in ASAP7 has only a QN output,
+and each register feeds its QN to the next one's SI. Each register therefore inverts, and a chain of odd length
+returns its input inverted at ``scan_out``. The top's test patterns must model this, register by register. The
+chain order is in the flow's chain list (``build/flow/3_2_scan_chains.txt``) and in the stitched netlist.
+
+A chain is ordered by clock net, and where it passes from one clock net to the next (the free tree and the trees
+of the clock gates of the engine, selector, predictor and reconstruction, or on chain 7 the free ``apb_pclk``
+tree and the APB registers' gate) a lockup latch (DLLx1) stands between the two registers. The latch is clocked
+by the launching register's clock and is open while that clock is low, so the next register sees the bit half a
+cycle later. There are 24 such latches. The five first stages of the configuration synchronizers are on chains
+but never at a chain's end. The four flip-flops of the two reset synchronizers are on no chain.
+
+The shift mode's constraints time every test pin 3 ns from the edge of its own clock at 10 ns, and run 015 met them
+with 4.82 ns of setup slack at SS. The top's test timing must keep to those budgets. No constraint of the block
+times capture with ``scan_mode`` high, and the equivalence check compared with ``scan_en`` and ``scan_mode`` at 0,
+so the top's test flow must check capture itself.
