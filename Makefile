@@ -200,6 +200,11 @@ check-pins: $(VIEWS_OUT)/adp.lef
 check-obstruction: $(VIEWS_OUT)/adp.lef $(FLOW_OUT)/6_final.gds
 	$(CHECKS)/m7_reserve.py $< --gds $(FLOW_OUT)/6_final.gds
 
+# Worst slack by path class at SS and FF, both modes, and the hold buffers by unit
+check-paths: $(VIEWS_OUT)/adp.v $(VIEWS_OUT)/adp_ss.spef $(VIEWS_OUT)/adp_ff.spef constraints/func.sdc constraints/shift.sdc
+	$(CHECKS)/path_classes.py --netlist $(VIEWS_OUT)/adp.v --spef-ss $(VIEWS_OUT)/adp_ss.spef \
+	    --spef-ff $(VIEWS_OUT)/adp_ff.spef --func-sdc constraints/func.sdc --shift-sdc constraints/shift.sdc
+
 # Equivalence of the placed netlist, scan stitched, with the RTL
 EQUIV_DIR := $(FLOW_OUT)/equiv
 
