@@ -122,9 +122,10 @@ testbench, Runs) and make targets.
      - The south engine is about 275 um of wire from the north clock pin, which takes about 295 ps of the 350 ps
        insertion limit, and a bank mirrored about the X axis adds about 60 ps.
      - minor
-     - Macros are placed R0 or MY only, the clock gates sit on the trunk, and the clock tree is tried on the first
-       placement.
-     - The clock-tree trial's report (``make clock-trial``): insertion 305 ps, skew 26 ps.
+     - Macros are placed R0 or MY only, the clock gates hang on the free tree near their units, and the clock
+       stage's figures are read on every placement.
+     - ``make check-clock`` on the routed layout (run 15): insertion 280 ps, skew 21 ps over the registers and
+       37 ps with the memory clock pins.
    * - R16
      - K was both a synthesis size and a register, so a test at K = 16 could not run if synthesis settled at 14.
        The cell estimate also left out the stored predictions.
@@ -200,3 +201,54 @@ The reference model's grid check, run on the fixed plan, found one more fault in
        specification, Why in place is safe).
      - The model's grid check over row sets that include a single row 31, at depths 16, 20 and 24, and every
        testbench user.
+
+Reading run 15's sign-off reports and own checks for closure raised six more items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or why none
+     - Covered by
+   * - C1
+     - The clock report judged insertion and skew over the flip-flops alone. The eight memories' clock pins, which
+       hang on buffers of their own, were printed but held to no limit, although the grid read depends on them.
+     - serious
+     - The report gives each memory clock pin's latency beside the registers' range and holds the registers and
+       memory pins together to the insertion limit (350 ps) and the skew limit (80 ps). No pin was outside, so
+       the tree was left as built.
+     - ``make check-clock``, and its test with a memory far off the registers, which fails.
+   * - C2
+     - The record of the equivalence step gave a pass without the number of compare points proven, and the 957
+       of 26,922 points that sign-off's RTL check leaves to random simulation were not located.
+     - minor
+     - The step's result is recorded with its compare points (all 1,458 proven, none undecided), and an undecided
+       point is stated to fail the step. The 957 points are located by unit, with the reason they stay unproven.
+     - ``make equiv``; the closure record, Equivalence.
+   * - C3
+     - The flat-pair check printed its path count as fixed text, so a lost chain pin would not have shown.
+     - minor
+     - The check counts the paths it times and fails when the count differs from the chain pins in the LEF.
+     - ``make check-flat``, and its test with a LEF that lists one pin more, which fails.
+   * - C4
+     - The clock stage was still called a trial in the flow, the make targets and the README.
+     - minor
+     - It is named as the production clock stage, and the trees as built are described (Foshan-ADP plan and
+       specification, Clock trees).
+     - ``make cts`` and ``make clock-cts``.
+   * - C5
+     - The four risks of the requirements had no measured figures.
+     - minor
+     - Each risk is given with the figure of the signed-off run and what limits it (Foshan-ADP plan and
+       specification, Risks).
+     - ``make check-paths``, ``make check-clock`` and the bench runs named there.
+   * - C6
+     - The sign-off record gave the worst slack of the whole block only, so the top-level team could not see
+       where the margin is thin.
+     - minor
+     - The closure record gives the worst setup slack at SS and hold slack at FF of each path class, and the hold
+       buffers that repair added, by unit.
+     - ``make check-paths``.

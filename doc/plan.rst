@@ -316,9 +316,68 @@ synchronous reset, since ASAP7's scan flops have no reset pin. A reset alone doe
 - APB reset: registers to their reset values, ``apb_pready`` low while the synchronized reset is asserted, then one
   transfer of every register. The core runs on.
 
-Clock gates stop the engine, the selector, the predictor and the APB registers while they are idle. In ``shift``,
-``scan_en`` opens every gate and ``scan_mode`` takes the resets from the pins. Core chains run on ``clk`` and the
-APB chain on ``apb_pclk``, and no chain ends on a synchronizer's first stage.
+Clock gates stop the engine, the selector, the predictor, the reconstruction table and the APB registers while
+they are idle. In ``shift``, ``scan_en`` opens every gate and ``scan_mode`` takes the resets from the pins. Core
+chains run on ``clk`` and the APB chain on ``apb_pclk``, and no chain ends on a synchronizer's first stage.
+
+Clock trees
+~~~~~~~~~~~
+
+The clock stage (``make cts``) builds the production trees. Both clocks enter on the north edge on M5, ``clk`` at
+the centre of the edge (x = 79.5 um). The ``clk`` pin drives a single wire, the trunk, down to the root buffer
+(BUFx16f), which is placed at the centre of the registers at about (76.3, 144.7) um, so the trunk is about 94 um
+long. From the root, seven BUFx16f and BUFx12 branches fan out over the die, and the registers sit six to eight
+cells below the pin. The tree builder prices clock wires on M5 and aims at 25 ps of skew.
+
+The RTL instantiates five clock gates (ICGx1). Each is placed in its unit's region and hangs on a leaf of the free
+tree, and each drives a subtree of its own:
+
+==============  ========  =============  ==========================  ==================
+gate            clock     clock pins     memory clock pins           tree buffers
+==============  ========  =============  ==========================  ==================
+(free)          clk       1,297          7 (grid, state, index)      84
+``u_engine``    clk       3,747          2 (delay line rclk, wclk)   147
+``u_select``    clk       1,467                                      36
+``u_predict``   clk       1,307                                      37
+``u_recon``     clk       598                                        19
+(free)          apb_pclk  72                                         24
+``u_apb``       apb_pclk  28                                         1
+==============  ========  =============  ==========================  ==================
+
+The clock pins count the flip-flops and the scan chains' lockup latches (8,393 flip-flops and 23 latches on
+``clk``, 99 and 1 on ``apb_pclk``), from the routed netlist of run 15.
+
+The tree builder would put the memories on a tree of their own, which clocks them well ahead of the registers.
+The clock stage therefore takes the memories' clock pins off before it builds the tree, and afterwards gives each
+memory a BUFx12 of its own (``clkbuf_memory_0`` to ``_7``) placed at the middle of its clock pins and fed from the
+net that feeds the nearest leaf buffer. A memory is then clocked with the registers around it rather than at the
+end of a long leaf wire. The four grid banks' buffers stand at the banks' pin edges, the state and index memories'
+buffers near the north edge, and the delay line's buffer beside the register file in the engine.
+
+``apb_pclk`` has a small tree of its own near the north edge, with the root at about (53.8, 230.9) um. Neither
+clock crosses into the other's tree.
+
+The figures of the routed layout at SS, measured by ``make check-clock`` on run 15's layout, with the limits of
+``flow/settings.tcl``:
+
+====================================================  ==================  ========
+figure                                                run 15              limit
+====================================================  ==================  ========
+``clk`` registers, latency                            240.4 to 261.6 ps
+``clk`` memory clock pins, latency                    258.9 to 277.7 ps
+``clk`` insertion delay (late), memories included     296.3 ps            350 ps
+``clk`` insertion delay (late), registers             280.2 ps            350 ps
+``clk`` skew, registers                               21.2 ps             80 ps
+``clk`` skew, registers and memory clock pins         37.3 ps             80 ps
+chain-port registers, spread                          11.4 ps             30 ps
+``apb_pclk`` registers, latency                       108.5 to 110.6 ps
+``apb_pclk`` insertion delay (late)                   121.2 ps            350 ps
+``apb_pclk`` skew                                     2.2 ps              80 ps
+====================================================  ==================  ========
+
+The memory clock pins arrive up to 16 ps after the latest register. A later memory clock takes from the hold
+margin at the memory's inputs and from the setup margin of its read data, which the grid read pays for. Both are
+given by path class in the record of each sign-off run.
 
 Sizes and margins
 -----------------
@@ -340,6 +399,48 @@ Floorplan area
 Clock insertion
   The south engine lies about 275 um of wire from the north pin, about 295 ps of the 350 ps limit with a BUFx12
   tree on M5, so macros stay R0 or MY and the clock gates sit on the trunk.
+
+Risks
+-----
+
+The requirements name four risks. Each is closed by a figure of the signed-off layout of run 15, setup at SS and
+hold at FF with 5% OCV, from ``make check-paths`` unless another source is named.
+
+Chains across the width
+  Both chains cross the full 159 um between the SRAM columns in the middle band, under M7 of which the block
+  keeps two tracks in three. Every chain bit is registered at the west pin, in the middle and before the east pin,
+  so no wire runs from pin to pin in one cycle. The chain-port class has +157.6 ps of setup (``u_est.out_data[3]``
+  to ``est_out_data[3]``, against 330 ps of output budget) and +19.9 ps of hold (``est_in_side[8]`` into its west
+  register, against the -5 ps minimum input delay), and the chain registers inside have +244.6 ps and +23.1 ps.
+  Two abutted copies timed flat give +269.5 ps of setup at SS and +109.1 ps of hold at FF on the 170 chain paths
+  (``make check-flat``). Global routing left no edge over capacity (no congestion report was written), detailed
+  routing ended with no violation, and signals use 16,136 um of M7 in all, about 4% of the block's own M7 tracks.
+  The layout holds no M7 within a reserved track's wire and spacing (``make check-obstruction``). What limits the
+  chains is hold at the west pins, which the hold buffers in front of the chain registers (452 of them) pay for.
+
+Grid read through the bank muxes
+  The grid banks' read data come 218 ps after the clock in the typical view (240 ps with the late derate of 1.10)
+  and pass the bank mux into
+  the engine's read register (``u_grid.eng_rd_word``), and the butterflies take that register a cycle later. The
+  read data have +438.7 ps of setup there and the drain's reads +361.2 ps, and the bank select
+  (``engine_bank_last`` to ``eng_rd_word``) has +299.7 ps. The grid read class holds +212.8 ps of hold. The
+  registered read word is what makes this margin, so the risk rests only on the memories' typical view.
+
+Single-cycle sorter
+  The sorter takes one bin a cycle. The incoming key fans out to all 16 entries (``K_MAX``), and the 35-bit
+  compares are registered (``above_q``) ahead of the shift stage. The sorter class has +39.2 ps of setup, on
+  ``u_select.key_index[0]`` to ``u_select.u_sorter.above_q[3]``, which is the key's fan-out to the compares, and
+  +16.9 ps of hold. The selector's power stage before it has +25.7 ps.
+
+Fixed chain latency
+  Every beat leaves each copy exactly three cycles after it enters, on both chains. The testbench checks this on
+  every beat of every run, and all twelve runs pass in sign-off's bench. The three registers of each chain bit
+  are in ``adp_chain``, and the prediction chain's slot insert only chooses what the east register takes, so it
+  adds no register to the path.
+
+The thinnest setup margins of the block are elsewhere: the FFT stages (+14.2 ps, stage 3's constant multiply),
+the predictor's MAC (+22.5 ps) and the selector's power stage (+25.7 ps). The closure record of each sign-off run
+gives every class with its worst path.
 
 RTL freeze and outline
 ----------------------
@@ -394,7 +495,7 @@ Every fakeram has its pins on one long side on M4, so each macro faces the logic
 MY on the west side. Macros sit flush with the core edge, and a channel between macros is either wide enough for
 tapped rows (14 um) or kept free of cells. The chain band crosses the middle, where no SRAM blocks M2 to M4, and the
 chain pins sit there on M4 and M6 at the same offsets, layers and tracks on both edges. Clock, resets, APB and test
-pins are on the north edge on M5, with ``clk`` at its centre. Signals route on M1 to M7, and one M7 track in three
+pins are on the north edge on M5, with ``clk`` at its centre. Signals route on M2 to M7, and one M7 track in three
 belongs to the top. The power grid uses M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh with the supply
 pins on M9.
 
