@@ -147,7 +147,8 @@ views/%: $(VIEWS_OUT)/%
 	cp $< $@
 
 # Sign-off: everything from the RTL to GDS and views, the sign-off run in full, then every check of the
-# project's own (targets check-*) and the tests of the checks. Each part runs even if one before failed.
+# project's own (targets check-*), the equivalence of the placed netlist and the tests of the checks. Each
+# part runs even if one before failed.
 CHECK_TARGETS = $(sort $(shell sed -n 's/^\(check-[A-Za-z0-9_-]*\):.*/\1/p' $(MAKEFILE_LIST)))
 .PHONY: $(CHECK_TARGETS)
 SIGNOFF_CORES := 8
@@ -155,7 +156,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: $(FLOW_OUT)/6_final.gds views
 	status=0; signoff run signoff/adp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	for target in $(CHECK_TARGETS) test-checks; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	for target in $(CHECK_TARGETS) equiv test-checks; do $(MAKE) --no-print-directory $$target || status=1; done; \
 	exit $$status
 
 # Checks
