@@ -7,15 +7,9 @@ import pytest
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 CHECKS = ROOT / "scripts" / "checks"
-PORTS = [("input", "clk", 1), ("input", "rst_n", 1), ("input", "apb_pclk", 1), ("input", "apb_presetn", 1),
-         ("input", "apb_paddr", 8), ("input", "apb_psel", 1), ("input", "apb_penable", 1), ("input", "apb_pwrite", 1),
-         ("input", "apb_pwdata", 32), ("output", "apb_prdata", 32), ("output", "apb_pready", 1),
-         ("output", "apb_pslverr", 1), ("input", "est_in_valid", 1), ("input", "est_in_data", 64),
-         ("input", "est_in_side", 20), ("output", "est_out_valid", 1), ("output", "est_out_data", 64),
-         ("output", "est_out_side", 20), ("input", "pred_in_valid", 1), ("input", "pred_in_data", 64),
-         ("input", "pred_in_side", 20), ("output", "pred_out_valid", 1), ("output", "pred_out_data", 64),
-         ("output", "pred_out_side", 20), ("input", "scan_en", 1), ("input", "scan_mode", 1),
-         ("input", "scan_in", 8), ("output", "scan_out", 8)]
+sys.path.insert(0, str(pathlib.Path(__file__).parent))
+from test_checks import PORTS  # noqa: E402
+
 CHAIN_BITS = [name if width == 1 else f"{name}[{bit}]" for _, name, width in PORTS
               if name.startswith("est_in_") or name.startswith("pred_in_") for bit in range(width)]
 
