@@ -6,7 +6,7 @@ strongest bins, runs a fourth-order NLMS predictor on each, and transforms the p
 west-to-east prediction chain. It is one ASAP7 hard macro at 1.0625 GHz (941 ps) with eight SRAM macros, and
 eight copies stand abutted in a row of the baseband SoC.
 
-![Routed layout of one copy, run 015](doc/layout.png)
+![Routed layout of one copy, run 016 (the same layout as run 015)](doc/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), what is seen at the ports and registers is in
 [doc/interface.rst](doc/interface.rst), the row's duties in [doc/integration.rst](doc/integration.rst) and the
@@ -14,37 +14,42 @@ design review in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-Figures from run 015 (the table and the record of run 15 in runs/): the whole sign-off,
-`make signoff` on a clean clone of commit 3e9db89, which rebuilt every result from synthesis to GDS and views and
-ran `signoff run signoff/adp.toml` in full and the project's own checks. Figures that rest on the SRAMs'
+Figures from run 016 (the table and the record of run 16 in runs/): `make signoff` on a clean clone of commit
+5824e6d with an empty build folder, which rebuilt every result from synthesis to GDS and views, ran
+`signoff run signoff/adp.toml` in full against the locked limits with the outline goal, then every own check, the
+equivalence step and the checks' tests. The layout is the same as run 015's. Figures that rest on the SRAMs'
 typical-only models are estimates, as sign-off notes.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, setup at SS, 5% OCV | 941 ps, slack >= 0 | +20.3 ps (+13.8 ps in the router's own report) | sign-off slack |
+| core clock, setup at SS, 5% OCV | 941 ps, slack >= 0 | +20.3 ps | sign-off slack |
 | hold at FF | slack >= 0 | +10.1 ps | sign-off slack |
-| clock insertion | <= 350 ps | 280 ps latest, 240 to 262 ps at the registers | make check-clock |
-| clock skew | <= 80 ps | 21 ps (clk), 2 ps (apb_pclk) | make check-clock |
+| thinnest path classes, setup at SS | slack >= 0 | FFT +14.2 ps, MAC +22.5 ps, power +25.7 ps, sorter +39.2 ps | make check-paths |
+| outline | die area <= 37,902 um^2 | 158.976 x 238.410 um, 37,901 um^2 | sign-off goals |
+| clock insertion | <= 350 ps | 280 ps at the registers, 296 ps at the memory clock pins | make check-clock |
+| clock skew | <= 80 ps | 21 ps over the registers, 37 ps with the memory clock pins (clk); 2 ps (apb_pclk) | make check-clock |
 | chain-port registers | within 30 ps | 11.4 ps; sign-off port skew 12.7 ps | make check-clock, sign-off clocks |
 | SLVT share | <= 35% of cells | 5.6% | make check-slvt |
 | starting utilization | 53% | 52.3% on the scan netlist, 54.2% final | make check-floorplan, sign-off placement |
 | static IR drop | <= 3% per rail | 1.56% VDD, 1.34% VSS | sign-off ir |
 | DRC, LVS | clean | clean | sign-off drc, lvs |
 | user period | <= 8,300 cycles | 8,248 | sign-off bench (workload) |
-| two abutted copies, flat against models | within 10 ps, setup and hold met | widest gap 3.3 ps; worst slack +109 ps (FF hold) | make check-flat |
+| two abutted copies, flat against models | within 10 ps, setup and hold met | widest gap 3.3 ps over 170 chain paths; worst slack +109 ps (FF hold) | make check-flat |
+| equivalence, placed netlist to RTL | every point proven | 1,458 of 1,458, none undecided | make equiv |
 | scan shift through every chain | pass | 8 chains, 97 to 1,199 registers | make check-scan |
 | four-state reset | no unknown control output | pass | make check-reset |
-| checks inside the design (handshakes, clock gate, row bookkeeping) | pass in every bench run | 12 of 12 runs (added after run 15, same RTL) | make check-inside |
+| checks inside the design (handshakes, clock gate, row bookkeeping) | pass in every bench run | 12 of 12 runs | make check-inside |
 | west and east pins, M7 reserve | matched; drawn as obstruction | 170 pairs; 828 reserved tracks | make check-pins, check-obstruction |
 | coverage | 90% lines and branches | 99.8%, 98.7% | sign-off coverage |
 | mutants | 85% and 70% | 90%, 95% | sign-off mutants |
 | cells | about 50,000 | 51,231 synthesized, 58,518 placed | sign-off design, placement |
 | power | (estimate) | 66.0 mW | sign-off power |
 
-From the sign-off report of that run; more excerpts, with the own checks' output, stand in the record of run 15
-in runs/:
+From the sign-off report of that run; more excerpts, with the own checks' output and timing by path class, stand
+in the record of run 16 in runs/:
 
     SIGNOFF PASS adp: 30 passed; not applicable: frozen, antenna, levels, faults
+    pass goals die_area_um2: 37901 (at most 37902)
     pass slack setup/func/SS: 0.020331 ns (at least 0), u_engine.u_fft.stages[3].u_stage.constant.v_re[0]$_DFF_P_/QN
          to u_engine.u_fft.stages[3].u_stage.constant.p_re[23]$_DFF_P_/D
     pass slack hold/func/FF: 0.010103 ns (at least 0), u_tap.tap_open_carrier[0]$_DFFE_PP_/QN to u_est.middle_side[9]$_SDFF_PP0_/SI
@@ -53,21 +58,32 @@ in runs/:
 
 ## Status
 
-RTL freeze is declared: the frozen RTL is that of commit 971a784, unchanged through run 15, and the outline is
-fixed at 158.976 x 238.410 um, derived as the Foshan-ADP plan and specification shows (RTL freeze and outline).
-After freeze an RTL change needs a reason from a report, a review or a failing test.
+RTL freeze is declared: the frozen RTL is that of commit 971a784, unchanged through run 16, and the outline is
+fixed at 158.976 x 238.410 um, derived as the Foshan-ADP plan and specification shows (RTL freeze and outline),
+and locked as a goal of the limits. After freeze an RTL change needs a reason from a report, a review or a
+failing test.
 
-Signed off: `make signoff` on a clean clone of commit 3e9db89 ended with `SIGNOFF PASS adp: 30 passed; not
-applicable: frozen, antenna, levels, faults`, and every own check and the checks' tests passed (run 015). Sign-off
-notes that stand: the DRC deck ran on 77 of the die's 384 windows, as the command draws them; asap7 has no LVS
-deck, so LVS traced metal and vias to the cells' pins without extracting devices; the memories' views are typical
-only; 957 of 26,922 RTL compare points rest on 20,000 random cycles rather than a proof. The pending list is
-empty.
+Closure: `make signoff` on a clean clone of commit 5824e6d ended with `SIGNOFF PASS adp: 30 passed; not
+applicable: frozen, antenna, levels, faults` against the locked limits with the outline goal, and every own
+check, the equivalence step and the checks' tests passed (run 016). The findings of the closure reading are
+settled in the design review (C1 to C6): memory clock pins held to the clock limits, the equivalence result and
+the location of the RTL check's unproven points, the flat-pair path count, the clock stage named and described,
+the four risks closed with figures, and timing by path class. The pending list is empty.
+
+Release 1.0: this commit is the release candidate. The release run is `make signoff SIGNOFF_FLAGS=--release` on
+a clean checkout of it; its verdict and record will name it, and the release is declared only if it passes.
+
+Sign-off notes that stand: the DRC deck ran on 77 of the die's 384 windows, as the command draws them; asap7 has
+no LVS deck, so LVS traced metal and vias to the cells' pins without extracting devices; the memories' views are
+typical only; 957 of 26,922 RTL compare points rest on 20,000 random cycles rather than a proof (all in
+multipliers, sums of products and compares, located in the record of run 16), while the placed netlist's own
+equivalence step proved every output and macro pin.
 
 Closed: the specification, interface and integration notes; the reference model; the RTL at full size
 (`K_MAX` = 16); the testbench (twelve runs, all passing); constraints for both modes; the flow from synthesis to
 GDS; the hand-off views (views/, compared with each fresh build by sign-off); the project's own checks, each with
-its make target and each seen to fail on a bad input (`tests/test_own_checks.py`, `tests/test_checks.py`).
+its make target and each seen to fail on a bad input (`tests/test_own_checks.py`, `tests/test_checks.py`,
+`tests/test_path_classes.py`).
 
 Open and listed:
 - Four mutants that no port-level run can catch (Foshan-ADP testbench, Mutants); sign-off's own draw leaves 3 of
@@ -75,8 +91,9 @@ Open and listed:
   bench may not reach inside the design, so its mutant figures stay at 90% and 95%.
 - The memories' timing and power views are typical only, so paths into them and the drop near them are
   estimates.
-- The LEF abstract draws the reserved M7 tracks as obstruction, as the requirements ask; the top places its
-  buses there as pre-routed wires (Foshan-ADP integration notes, Abutment).
+- The Liberty models hold no shift-mode timing, and no constraint times capture with `scan_mode` high
+  (Foshan-ADP integration notes, Timing models and Scan test).
+- The seams between abutted copies' layouts are checked only by the top's DRC of the row.
 
 ## Building and testing
 
@@ -91,12 +108,14 @@ the flow through placement with its gates, the equivalence check of the placed n
 
 Other targets: `make synth`, `make place`, `make cts` (the clock stage), `make route`, `make final`, `make gds`,
 `make views` (into build/views), `make handoff` (copies the committed views into views/), `make picture`,
-`make early`, `make equiv`, `make clock-cts` (clock figures after the clock stage), and the own checks `make check-floorplan check-clock check-scan
-check-reset check-flat check-inside check-slvt check-pins check-obstruction`.
+`make early`, `make equiv`, `make clock-cts` (clock figures after the clock stage), and the own checks
+`make check-floorplan check-clock check-scan check-reset check-flat check-inside check-slvt check-pins
+check-obstruction check-paths`.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and views, runs `signoff run signoff/adp.toml` in
-full, then every own check and the checks' tests; it fails if any of them fails. It takes about an hour on 8
-cores.
+full, then every own check, the equivalence step and the checks' tests; it fails if any of them fails. It takes
+about an hour on 8 cores. `make signoff SIGNOFF_FLAGS=--release` applies sign-off's release bars, under which
+nothing may be open.
 
 ## Tools
 
