@@ -7,8 +7,10 @@ the estimate chain and offers empty beats on the prediction chain. Each copy tak
 fills the empty beats of its own slots with predictions, which leave the row at its east end. The ports and
 registers of one copy are given in Foshan-ADP interface.
 
-Figures of the layout are those of run 015, the signed-off layout (record "Run 15: fixed outline, hand-off views and
-the whole sign-off from a clean checkout"). Its views are the ones committed for the top.
+Figures of the layout are those of run 015 (record "Run 15: fixed outline, hand-off views and the whole sign-off
+from a clean checkout"). The closure run 16 and the release run 17 rebuilt the same layout and the same views from
+clean checkouts and gave the same figures, so they hold for release 1.0. Its views are the ones committed for the
+top.
 
 Row traffic
 -----------

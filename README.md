@@ -6,17 +6,33 @@ strongest bins, runs a fourth-order NLMS predictor on each, and transforms the p
 west-to-east prediction chain. It is one ASAP7 hard macro at 1.0625 GHz (941 ps) with eight SRAM macros, and
 eight copies stand abutted in a row of the baseband SoC.
 
-![Routed layout of one copy, run 016 (the same layout as run 015)](doc/layout.png)
+![Routed layout of one copy, release 1.0 (run 017, the same layout as run 015)](doc/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), what is seen at the ports and registers is in
 [doc/interface.rst](doc/interface.rst), the row's duties in [doc/integration.rst](doc/integration.rst) and the
 design review in [doc/design_review.rst](doc/design_review.rst).
 
+## Release 1.0
+
+Release 1.0 of the macro is commit 158491c. The release run (run 017, recorded in runs/) was
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone of that commit with an empty build folder: it built
+synthesis, the layout, the GDS and every view by make, ran `signoff run signoff/adp.toml --release` in full,
+which ended with `SIGNOFF PASS adp: 30 passed; not applicable: frozen, antenna, levels, faults` under the release
+bars, and then passed every own check, the equivalence step and the checks' tests. Its figures equal run 016's
+to the last digit, and the table below holds them. Later commits change only documents and run records, none of the build's inputs.
+
+The committed views are in views/: the LEF abstract (`adp.lef`), Liberty at SS, TT and FF (`adp_ss.lib`,
+`adp_tt.lib`, `adp_ff.lib`) and the SDC of both modes (`adp_func.sdc`, `adp_shift.sdc`). The GDS, the routed
+netlist and the SPEF at each corner are not committed: `make gds views` rebuilds all of them from a clean checkout
+into build/flow and build/views in about ten minutes on 8 cores, and `make handoff` copies the committed ones
+into views/. Sign-off's `rebuilt` check compares views/ with each fresh build. How the top places and closes the
+row is in [doc/integration.rst](doc/integration.rst).
+
 ## Targets and results
 
-Figures from run 016 (the table and the record of run 16 in runs/): `make signoff` on a clean clone of commit
-5824e6d with an empty build folder, which rebuilt every result from synthesis to GDS and views, ran
-`signoff run signoff/adp.toml` in full against the locked limits with the outline goal, then every own check, the
+Figures from the release run 017 at commit 158491c, equal to those of the closure run 016 at commit 5824e6d (the
+table and the records of runs 16 and 17 in runs/). Each rebuilt every result from synthesis to GDS and views on a
+clean clone, ran sign-off in full against the locked limits with the outline goal, then every own check, the
 equivalence step and the checks' tests. The layout is the same as run 015's. Figures that rest on the SRAMs'
 typical-only models are estimates, as sign-off notes.
 
@@ -45,9 +61,10 @@ typical-only models are estimates, as sign-off notes.
 | cells | about 50,000 | 51,231 synthesized, 58,518 placed | sign-off design, placement |
 | power | (estimate) | 66.0 mW | sign-off power |
 
-From the sign-off report of that run; more excerpts, with the own checks' output and timing by path class, stand
-in the record of run 16 in runs/:
+From the sign-off report of the release run; more excerpts, with the own checks' output, stand in the records of
+runs 16 and 17 in runs/, and timing by path class in run 16's:
 
+    signoff run signoff/adp.toml -j 8 --release
     SIGNOFF PASS adp: 30 passed; not applicable: frozen, antenna, levels, faults
     pass goals die_area_um2: 37901 (at most 37902)
     pass slack setup/func/SS: 0.020331 ns (at least 0), u_engine.u_fft.stages[3].u_stage.constant.v_re[0]$_DFF_P_/QN
@@ -58,7 +75,7 @@ in the record of run 16 in runs/:
 
 ## Status
 
-RTL freeze is declared: the frozen RTL is that of commit 971a784, unchanged through run 16, and the outline is
+RTL freeze is declared: the frozen RTL is that of commit 971a784, unchanged through run 17, and the outline is
 fixed at 158.976 x 238.410 um, derived as the Foshan-ADP plan and specification shows (RTL freeze and outline),
 and locked as a goal of the limits. After freeze an RTL change needs a reason from a report, a review or a
 failing test.
@@ -70,8 +87,7 @@ settled in the design review (C1 to C6): memory clock pins held to the clock lim
 the location of the RTL check's unproven points, the flat-pair path count, the clock stage named and described,
 the four risks closed with figures, and timing by path class. The pending list is empty.
 
-Release 1.0: this commit is the release candidate. The release run is `make signoff SIGNOFF_FLAGS=--release` on
-a clean checkout of it; its verdict and record will name it, and the release is declared only if it passes.
+Release 1.0 is declared at commit 158491c, whose clean-checkout release run 017 passed (Release 1.0, above).
 
 Sign-off notes that stand: the DRC deck ran on 77 of the die's 384 windows, as the command draws them; asap7 has
 no LVS deck, so LVS traced metal and vias to the cells' pins without extracting devices; the memories' views are
