@@ -15,3 +15,4 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 015,freeze-outline,6_final,13.84,0.00,9.99,0,0,20067,outline fixed at 158.976 x 238.410 um; same layout as run 014
 016,closure-signoff,6_final,13.84,0.00,9.99,0,0,20067,"make signoff on a clean clone of 5824e6d: SIGNOFF PASS with the outline goal, every own check and equivalence passed; same layout as run 015"
 017,release-1.0,6_final,13.84,0.00,9.99,0,0,20067,"make signoff SIGNOFF_FLAGS=--release on a clean clone of 158491c: SIGNOFF PASS under the release bars, every own check and equivalence passed; release 1.0"
+018,drc-draws,6_final,13.84,0.00,9.99,0,0,20067,"DRC alone with seeds 2 to 4 on the release layout: all pass, 169 of 384 windows checked over four draws"

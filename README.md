@@ -89,7 +89,8 @@ the four risks closed with figures, and timing by path class. The pending list i
 
 Release 1.0 is declared at commit 158491c, whose clean-checkout release run 017 passed (Release 1.0, above).
 
-Sign-off notes that stand: the DRC deck ran on 77 of the die's 384 windows, as the command draws them; asap7 has
+Sign-off notes that stand: the DRC deck ran on 77 of the die's 384 windows, as the command draws them (three
+further draws on the release layout passed too, 169 windows in all, run 018); asap7 has
 no LVS deck, so LVS traced metal and vias to the cells' pins without extracting devices; the memories' views are
 typical only; 957 of 26,922 RTL compare points rest on 20,000 random cycles rather than a proof (all in
 multipliers, sums of products and compares, located in the record of run 16), while the placed netlist's own
