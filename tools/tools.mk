@@ -13,6 +13,9 @@ SYNTHESIZE = env SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
 LAYOUT_HOOKS := tools/hooks.tcl
 LAYOUT = env LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -threads $(LAYOUT_THREADS) -no_init -exit
 
+# The flush ECO brings its netlist into the released layout with laypnr's own command
+ECO_HOOKS := tools/eco_hooks.tcl
+
 # Equivalence: the RTL as a reference without the scan outputs, then the job of tools/equiv.yaml.in,
 # run in its own real folder with its inputs one folder below
 EQUIV_REFERENCE = gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(KIT_LIBS)) --remove-port scan_out \
