@@ -252,3 +252,67 @@ Reading run 15's sign-off reports and own checks for closure raised six more ite
      - The closure record gives the worst setup slack at SS and hold slack at FF of each path class, and the hold
        buffers that repair added, by unit.
      - ``make check-paths``.
+
+Release 1.1 history flush
+-------------------------
+
+The plan of the flush (Foshan-ADP history flush) was read against the requirements, the interface and the release
+1.0 RTL by a reviewer with no part in the change, who worked the handshake and its reload, both resets, the
+carrier change, the bin matching pipeline and scan through it, and ran two of the cases in simulation of the
+release 1.0 modules. The plan was fixed as follows before the patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or why none
+     - Covered by
+   * - F1
+     - The APB write case ended with ``default: kbins <= ...``, safe only while every other offset was an error. A
+       write of 1 to CONTROL set K to 1 and a write of 0 set it to 0 (reproduced in simulation). With the new
+       registers behind the registers' clock gate, a copy would also have written the register on the bus.
+     - serious
+     - KBINS gets an arm of its own and no arm writes on CONTROL. ``flush_wanted`` and ``hold[28]`` are on the
+       free ``apb_pclk`` tree, and the gate keeps its enable.
+     - ``apb_reset``: writes of 0, 1 and 0xFFFFFFFF to CONTROL, then every register read back.
+   * - F2
+     - A write during a core reset is not taken with the reload when it comes after the reload's copy (2 to 3 APB
+       cycles into the reset). In simulation the core took the old CARRIER, became ready, and took the new one 30
+       ``clk`` cycles later. The interface said the reload carried it, for every register.
+     - moderate
+     - No change of function, since release 1.1 asks for one change only. The interface now gives the window, and
+       the flush's rows say that a flush written during the reset goes with the transfer after the reload,
+       before any user can reach bin matching.
+     - ``core_reset``: a flush written during the reset, FLUSH read during and after it.
+   * - F3
+     - Every outcome was tied to bin matching, which no port shows, so a testbench written from the interface
+       could not place a flush where its outcome is fixed.
+     - moderate
+     - The interface gives the bounds in port terms: every user whose last estimate beat enters after FLUSH has
+       read 0 starts afresh, and a flush written after a user's first result beat has left does not change that
+       user's results. Between them the outcome is free.
+     - ``workload`` and ``config``, which place every flush by these bounds.
+   * - F4
+     - Each scan register inverts, so a register added to a chain of 1,199 makes it return its input as it is,
+       and the top's patterns, made from the release 1.0 table, fail on it.
+     - moderate
+     - The plan and the integration notes give the new lengths and inversions (chain 1: 1,200, not inverting;
+       chain 7: 99), and the top's patterns must be made again.
+     - ``make eco-check-scan`` on the ECO's layout.
+   * - F5
+     - The plan left the clock of the core's flush register open. On the predictor's gated clock, which is off
+       for about 95% of a user period, the take would be missed.
+     - minor
+     - ``cfg_flush`` sits in the core side of the transfer on the free ``clk`` tree, beside the take, and the
+       predictor's start of bin matching clears it.
+     - ``make eco-equiv`` and sign-off's ``equiv`` and ``rtl`` checks on the ECO's netlist.
+   * - F6
+     - Three statements become false with the change (a read returns the written value, the 28-bit held word,
+       no register shows when the core has taken a write), and release 1.0's ``apb_reset`` run expects an error
+       at offset 0x18.
+     - minor
+     - The interface and the integration notes are amended, and the run writes CONTROL instead.
+     - ``apb_reset``.

@@ -169,15 +169,21 @@ offset   register    access  reset       fields
 0x0C     KBINS       RW      K_MAX       [4:0] K, the bins kept for each user, 1 to K_MAX
 0x10     STATUS      RO      0           [15:0] users dropped by overrun, [31:16] users dropped as broken
 0x14     INFO        RO      K_MAX       [4:0] K_MAX, the sorter's size in this build
+0x18     CONTROL     RW      0           [0] FLUSH: write 1 to mark the stored bins of all users stale; reads 1
+                                         until the core has taken the request (release 1.1; an undefined offset
+                                         in release 1.0)
 =======  ==========  ======  ==========  ======================================================================
 
 ``apb_pslverr`` is high, and nothing changes, for an access to an undefined offset, a write to STATUS or INFO, and a
-write of a K outside 1 to K_MAX. A read returns the register's APB copy, so a read right after a write returns the
-new value although the core may not have taken it yet. The STATUS counts saturate at 0xFFFF. They are counted in
+write of a K outside 1 to K_MAX. A read of CARRIER, SLOTMAP, STEP or KBINS returns the register's APB copy, so a
+read right after a write returns the new value although the core may not have taken it yet. CONTROL is the
+exception: a write of 0 to FLUSH does nothing, the other bits are ignored and read 0, and FLUSH shows whether a
+request is still on its way (see History flush below). The STATUS counts saturate at 0xFFFF. They are counted in
 the core and copied to the APB side continuously, so a read shows a count at most 40 APB cycles old.
 
 Written values reach the core by a request and acknowledge handshake that takes about 4 APB cycles and 4 core
-cycles. Writes never wait for it: a write during a transfer is sent by the next one. The core uses them as follows.
+cycles. Every legal write starts a transfer, which copies all registers at once. Writes never wait for it: a write
+during a transfer, or in the cycle of the copy, is sent by the next one. The core uses them as follows.
 
 ==========  ===========================================================================
 register    taken by the core
@@ -185,6 +191,7 @@ register    taken by the core
 CARRIER     by the tap between users (not while a user is open)
 SLOTMAP     at once
 STEP, K     by the transform engine when it starts a user's first pass
+FLUSH       by the predictor when the next user reaches bin matching
 ==========  ===========================================================================
 
 Resets
@@ -198,17 +205,18 @@ event                         what is seen
 ``rst_n`` low (core reset)    every chain output is low (valid, data and sideband) from the first rising
                               ``clk`` edge after ``rst_n`` falls, and chain inputs are ignored; open and waiting users, results not yet
                               drained and the overrun and broken counts are lost; every user's stored bins are
-                              treated as new; the APB side runs on and keeps its registers, and writes complete
+                              treated as new, and a flush that the core has taken but not yet used is dropped;
+                              the APB side runs on and keeps its registers, and writes complete
 ``rst_n`` high again          chain inputs are sampled again from the third rising ``clk`` edge after ``rst_n``
                               rises. The core then asks the APB side to send every register, and takes no user
                               until that transfer has landed (at most 20 ``apb_pclk`` cycles plus 10 ``clk``
                               cycles); an own first beat before then is ignored, and so are the rest of that user's
                               beats
-``apb_presetn`` low           every APB register returns to its reset value; ``apb_pready`` stays low; the core
-                              runs on
+``apb_presetn`` low           every APB register returns to its reset value and FLUSH to 0, so a flush not yet
+                              copied for the core is lost; ``apb_pready`` stays low; the core runs on
 ``apb_presetn`` high again    from the third rising ``apb_pclk`` edge after it rises, accesses complete; the APB side
                               sends every register to the core once, so the core takes the reset values as the
-                              table above says (SLOTMAP at once, CARRIER at the next user)
+                              table above says (SLOTMAP at once, CARRIER at the next user), with FLUSH as 0
 ============================  ===================================================================================
 
 The state memories keep their contents through both resets, but a core reset marks every user's stored bins as
@@ -217,6 +225,47 @@ stale, so the next time each user is processed all its kept bins start with clea
 A new carrier ID also starts every bin afresh. When the first user taken under a carrier ID that differs from the
 previous user's reaches bin matching, the stored bins of all 32 users are marked stale. This covers an APB reset
 that returns the carrier ID to 0.
+
+History flush
+-------------
+
+From release 1.1, software can mark the stored bins of all 32 users stale without a reset or a carrier change, for
+example after an antenna recalibration, by writing 1 to CONTROL.FLUSH. The core takes the request with the next
+configuration transfer and marks the bins stale, exactly as a carrier change does, when the next user reaches bin
+matching. FLUSH reads 1 from the write until the core has taken the request, which is about five APB cycles when no
+transfer is in flight. Bin matching is not seen at the ports, but it starts after a user's last estimate beat has
+entered and ends before its first result beat leaves. So every user whose last estimate beat enters after FLUSH
+has read 0 starts with all its bins cleared, and a flush written after a user's first result beat has left
+``pred_out`` does not change that user's results. Between these two bounds either outcome can occur.
+
+=============================================  ===================================================================
+case                                           outcome
+=============================================  ===================================================================
+flush against a user already past bin          that user's results are those without a flush; its new bins are
+matching                                       stored and then marked stale with all others at the next user's
+                                               bin matching, so its next occasion starts afresh
+second write of 1 before the core has taken    merged with the first if the first has not been copied yet;
+the first                                      otherwise sent by the next transfer and taken on its own, which
+                                               marks again any user that reached bin matching between the two
+flush together with a carrier change           each marks every user stale at the first bin matching after it is
+                                               taken; both taken before one bin matching mark the users once
+write of 0                                     no effect; a flush already requested is not cancelled
+flush written during a core reset              completes at once; FLUSH reads 1 through the reset; the core takes
+                                               it with the first transfer after the reset's reload, before any
+                                               user can reach bin matching. The reset has already marked every
+                                               user stale
+core reset while a flush is on its way         the flush may be dropped or taken again after the reset; every
+                                               user is stale after the reset either way
+reload after a core reset                      carries FLUSH only if it was written before the reload's copy; a
+                                               flush already taken is not sent again
+APB reset while a flush is on its way          FLUSH reads 0 after the reset. A flush not yet copied is lost. One
+                                               already copied may still be taken, so its outcome is free, and
+                                               software writes FLUSH again if it still wants a flush
+access in the first APB cycle after the APB    a write completes and goes with the transfer after the reset's
+reset ends                                     own; a read returns 0
+access in the first APB cycle after the core   a write completes and is taken before any user reaches bin
+reset ends                                     matching; a read returns 1 only while a flush is on its way
+=============================================  ===================================================================
 
 Where requests meet
 -------------------
@@ -228,7 +277,10 @@ a tap write and a drain read on one grid      the tap writes a word only after t
 word                                          user is dropped as an overrun (the drain's read is not disturbed)
 two users complete while the engine is busy   the second finds no grid and is dropped as an overrun
 an APB write during a configuration transfer  completes at once; its value goes with the next transfer
-an APB write during a core reset              completes at once; the core takes it with the reload
+an APB write during a core reset              completes at once; the core takes it with the reload if the write
+                                              came before the reload's copy (2 to 3 APB cycles after ``rst_n``
+                                              falls), else with the transfer after the reload, about 30 ``clk``
+                                              cycles after the core is ready again
 a configuration change in mid-user            CARRIER: not before the open user ends; STEP and K: from the next user
                                               that the engine starts; SLOTMAP: from the next empty beat
 a chain beat during a core reset              lost: not passed on and not taken
