@@ -17,6 +17,18 @@ KIT_LIBS := $(shell echo 'source flow/settings.tcl; puts [kit_libs SS]' | tclsh)
 KIT_LEFS := $(shell echo 'source flow/settings.tcl; puts [kit_lefs]' | tclsh)
 export DESIGN_TOP DESIGN_FILES
 
+# Release 1.1, the flush ECO, builds in build/eco (see its section below)
+ECO_OUT := build/eco
+ECO_SRC := $(ECO_OUT)/src
+ECO_FLOW := $(ECO_OUT)/flow
+ECO_VIEWS := $(ECO_OUT)/views
+ECO_PATCH := eco/flush.patch
+ECO_BASE := $(DESIGN_JSON) $(DESIGN_FILES) $(wildcard rtl/models/* model/*.py tb/*.py tb/*.sv tb/models/*) \
+            tests/test_model.py
+ECO_FILES = $(addprefix $(ECO_SRC)/,$(DESIGN_FILES))
+# Largest change allowed on a chain-port arc of the models, in ps: the rebuilt check's tolerance
+ECO_CHAIN_ARC_PS := 0.5
+
 include tools/tools.mk
 include tools/checks.mk
 
@@ -137,13 +149,17 @@ $(VIEWS_OUT)/adp_func.sdc $(VIEWS_OUT)/adp_raw.lef $(VIEWS_OUT)/adp.v &: $(VIEW_
 $(VIEWS_OUT)/adp.lef: $(VIEWS_OUT)/adp_raw.lef scripts/lef_abstract.py
 	$(PYTHON) scripts/lef_abstract.py $< $@
 
-# Hand-off views committed in views/: the LEF abstract, Liberty at each corner and the SDC of each mode.
-# The netlist, SPEF and GDS stay in the build. Sign-off's rebuilt check compares them with a fresh build.
-HANDOFF_FILES := views/adp.lef $(VIEW_CORNERS:%=views/adp_%.lib) $(VIEW_MODES:%=views/adp_%.sdc)
+# Hand-off views committed in views/ (release 1.1, the ECO's) and views/release-1.0: the LEF abstract,
+# Liberty at each corner and the SDC of each mode. The netlist, SPEF and GDS stay in the build. Sign-off's
+# rebuilt check compares them with a fresh build.
+HANDOFF_NAMES := adp.lef $(VIEW_CORNERS:%=adp_%.lib) $(VIEW_MODES:%=adp_%.sdc)
 
-handoff: $(HANDOFF_FILES)
+handoff: $(HANDOFF_NAMES:%=views/%) $(HANDOFF_NAMES:%=views/release-1.0/%)
 
-views/%: $(VIEWS_OUT)/%
+views/release-1.0/%: $(VIEWS_OUT)/%
+	cp $< $@
+
+views/%: $(ECO_VIEWS)/%
 	cp $< $@
 
 # Sign-off: everything from the RTL to GDS and views, the sign-off run in full, then every check of the
@@ -154,10 +170,24 @@ CHECK_TARGETS = $(sort $(shell sed -n 's/^\(check-[A-Za-z0-9_-]*\):.*/\1/p' $(MA
 SIGNOFF_CORES := 8
 SIGNOFF_FLAGS ?=
 
+# Release 1.0 first, then the flush ECO on its layout (release 1.1)
+ECO_CHECK_TARGETS = $(sort $(shell sed -n 's/^\(eco-check-[A-Za-z0-9_-]*\):.*/\1/p' $(MAKEFILE_LIST)))
+.PHONY: $(ECO_CHECK_TARGETS)
+
 signoff: $(FLOW_OUT)/6_final.gds views
 	status=0; signoff run signoff/adp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(CHECK_TARGETS) equiv test-checks; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
+
+eco-signoff: $(ECO_FLOW)/6_final.gds eco-views
+	status=0; signoff run signoff/adp_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	for target in $(ECO_CHECK_TARGETS) eco-equiv eco-test-model; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	exit $$status
+
+# The patched model's own tests
+eco-test-model: $(ECO_OUT)/design.json
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests/test_model.py
 
 # Checks
 early: $(FLOW_OUT)/3_3_place.odb
@@ -224,6 +254,158 @@ $(EQUIV_DIR)/job.yaml: $(EQUIV_JOB) $(FLOW_OUT)/1_synth.stamp
 
 equiv: $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/job.yaml
 	cd "$$(readlink -f $(EQUIV_DIR))" && $(EQUIV_CHECK) job.yaml
+
+# Release 1.1: the flush ECO on release 1.0's routed, filled layout. eco/flush.patch changes a copy of
+# the RTL, model and testbench in build/eco/src; the changed RTL is synthesized, the ECO's netlist repeats
+# the released scan chains, and the ECO stage brings it into the layout. Release 1.0 stays in build/flow.
+
+.PHONY: eco-source eco-patch eco-synth eco-layout eco-views eco-signoff eco-equiv eco-test-model
+eco-source: $(ECO_OUT)/design.json
+
+$(ECO_OUT)/source.stamp: FORCE
+	@$(STAMP) $@ $(ECO_PATCH) $(ECO_BASE) scripts/eco_design.py
+
+# The copy, patched, with its vectors made again by the patched generator
+$(ECO_OUT)/design.json: $(ECO_OUT)/source.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl model tb $(DESIGN_JSON) $(ECO_SRC)/
+	cp tests/test_model.py $(ECO_SRC)/tests/
+	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	rm -rf $(ECO_SRC)/tb/vectors
+	@$(RUN) $(ECO_OUT)/vectors.log bash -c 'cd $(ECO_SRC) && $(PYTHON) tb/gen_vectors.py'
+	$(PYTHON) scripts/eco_design.py $(ECO_SRC) > $@
+
+# After editing the copy: the patch written again from it
+eco-patch:
+	bash scripts/eco_patch.sh $(ECO_SRC) $(ECO_PATCH)
+
+eco-synth: $(ECO_FLOW)/1_synth.v
+
+$(ECO_FLOW)/1_synth.stamp: FORCE | $(ECO_OUT)/design.json
+	@mkdir -p $(ECO_FLOW)
+	@$(STAMP) $@ $(ECO_OUT)/design.json $(ECO_FILES) tools/synth.tcl $(FLOW_COMMON) --value "$(DESIGN_TOP)"
+
+$(ECO_FLOW)/1_synth.v: $(ECO_FLOW)/1_synth.stamp
+	@$(RUN) $(ECO_FLOW)/1_synth.log env FLOW_OUT=$(ECO_FLOW) DESIGN_FILES="$(ECO_FILES)" $(SYNTHESIZE)
+	$(PYTHON) scripts/unit_cells.py $@ --slvt-max 35 | tee $(ECO_FLOW)/1_synth_units.txt
+
+# The released chains, the ECO's netlist with them, and the ECO stage on the released layout
+$(ECO_FLOW)/5_3_chains.stamp: FORCE | $(FLOW_OUT)/6_final.odb $(ECO_FLOW)/1_synth.v
+	@$(STAMP) $@ $(FLOW_OUT)/6_final.odb flow/eco_chains.tcl $(FLOW_COMMON)
+
+$(ECO_FLOW)/5_3_chains.txt: $(ECO_FLOW)/5_3_chains.stamp
+	@$(RUN) $(ECO_FLOW)/5_3_chains.log env FLOW_OUT=$(ECO_FLOW) ECO_START=$(FLOW_OUT)/6_final.odb ECO_CHAINS=$@ \
+	    $(LAYOUT) flow/eco_chains.tcl
+
+$(ECO_FLOW)/5_3_netlist.stamp: FORCE | $(ECO_FLOW)/5_3_chains.txt
+	@$(STAMP) $@ $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/5_3_chains.txt flow/eco_netlist.tcl $(FLOW_COMMON)
+
+$(ECO_FLOW)/5_3_netlist.v: $(ECO_FLOW)/5_3_netlist.stamp
+	@$(RUN) $(ECO_FLOW)/5_3_netlist.log env FLOW_OUT=$(ECO_FLOW) ECO_SYNTH=$(ECO_FLOW)/1_synth.v \
+	    ECO_CHAINS=$(ECO_FLOW)/5_3_chains.txt ECO_NETLIST=$@ $(LAYOUT) flow/eco_netlist.tcl
+
+eco-layout: $(ECO_FLOW)/6_final.gds
+
+$(ECO_FLOW)/5_3_eco.stamp: FORCE | $(ECO_FLOW)/5_3_netlist.v
+	@$(STAMP) $@ $(FLOW_OUT)/6_final.odb $(ECO_FLOW)/5_3_netlist.v flow/eco_function.tcl $(ECO_HOOKS) $(FLOW_COMMON)
+
+$(ECO_FLOW)/5_3_eco.odb: $(ECO_FLOW)/5_3_eco.stamp
+	@$(RUN) $(ECO_FLOW)/5_3_eco.log env FLOW_OUT=$(ECO_FLOW) ECO_START=$(FLOW_OUT)/6_final.odb \
+	    ECO_NETLIST=$(ECO_FLOW)/5_3_netlist.v ECO_HOOKS=$(ECO_HOOKS) $(LAYOUT) flow/eco_function.tcl
+
+$(ECO_FLOW)/6_final.stamp: FORCE | $(ECO_FLOW)/5_3_eco.odb
+	@$(STAMP) $@ $(ECO_FLOW)/5_3_eco.odb flow/finish.tcl $(FLOW_COMMON)
+
+$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/6_final.stamp
+	@$(RUN) $(ECO_FLOW)/6_final.log env FLOW_OUT=$(ECO_FLOW) $(LAYOUT) flow/finish.tcl
+
+$(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.odb scripts/def2gds.py
+	@$(RUN) $(ECO_FLOW)/6_final_gds.log $(PYTHON) scripts/def2gds.py --def $(ECO_FLOW)/6_final.def \
+	    --tech $(KIT_LAYOUT_TECH) --lef $(KIT_LEFS) --cells $(KIT_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@
+
+# The ECO's views, made as release 1.0's are
+ECO_VIEW_FILES := $(subst $(VIEWS_OUT)/,$(ECO_VIEWS)/,$(VIEW_FILES))
+ECO_VIEW_INPUTS := $(ECO_FLOW)/6_final.odb flow/views.tcl $(FLOW_COMMON) constraints/shift.sdc
+
+eco-views: $(ECO_VIEW_FILES) $(ECO_FLOW)/6_final.gds
+
+$(ECO_VIEWS)/adp_%.lib $(ECO_VIEWS)/adp_%.spef &: $(ECO_VIEW_INPUTS) $(VIEWS_OUT)/sdc/func.sdc
+	mkdir -p $(ECO_VIEWS)
+	@$(RUN) $(ECO_VIEWS)/adp_$*.log env FLOW_OUT=$(ECO_FLOW) VIEWS_OUT=$(ECO_VIEWS) \
+	    VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_SDC=$(VIEWS_OUT)/sdc/func.sdc $(LAYOUT) flow/views.tcl
+
+$(ECO_VIEWS)/adp_shift.sdc: $(ECO_VIEW_INPUTS)
+	mkdir -p $(ECO_VIEWS)
+	@$(RUN) $(ECO_VIEWS)/adp_shift.log env FLOW_OUT=$(ECO_FLOW) VIEWS_OUT=$(ECO_VIEWS) VIEW_MODE=shift \
+	    $(LAYOUT) flow/views.tcl
+
+$(ECO_VIEWS)/adp_func.sdc $(ECO_VIEWS)/adp_raw.lef $(ECO_VIEWS)/adp.v &: $(ECO_VIEW_INPUTS)
+	mkdir -p $(ECO_VIEWS)
+	@$(RUN) $(ECO_VIEWS)/adp_func.log env FLOW_OUT=$(ECO_FLOW) VIEWS_OUT=$(ECO_VIEWS) VIEW_MODE=func \
+	    $(LAYOUT) flow/views.tcl
+
+$(ECO_VIEWS)/adp.lef: $(ECO_VIEWS)/adp_raw.lef scripts/lef_abstract.py
+	$(PYTHON) scripts/lef_abstract.py $< $@
+
+# Equivalence of the ECO's routed netlist with the changed RTL
+ECO_EQUIV := $(ECO_OUT)/equiv
+
+$(ECO_EQUIV)/in/net.v: $(ECO_FLOW)/5_3_eco.odb
+	mkdir -p $(@D)
+	@$(RUN) $(ECO_EQUIV)/netlist.log env NETLIST_DB=$(ECO_FLOW)/5_3_eco.odb NETLIST_OUT=$@ $(LAYOUT) flow/netlist.tcl
+
+$(ECO_EQUIV)/in/ref.v: $(ECO_FLOW)/1_synth.v
+	mkdir -p $(@D)
+	@$(RUN) $(ECO_EQUIV)/ref.log $(EQUIV_REFERENCE) --findings $(ECO_EQUIV)/ref.findings -o $@ $(ECO_FILES)
+	rm -rf $(@D)/stages && cp -r $(ECO_FLOW)/1_synth_stages $(@D)/stages
+
+$(ECO_EQUIV)/job.yaml: $(EQUIV_JOB) $(ECO_FLOW)/1_synth.stamp
+	mkdir -p $(@D)
+	sed -e 's|@TOP@|$(DESIGN_TOP)|' -e "s|@LIBS@|$(foreach lib,$(KIT_LIBS),'$(lib)',)|" -e 's|,]|]|' \
+	    -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' $< > $@
+
+eco-equiv: $(ECO_EQUIV)/in/net.v $(ECO_EQUIV)/in/ref.v $(ECO_EQUIV)/job.yaml
+	cd "$$(readlink -f $(ECO_EQUIV))" && $(EQUIV_CHECK) job.yaml
+
+# The project's own checks on the ECO's layout, and the chain-port arcs of its models against release 1.0's
+ECO_CHECKS_OUT := $(ECO_OUT)/checks
+
+eco-check-scan: $(ECO_VIEWS)/adp.v
+	$(CHECKS)/scan_shift.py --simulator '$(CHECK_SIMULATE)' --netlist $< --work $(ECO_CHECKS_OUT)/scan_shift
+
+eco-check-reset: $(ECO_VIEWS)/adp.v
+	$(CHECKS)/reset_x.py --simulator '$(CHECK_SIMULATE)' --netlist $< --work $(ECO_CHECKS_OUT)/reset_x
+
+eco-check-flat: $(ECO_VIEW_FILES)
+	$(CHECKS)/flat_pair.py --netlist $(ECO_VIEWS)/adp.v --lef $(ECO_VIEWS)/adp.lef --work $(ECO_CHECKS_OUT)/flat_pair \
+	    $(foreach corner,$(VIEW_CORNERS),--corner $(shell echo $(corner) | tr a-z A-Z) $(ECO_VIEWS)/adp_$(corner).spef $(ECO_VIEWS)/adp_$(corner).lib)
+
+eco-check-clock: $(ECO_FLOW)/6_final.odb $(ECO_VIEWS)/adp_ss.spef
+	CLOCK_DEF=$(ECO_FLOW)/6_final.def CLOCK_SPEF=$(ECO_VIEWS)/adp_ss.spef openroad -no_init -exit scripts/clock_report.tcl
+
+eco-check-inside: $(ECO_OUT)/design.json
+	$(CHECKS)/bench_inside.py --simulator '$(CHECK_SIMULATE)' --design $(ECO_OUT)/design.json \
+	    --work $(ECO_CHECKS_OUT)/bench_inside
+
+eco-check-slvt: $(ECO_VIEWS)/adp.v
+	$(CHECKS)/slvt_share.py $<
+
+eco-check-pins: $(ECO_VIEWS)/adp.lef
+	$(CHECKS)/lef_pins.py $<
+
+eco-check-obstruction: $(ECO_VIEWS)/adp.lef $(ECO_FLOW)/6_final.gds
+	$(CHECKS)/m7_reserve.py $< --gds $(ECO_FLOW)/6_final.gds
+
+eco-check-paths: $(ECO_VIEWS)/adp.v $(ECO_VIEWS)/adp_ss.spef $(ECO_VIEWS)/adp_ff.spef constraints/func.sdc constraints/shift.sdc
+	$(CHECKS)/path_classes.py --netlist $(ECO_VIEWS)/adp.v --spef-ss $(ECO_VIEWS)/adp_ss.spef \
+	    --spef-ff $(ECO_VIEWS)/adp_ff.spef --work $(ECO_CHECKS_OUT)/path_classes
+
+# The LEF abstract stays as released, byte for byte, and the models change only off the chain ports
+eco-check-libs: $(ECO_VIEW_FILES) $(VIEW_FILES)
+	cmp $(VIEWS_OUT)/adp.lef $(ECO_VIEWS)/adp.lef
+	$(CHECKS)/lib_compare.py --max-ps $(ECO_CHAIN_ARC_PS) \
+	    $(foreach corner,$(VIEW_CORNERS),--corner $(shell echo $(corner) | tr a-z A-Z) $(VIEWS_OUT)/adp_$(corner).lib $(ECO_VIEWS)/adp_$(corner).lib)
 
 # The checks fail on bad inputs
 test-checks:

@@ -9,8 +9,15 @@ registers of one copy are given in Foshan-ADP interface.
 
 Figures of the layout are those of run 015 (record "Run 15: fixed outline, hand-off views and the whole sign-off
 from a clean checkout"). The closure run 16 and the release run 17 rebuilt the same layout and the same views from
-clean checkouts and gave the same figures, so they hold for release 1.0. Its views are the ones committed for the
-top.
+clean checkouts and gave the same figures, so they hold for release 1.0. Release 1.0's views are kept in
+``views/release-1.0``.
+
+Release 1.1 adds the history flush (Foshan-ADP history flush) as an ECO on release 1.0's routed layout (run 019).
+Outline, pins, macros, power grid, cell places and clock trees are those of release 1.0, and its LEF abstract is
+the same file, byte for byte, so the row's floorplan and abutment stand. Its Liberty models change only off the
+chain ports, where no arc moved by more than 0.01 ps. The scan chains change as given in Scan test. Where this
+page gives figures of run 015, run 019 measured the same or says otherwise. The views committed in ``views/`` are
+release 1.1's.
 
 Row traffic
 -----------
@@ -68,8 +75,9 @@ Configuration
 -------------
 
 Each copy is configured over its own APB slave (Foshan-ADP interface, APB). Written values reach the core by a
-handshake of about four ``apb_pclk`` and four ``clk`` cycles, and no register shows when the core has taken them,
-so the top waits a fixed time. A bring-up runs as follows.
+handshake of about four ``apb_pclk`` and four ``clk`` cycles. No register shows when the core has taken
+CARRIER, SLOTMAP, STEP or K, so the top waits a fixed time. From release 1.1, CONTROL.FLUSH reads 1 until the core
+has taken a flush, so software polls it. A bring-up runs as follows.
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +408,8 @@ straight from the pins, past the synchronizers.
      - Release of ``apb_presetn``
    * - ``u_cfg.u_core_side.u_sync_request``
      - ``clk``
-     - Request of a configuration transfer, which qualifies the 28-bit held word of CARRIER, SLOTMAP, STEP and K
+     - Request of a configuration transfer, which qualifies the held word of CARRIER, SLOTMAP, STEP and K (28
+       bits), with FLUSH as bit 28 from release 1.1
    * - ``u_cfg.u_apb_side.u_sync_acknowledge``
      - ``apb_pclk``
      - Its acknowledge
@@ -582,58 +591,75 @@ through at 10 ns on both clocks, with both resets held high (``make check-scan``
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 16 18 16 38
+   :widths: 10 14 16 16 22 22
 
-   * - Chain (run 015)
+   * - Chain
      - Clock
-     - Registers
-     - Inverts
+     - Registers, 1.0 (run 015)
+     - Registers, 1.1 (run 019)
+     - Inverts (1.1)
      - Lockup latches
    * - 0
      - ``clk``
+     - 1,198
      - 1,198
      - no
      - 4
    * - 1
      - ``clk``
      - 1,199
-     - yes
+     - 1,200
+     - no (yes in 1.0)
      - 4
    * - 2
      - ``clk``
+     - 1,199
      - 1,199
      - yes
      - 4
    * - 3
      - ``clk``
      - 1,198
+     - 1,198
      - no
      - 4
    * - 4
      - ``clk``
+     - 1,199
      - 1,199
      - yes
      - 3
    * - 5
      - ``clk``
      - 1,199
+     - 1,199
      - yes
      - 3
    * - 6
      - ``clk``
+     - 1,199
      - 1,199
      - yes
      - 1
    * - 7
      - ``apb_pclk``
      - 97
+     - 99
      - yes
      - 1
 
-Every scan register is an SDFH cell (8,468 SDFHx1, 14 SDFHx2 and 6 SDFHx3), which in ASAP7 has only a QN output,
-and each register feeds its QN to the next one's SI. Each register therefore inverts, and a chain of odd length
-returns its input inverted at ``scan_out``. The top's test patterns must model this, register by register. The
-chain order is in the flow's chain list (``build/flow/3_2_scan_chains.txt``) and in the stitched netlist.
+Every scan register is an SDFH cell (8,468 SDFHx1, 14 SDFHx2 and 6 SDFHx3 in release 1.0, and three more SDFHx1 in
+release 1.1), which in ASAP7 has only a QN output, and each register feeds its QN to the next one's SI. Each
+register therefore inverts, and a chain of odd length returns its input inverted at ``scan_out``. The top's test
+patterns must model this, register by register. The chain order is in the flow's chain list
+(``build/flow/3_2_scan_chains.txt`` for release 1.0, ``build/eco/flow/5_3_netlist_scan_chains.txt`` for release
+1.1) and in the stitched netlist.
+
+Release 1.1 adds three registers, each stitched after a register of its unit on the same clock net, so no lockup
+latch was added. ``u_cfg.u_core_side.cfg_flush`` follows ``u_cfg.u_core_side.cfg_carrier[0]`` on chain 1, which
+then has an even length and no longer inverts. ``u_cfg.u_apb_side.flush_wanted`` follows
+``u_cfg.u_apb_side.hold[0]`` and ``u_cfg.u_apb_side.hold[28]`` follows ``hold[20]`` on chain 7. The top's scan
+patterns for release 1.1 must be made from this table and chain list, not from release 1.0's.
 
 A chain is ordered by clock net, and where it passes from one clock net to the next (the free tree and the trees
 of the clock gates of the engine, selector, predictor and reconstruction, or on chain 7 the free ``apb_pclk``

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Every landing: model and check tests, unit tests, the testbench under sign-off, the flow through
-# placement with its gates, equivalence, the early sign-off and the floorplan check.
+# Every landing: model and check tests, unit tests, the testbench under sign-off for release 1.0 and for
+# the flush ECO (release 1.1), the flow through placement with its gates, equivalence, the early sign-off
+# and the floorplan check.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -26,22 +27,37 @@ step() {
 # Sign-off's verdict line decides; PARTIAL and OPEN pass only with nothing failed outside pending
 signoff_step() {
     local log=build/ci/$1.log
-    shift
+    local config=$2
+    shift 2
     mkdir -p build/ci
-    signoff run signoff/adp.toml "$@" 2>&1 | tee "$log"
-    local status=${PIPESTATUS[0]}
+    signoff run "$config" "$@" > "$log" 2>&1
+    local status=$?
+    cat "$log"
     [ "$status" -eq 0 ] && tail -1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+# The ECO's bench runs beside the rest, to keep within the 20 minutes
+eco_function() {
+    signoff_step eco-function signoff/adp_eco.toml --only lock,design,bench,coverage,mutants -j 6
 }
 
 step "model and check tests" python3 -m pytest -q tests
 for unit in tests/units/*/run.sh; do
     step "unit $(basename "$(dirname "$unit")")" bash "$unit"
 done
-step "sign-off lock, design, bench, coverage, mutants" signoff_step function --only lock,design,bench,coverage,mutants -j 8
+step "patched copy for release 1.1" make eco-source
+step "model tests of release 1.1" make eco-test-model
+mkdir -p build/ci
+eco_function > build/ci/eco-function.out 2>&1 &
+eco_pid=$!
+step "sign-off lock, design, bench, coverage, mutants" signoff_step function signoff/adp.toml --only lock,design,bench,coverage,mutants -j 8
 step "flow through placement" make place
 step "equivalence of the placed netlist" make equiv
 step "early sign-off on the placed layout" make early
 step "floorplan and scan targets" make check-floorplan
+wait "$eco_pid"
+eco_status=$?
+step "sign-off lock, design, bench, coverage, mutants of release 1.1" bash -c "cat build/ci/eco-function.out; exit $eco_status"
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """The testbench's runs on the RTL with the checks inside the design bound in (tb/adp_tb_checks.sv).
 
-usage: bench_inside.py --simulator COMMAND [--test NAME ...] [--replace RTL=FILE ...] [--work DIR]
+usage: bench_inside.py --simulator COMMAND [--design FILE] [--test NAME ...] [--replace RTL=FILE ...] [--work DIR]
 
 The checks look at internal handshakes, clock gating and row bookkeeping that the ports leave free, so
 the sign-off's bench, which must stay outside the design, cannot hold them. Every run of design.json's
-bench (or those named by --test) must exit 0 and print BENCH PASS. --replace swaps one RTL file for
+bench (or those named by --test) must exit 0 and print BENCH PASS. --design names another description,
+such as the ECO's patched copy, whose bench folder holds its own checks. --replace swaps one RTL file for
 another, which the checks' own tests use to plant a fault.
 """
 import argparse
@@ -17,12 +18,12 @@ import sys
 from sim import ROOT, SimulationError, simulate
 
 TIME_OUT_S = 900
-CHECKS = os.path.join(ROOT, "tb", "adp_tb_checks.sv")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--simulator", required=True)
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"))
     parser.add_argument("--test", action="append", default=[])
     parser.add_argument("--replace", action="append", default=[])
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "bench_inside"))
@@ -31,7 +32,7 @@ def main():
     os.makedirs(work, exist_ok=True)
     failed = 0
     try:
-        with open(os.path.join(ROOT, "design.json")) as handle:
+        with open(args.design) as handle:
             design = json.load(handle)
         files = [os.path.join(ROOT, name) for name in design["files"]]
         for pair in args.replace:
@@ -41,6 +42,7 @@ def main():
                 raise SimulationError(f"--replace {pair}: no such RTL file or replacement")
             files[files.index(original)] = os.path.abspath(replacement)
         bench = [os.path.join(ROOT, name) for name in design["bench"]["files"]]
+        checks = os.path.join(os.path.dirname(bench[0]), "adp_tb_checks.sv")
         # Memory models of the bench: a write replaces the word (the kit's model ORs it in)
         models = sorted(glob.glob(os.path.join(ROOT, "tb", "models", "*.sv")))
         models += sorted(glob.glob(os.path.join(ROOT, "rtl", "models", "*.v")))
@@ -53,7 +55,7 @@ def main():
         for name in args.test or tests:
             log_path = os.path.join(work, f"{name}.log")
             try:
-                simulate(args.simulator, models + files + bench + [CHECKS], design["bench"]["top"],
+                simulate(args.simulator, models + files + bench + [checks], design["bench"]["top"],
                          [f"+test={name}"], log_path, TIME_OUT_S)
                 with open(log_path) as handle:
                     lines = handle.read().splitlines()

@@ -1,0 +1,52 @@
+# Foshan-ADP hard macro, release 1.1: sign-off configuration of the flush ECO on release 1.0's layout
+include = ["signoff/adp.limits.toml", "signoff/adp.common.toml"]
+design = "build/eco/design.json"
+
+[files]
+synth = "build/eco/flow/1_synth.v"
+def = "build/eco/flow/6_final.def"
+gds = "build/eco/flow/6_final.gds"
+
+# Release 1.1's hand-off views, committed by make handoff, equal a fresh make eco-views
+[[rebuilt]]
+committed = "views/adp.lef"
+built = "build/eco/views/adp.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/eco/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/eco/views/*.sdc"
+
+# What the ECO keeps of release 1.0's routed, filled layout
+[frozen]
+start = "build/flow/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+except = ["u_cfg.u_apb_side.flush_wanted$_SDFF_PP0_", "u_cfg.u_apb_side.hold[28]$_DFFE_PP_",
+          "u_cfg.u_core_side.cfg_flush$_SDFF_PP0_"]
+reason = "the row's floorplan and abutment rest on release 1.0's outline, pins, power grid above M7, cell places and clock tree; the three registers that the flush adds are new sinks on leaf nets of the released trees"
+
+# Size of the ECO, bounded from the change's size: the patched RTL synthesizes to 20 cells more than
+# release 1.0's (the derivation is in the run record of the flush ECO, Size)
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "cells_removed"
+max = 20
+
+[[goal]]
+figure = "cells_resized"
+max = 20
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 240
