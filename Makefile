@@ -24,7 +24,7 @@ ECO_FLOW := $(ECO_OUT)/flow
 ECO_VIEWS := $(ECO_OUT)/views
 ECO_PATCH := eco/flush.patch
 ECO_BASE := $(DESIGN_JSON) $(DESIGN_FILES) $(wildcard rtl/models/* model/*.py tb/*.py tb/*.sv tb/models/*) \
-            tests/test_model.py
+            tests/test_model.py $(wildcard tests/cases/*.json)
 ECO_FILES = $(addprefix $(ECO_SRC)/,$(DESIGN_FILES))
 # Largest change allowed on a chain-port arc of the models, in ps: the rebuilt check's tolerance
 ECO_CHAIN_ARC_PS := 0.5
@@ -270,7 +270,7 @@ $(ECO_OUT)/design.json: $(ECO_OUT)/source.stamp
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl model tb $(DESIGN_JSON) $(ECO_SRC)/
-	cp tests/test_model.py $(ECO_SRC)/tests/
+	cp -r tests/test_model.py tests/cases $(ECO_SRC)/tests/
 	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
 	rm -rf $(ECO_SRC)/tb/vectors
 	@$(RUN) $(ECO_OUT)/vectors.log bash -c 'cd $(ECO_SRC) && $(PYTHON) tb/gen_vectors.py'
