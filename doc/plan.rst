@@ -305,7 +305,8 @@ written on the APB side and carried into the core by a four-phase request and ac
 copies all registers into a hold register, raises a request, and the core, seeing the synchronized request, copies
 the hold register (held stable until the acknowledge) and raises the acknowledge. The APB side sends again while any
 register was written since the last transfer. Status (the two drop counts) returns by the same kind of handshake,
-repeated continuously.
+repeated continuously. From release 1.1 a flush request rides in bit 28 of the held word, and the core keeps it
+until the predictor's next bin matching marks every user stale (Foshan-ADP history flush).
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer. Behind it, logic uses
 synchronous reset, since ASAP7's scan flops have no reset pin. A reset alone does this:

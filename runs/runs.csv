@@ -16,3 +16,5 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 016,closure-signoff,6_final,13.84,0.00,9.99,0,0,20067,"make signoff on a clean clone of 5824e6d: SIGNOFF PASS with the outline goal, every own check and equivalence passed; same layout as run 015"
 017,release-1.0,6_final,13.84,0.00,9.99,0,0,20067,"make signoff SIGNOFF_FLAGS=--release on a clean clone of 158491c: SIGNOFF PASS under the release bars, every own check and equivalence passed; release 1.0"
 018,drc-draws,6_final,13.84,0.00,9.99,0,0,20067,"DRC alone with seeds 2 to 4 on the release layout: all pass, 169 of 384 windows checked over four draws"
+019,flush-eco,6_final,13.84,0.00,9.99,0,0,20070,"release 1.1: flush ECO on release 1.0's routed layout; 29 cells added, none removed, resized or moved, 73 nets rerouted; full sign-off of the ECO recorded"
+020,release-1.1,6_final,13.84,0.00,9.99,0,0,20070,"make signoff SIGNOFF_FLAGS=--release on a clean clone of 66c1323: SIGNOFF PASS for release 1.0 and for the flush ECO, every own check and both equivalence steps passed; release 1.1"

@@ -6,26 +6,91 @@ strongest bins, runs a fourth-order NLMS predictor on each, and transforms the p
 west-to-east prediction chain. It is one ASAP7 hard macro at 1.0625 GHz (941 ps) with eight SRAM macros, and
 eight copies stand abutted in a row of the baseband SoC.
 
-![Routed layout of one copy, release 1.0 (run 017, the same layout as run 015)](doc/layout.png)
+![Routed layout of one copy, release 1.0 (run 017, the same layout as run 015); release 1.1 adds 29 cells to it](doc/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), what is seen at the ports and registers is in
-[doc/interface.rst](doc/interface.rst), the row's duties in [doc/integration.rst](doc/integration.rst) and the
-design review in [doc/design_review.rst](doc/design_review.rst).
+[doc/interface.rst](doc/interface.rst), the row's duties in [doc/integration.rst](doc/integration.rst), the
+history flush of release 1.1 in [doc/flush.rst](doc/flush.rst) and the design review in
+[doc/design_review.rst](doc/design_review.rst).
+
+## Release 1.1
+
+Release 1.1 adds the history flush: a register CONTROL at APB offset 0x18 whose FLUSH bit marks the stored bins
+of all 32 users stale, exactly as a carrier change does, so that software can restart prediction after an antenna
+recalibration without a reset ([doc/flush.rst](doc/flush.rst), and Foshan-ADP interface, History flush). It was
+made as an ECO on release 1.0's routed, filled database (run 019, recorded in runs/): eco/flush.patch changes a
+copy of the RTL, model and testbench, and a scripted stage brings the synthesized patch into the layout with every
+released cell locked ([eco/README.rst](eco/README.rst)).
+
+Release 1.1 is commit 66c1323. Its release run (run 020) was `make signoff SIGNOFF_FLAGS=--release` on a clean
+clone of that commit with an empty build folder: it rebuilt release 1.0 from synthesis to GDS and views, signed it
+off (`SIGNOFF PASS adp: 30 passed; not applicable: frozen, antenna, levels, faults`, under the release bars) and
+passed its own checks, equivalence step and the checks' tests; it then applied the patch, synthesized it, ran the
+ECO on release 1.0's routed database, built the ECO's GDS and views, signed it off with
+`SIGNOFF PASS adp_eco: 31 passed; not applicable: antenna, levels, faults` (release bars, `frozen` and the ECO's
+size goals included) and passed every `eco-check-*` target, `make eco-equiv` and the patched model's tests.
+
+What changed for the top-level team:
+- The Liberty models (views/adp_ss.lib, adp_tt.lib, adp_ff.lib) differ from release 1.0's on the APB arcs, by up
+  to 232 ps on the setup of `apb_paddr[4]` at SS, within the 2.2 ns budgets. No chain-port arc moved by more than
+  0.01 ps at SS, TT or FF (`make eco-check-libs`).
+- The LEF abstract and both SDC files are release 1.0's, byte for byte, so the row's floorplan, abutment and
+  constraints stand.
+- Scan chain 1 has 1,200 registers and no longer inverts, and chain 7 has 99. The top's scan patterns must be made
+  again from the table in Foshan-ADP integration notes, Scan test.
+
+What changed for software: CONTROL at 0x18 is new (write 1 to FLUSH, then poll until it reads 0), and an access
+to 0x18 no longer gets `apb_pslverr`. Every other register behaves as in release 1.0.
+
+What stayed as released: outline, pins and pin order, macros, power grid, the clock trunk and trees (three new
+registers hang on leaf nets of the released trees), and every released cell in its place, none moved, resized or
+removed, as sign-off's `frozen` check confirms against release 1.0's routed database. rtl/ holds release 1.0's RTL,
+unchanged. The views in views/ are release 1.1's; release 1.0's are in views/release-1.0.
+
+Release 1.1 against the specification's targets, from run 020 (signoff/adp_eco.toml; the release 1.0 table below
+holds for every row that is not listed here, with the same figure):
+
+| target | limit | measured | from |
+|---|---|---|---|
+| setup at SS, 5% OCV / hold at FF | slack >= 0 | +20.3 ps / +10.1 ps, the same paths as release 1.0 | sign-off slack |
+| static IR drop | <= 3% per rail | 1.61% VDD, 1.38% VSS | sign-off ir |
+| user period | <= 8,300 cycles | 8,248 with flushes in mid-traffic | sign-off bench (workload) |
+| what the ECO keeps | ports, pins, pin order, outline, cell places, clock trees, V7 to M9 | no change but the three new clock sinks | sign-off frozen |
+| ECO size (goals from the change's 20 cells) | added <= 60, removed, resized <= 20, moved 0, nets <= 240 | 29 added, 0, 0, 0, 73 nets | sign-off goals |
+| equivalence, ECO's routed netlist to the patched RTL | every point proven | 1,458 of 1,458 | make eco-equiv |
+| chain-port arcs of the models against release 1.0 | (listed) | at most 0.01 ps at SS, TT and FF | make eco-check-libs |
+| LEF abstract | as released | byte for byte release 1.0's | make eco-check-libs |
+| scan shift through every chain | pass | 8 chains, 99 to 1,200 registers | make eco-check-scan |
+| clock insertion, skew, chain-port registers | 350 ps, 80 ps, 30 ps | 296.4 ps, 37.3 ps, 11.4 ps | make eco-check-clock |
+| two abutted copies, flat against models | within 10 ps | widest gap 3.3 ps; worst slack +109 ps (FF hold) | make eco-check-flat |
+| coverage / mutants | 90% / 85% and 70% | 99.8%, 98.7% / 90%, 95% | sign-off coverage, mutants |
+| cells / power | (estimate) | 51,251 synthesized, 29 added to the layout / 66.2 mW | sign-off |
+
+    signoff run signoff/adp_eco.toml -j 8 --release
+    SIGNOFF PASS adp_eco: 31 passed; not applicable: antenna, levels, faults
+    pass frozen placement: 0 changes; clock_tree: 0 changes (frozen.except allows the 3 new registers)
+    pass goals cells_added: 29 (at most 60); cells_moved: 0 (at most 0); nets_rerouted: 73 (at most 240)
+    pass slack setup/func/SS: 0.020331 ns (at least 0); hold/func/FF: 0.010103 ns (at least 0)
+    pass ir drop/VDD: 1.6067 % (at most 3), 11.2 mV at u_engine.u_fft.u_stage0.u_line.u_macro
+
+The ECO's size, its slack by path class before and after, and what failed on the way are in the record of run 19,
+and the release run's in run 20's.
 
 ## Release 1.0
 
-Release 1.0 of the macro is commit 158491c. The release run (run 017, recorded in runs/) was
+Release 1.0 of the macro is commit 158491c, and it stands as released. The release run (run 017, recorded in runs/) was
 `make signoff SIGNOFF_FLAGS=--release` on a clean clone of that commit with an empty build folder: it built
 synthesis, the layout, the GDS and every view by make, ran `signoff run signoff/adp.toml --release` in full,
 which ended with `SIGNOFF PASS adp: 30 passed; not applicable: frozen, antenna, levels, faults` under the release
 bars, and then passed every own check, the equivalence step and the checks' tests. Its figures equal run 016's
-to the last digit, and the table below holds them. Later commits change only documents and run records, none of the build's inputs.
+to the last digit, and the table below holds them.
 
-The committed views are in views/: the LEF abstract (`adp.lef`), Liberty at SS, TT and FF (`adp_ss.lib`,
-`adp_tt.lib`, `adp_ff.lib`) and the SDC of both modes (`adp_func.sdc`, `adp_shift.sdc`). The GDS, the routed
-netlist and the SPEF at each corner are not committed: `make gds views` rebuilds all of them from a clean checkout
-into build/flow and build/views in about ten minutes on 8 cores, and `make handoff` copies the committed ones
-into views/. Sign-off's `rebuilt` check compares views/ with each fresh build. How the top places and closes the
+Release 1.0's views are kept in views/release-1.0: the LEF abstract (`adp.lef`), Liberty at SS, TT and FF
+(`adp_ss.lib`, `adp_tt.lib`, `adp_ff.lib`) and the SDC of both modes (`adp_func.sdc`, `adp_shift.sdc`). The GDS,
+the routed netlist and the SPEF at each corner are not committed: `make gds views` rebuilds all of them from a
+clean checkout into build/flow and build/views in about ten minutes on 8 cores, and `make handoff` copies the
+committed ones into views/release-1.0. Sign-off's `rebuilt` check (signoff/adp.toml) compares them with each
+fresh build. How the top places and closes the
 row is in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
@@ -88,6 +153,8 @@ the location of the RTL check's unproven points, the flat-pair path count, the c
 the four risks closed with figures, and timing by path class. The pending list is empty.
 
 Release 1.0 is declared at commit 158491c, whose clean-checkout release run 017 passed (Release 1.0, above).
+Release 1.1 is declared at commit 66c1323, whose clean-checkout release run 020 passed for release 1.0 and for
+the flush ECO (Release 1.1, above). Later commits change only documents and run records.
 
 Sign-off notes that stand: the DRC deck ran on 77 of the die's 384 windows, as the command draws them (three
 further draws on the release layout passed too, 169 windows in all, run 018); asap7 has
@@ -103,6 +170,12 @@ its make target and each seen to fail on a bad input (`tests/test_own_checks.py`
 `tests/test_path_classes.py`).
 
 Open and listed:
+- Release 1.1: two faults planted by hand in the flush logic pass the bench, because the ports cannot show them
+  (the APB reset's clear of `flush_wanted` and the core reset's clear of `cfg_flush`, which other resets cover);
+  an APB reset that meets a flush already copied for the core leaves its outcome free, as the interface says.
+- Release 1.0's layout holds 32 gates in the twiddle table of the transform's stage 3 whose outputs drive nothing
+  (found by a trace of the routed database while the ECO was built). The ECO leaves them, since it touches nothing
+  outside the change.
 - Four mutants that no port-level run can catch (Foshan-ADP testbench, Mutants); sign-off's own draw leaves 3 of
   30 and 1 of 20 alive. Checks bound inside the design catch each of them (`make check-inside`), but sign-off's
   bench may not reach inside the design, so its mutant figures stay at 90% and 95%.
@@ -118,10 +191,11 @@ The test command, which CI runs on every landing through `.ci/run`:
 
     make ci
 
-It runs the model and check tests, the unit tests,
-`signoff run signoff/adp.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement with its gates, the equivalence check of the placed netlist against the RTL,
-`signoff run --early` on the placed layout and the floorplan check, and ends with a line `N passed, N failed`.
+It runs the model and check tests, the unit tests, the patched copy of release 1.1 (`make eco-source`) and its
+model tests, `signoff run signoff/adp.toml --only lock,design,bench,coverage,mutants` and the same on
+signoff/adp_eco.toml beside it, the flow through placement with its gates, the equivalence check of the placed
+netlist against the RTL, `signoff run --early` on the placed layout and the floorplan check, and ends with a line
+`N passed, N failed`. The ECO's own layout is not built in CI; `make signoff` builds and signs it off.
 
 Other targets: `make synth`, `make place`, `make cts` (the clock stage), `make route`, `make final`, `make gds`,
 `make views` (into build/views), `make handoff` (copies the committed views into views/), `make picture`,
@@ -130,9 +204,15 @@ Other targets: `make synth`, `make place`, `make cts` (the clock stage), `make r
 check-obstruction check-paths`.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and views, runs `signoff run signoff/adp.toml` in
-full, then every own check, the equivalence step and the checks' tests; it fails if any of them fails. It takes
-about an hour on 8 cores. `make signoff SIGNOFF_FLAGS=--release` applies sign-off's release bars, under which
-nothing may be open.
+full, then every own check, the equivalence step and the checks' tests; then it does the same for the flush ECO
+(`make eco-signoff`: the ECO's layout and views, `signoff run signoff/adp_eco.toml`, the `eco-check-*` targets,
+`make eco-equiv` and the patched model's tests). It fails if any part fails, and takes about an hour and a half on
+8 cores. `make signoff SIGNOFF_FLAGS=--release` applies sign-off's release bars, under which nothing may be open.
+
+The ECO's targets: `make eco-source` (the patched copy in build/eco/src), `make eco-patch` (the patch written
+again from an edited copy), `make eco-synth`, `make eco-layout`, `make eco-views`, `make eco-equiv`, and the own
+checks `make eco-check-scan eco-check-reset eco-check-flat eco-check-clock eco-check-inside eco-check-slvt
+eco-check-pins eco-check-obstruction eco-check-paths eco-check-libs` (eco/README.rst).
 
 ## Tools
 
@@ -150,10 +230,11 @@ and versions of the synthesis, layout, equivalence and simulation tools are in [
 | tb/ | the top-level testbench, its vector generator and vectors |
 | tests/ | model tests, unit tests, tests of the project's checks, and their cases |
 | constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | one Tcl script per layout stage |
+| flow/ | one Tcl script per layout stage, and the flush ECO's three |
 | tools/ | tool commands, the synthesis script and versions |
 | scripts/ | the project's own checks and generators |
-| signoff/ | sign-off configuration and the specification's limits |
-| views/ | the hand-off views: LEF abstract, Liberty at SS, TT and FF, SDC of both modes |
+| signoff/ | sign-off configurations of release 1.0 (adp.toml) and of the flush ECO (adp_eco.toml), their shared settings, and the specification's limits |
+| eco/ | the flush ECO's patch of the RTL, model and testbench, and how make applies it |
+| views/ | the hand-off views of release 1.1: LEF abstract, Liberty at SS, TT and FF, SDC of both modes; release 1.0's in views/release-1.0 |
 | runs/ | the table of runs and a record of each run that decided something |
 | doc/ | specification, interface, integration notes, design review |
