@@ -256,10 +256,10 @@ Reading run 15's sign-off reports and own checks for closure raised six more ite
 Release 1.1 history flush
 -------------------------
 
-The plan of the flush (Foshan-ADP history flush) was read against the requirements, the interface and the release
-1.0 RTL by a reviewer with no part in the change, who worked the handshake and its reload, both resets, the
-carrier change, the bin matching pipeline and scan through it, and ran two of the cases in simulation of the
-release 1.0 modules. The plan was fixed as follows before the patch was written.
+The plan of the flush (Foshan-ADP history flush) was reviewed, before the patch was written, against the
+requirements, the interface and the release 1.0 RTL, with no part in the change. The review worked the handshake
+and its reload, both resets, the carrier change, the bin matching pipeline and scan through it, and ran two of the
+cases in a simulation of the release 1.0 modules. The plan was then fixed as follows.
 
 .. list-table::
    :header-rows: 1
