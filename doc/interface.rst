@@ -286,6 +286,10 @@ a configuration change in mid-user            CARRIER: not before the open user 
 a chain beat during a core reset              lost: not passed on and not taken
 a valid beat at the prediction input          passed on; the copy never fills it
 slot map cleared in mid-drain                 the drain stops, keeps its place, and goes on when slots return
+a flush and a user's bin matching             the flush applies from the first bin matching after the core takes
+                                              it; in port terms, see History flush
+a flush and a carrier change, a second        as the table of History flush gives
+flush, or a flush and either reset
 ============================================  =========================================================================
 
 Integration rules
