@@ -69,6 +69,24 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
+# Scan capture at 100 MHz (scan_mode high, scan_en low), binding in a configuration that has the
+# mode "capture"; release 1.0's configuration has no such mode
+[[timing.clock]]
+name = ["*"]
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+optional = true
+
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+optional = true
+
 # 32 users in 250 us at 941 ps
 [[goal]]
 figure = "bench_user_cycles"
