@@ -149,12 +149,15 @@ $(VIEWS_OUT)/adp_func.sdc $(VIEWS_OUT)/adp_raw.lef $(VIEWS_OUT)/adp.v &: $(VIEW_
 $(VIEWS_OUT)/adp.lef: $(VIEWS_OUT)/adp_raw.lef scripts/lef_abstract.py
 	$(PYTHON) scripts/lef_abstract.py $< $@
 
-# Hand-off views committed in views/ (release 1.1, the ECO's) and views/release-1.0: the LEF abstract,
-# Liberty at each corner and the SDC of each mode. The netlist, SPEF and GDS stay in the build. Sign-off's
-# rebuilt check compares them with a fresh build.
+# Hand-off views committed in views/ (the current layout's, the ECO's) and views/release-1.0: the LEF
+# abstract, Liberty at each corner and the SDC of each mode, and for the current layout also the Liberty of
+# the test modes at each corner. The netlist, SPEF and GDS stay in the build. Sign-off's rebuilt check
+# compares them with a fresh build.
 HANDOFF_NAMES := adp.lef $(VIEW_CORNERS:%=adp_%.lib) $(VIEW_MODES:%=adp_%.sdc)
+ECO_HANDOFF_NAMES := $(HANDOFF_NAMES) adp_capture.sdc \
+                     $(foreach mode,shift capture,$(VIEW_CORNERS:%=adp_$(mode)_%.lib))
 
-handoff: $(HANDOFF_NAMES:%=views/%) $(HANDOFF_NAMES:%=views/release-1.0/%)
+handoff: $(ECO_HANDOFF_NAMES:%=views/%) $(HANDOFF_NAMES:%=views/release-1.0/%)
 
 views/release-1.0/%: $(VIEWS_OUT)/%
 	cp $< $@
@@ -324,20 +327,44 @@ $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.odb scripts/def2gds.py
 	@$(RUN) $(ECO_FLOW)/6_final_gds.log $(PYTHON) scripts/def2gds.py --def $(ECO_FLOW)/6_final.def \
 	    --tech $(KIT_LAYOUT_TECH) --lef $(KIT_LEFS) --cells $(KIT_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@
 
-# The ECO's views, made as release 1.0's are
-ECO_VIEW_FILES := $(subst $(VIEWS_OUT)/,$(ECO_VIEWS)/,$(VIEW_FILES))
-ECO_VIEW_INPUTS := $(ECO_FLOW)/6_final.odb flow/views.tcl $(FLOW_COMMON) constraints/shift.sdc
+# The ECO's views, made as release 1.0's are, and from release 1.2 the models and SDC of the test modes:
+# shift with scan_en timed (SHIFT_TCL_VARS) and capture. Each model of a corner reads the SPEF that the
+# functional model's session extracted, so that the three modes rest on the same parasitics.
+ECO_VIEW_MODES := func shift capture
+SHIFT_TCL_VARS := scan_en_timed 1
+ECO_MODE_MODELS := $(foreach mode,shift capture,$(VIEW_CORNERS:%=$(ECO_VIEWS)/adp_$(mode)_%.lib))
+ECO_VIEW_FILES := $(subst $(VIEWS_OUT)/,$(ECO_VIEWS)/,$(VIEW_FILES)) $(ECO_VIEWS)/adp_capture.sdc $(ECO_MODE_MODELS)
+ECO_VIEW_INPUTS := $(ECO_FLOW)/6_final.odb flow/views.tcl $(FLOW_COMMON) constraints/shift.sdc constraints/capture.sdc
+ECO_VIEW_SDC := $(ECO_VIEWS)/sdc
 
 eco-views: $(ECO_VIEW_FILES) $(ECO_FLOW)/6_final.gds
 
-$(ECO_VIEWS)/adp_%.lib $(ECO_VIEWS)/adp_%.spef &: $(ECO_VIEW_INPUTS) $(VIEWS_OUT)/sdc/func.sdc
-	mkdir -p $(ECO_VIEWS)
+# The constraints without set_driving_cell, for the models
+$(ECO_VIEW_SDC)/func.sdc: constraints/func.sdc constraints/common.sdc constraints/shift.sdc constraints/capture.sdc
+	mkdir -p $(@D)
+	for file in $^; do sed -e '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+
+$(ECO_VIEWS)/adp_%.lib $(ECO_VIEWS)/adp_%.spef &: $(ECO_VIEW_INPUTS) $(ECO_VIEW_SDC)/func.sdc
 	@$(RUN) $(ECO_VIEWS)/adp_$*.log env FLOW_OUT=$(ECO_FLOW) VIEWS_OUT=$(ECO_VIEWS) \
-	    VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_SDC=$(VIEWS_OUT)/sdc/func.sdc $(LAYOUT) flow/views.tcl
+	    VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_SDC=$(ECO_VIEW_SDC)/func.sdc $(LAYOUT) flow/views.tcl
+
+$(ECO_VIEWS)/adp_shift_%.lib: $(ECO_VIEWS)/adp_%.spef $(ECO_VIEW_INPUTS) $(ECO_VIEW_SDC)/func.sdc
+	@$(RUN) $(ECO_VIEWS)/adp_shift_$*.log env FLOW_OUT=$(ECO_FLOW) VIEWS_OUT=$(ECO_VIEWS) VIEW_NAME=adp_shift_$* \
+	    VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_SDC=$(ECO_VIEW_SDC)/shift.sdc VIEW_SPEF=$< \
+	    VIEW_TCL_VARS="$(SHIFT_TCL_VARS)" $(LAYOUT) flow/views.tcl
+
+$(ECO_VIEWS)/adp_capture_%.lib: $(ECO_VIEWS)/adp_%.spef $(ECO_VIEW_INPUTS) $(ECO_VIEW_SDC)/func.sdc
+	@$(RUN) $(ECO_VIEWS)/adp_capture_$*.log env FLOW_OUT=$(ECO_FLOW) VIEWS_OUT=$(ECO_VIEWS) VIEW_NAME=adp_capture_$* \
+	    VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_SDC=$(ECO_VIEW_SDC)/capture.sdc VIEW_SPEF=$< $(LAYOUT) flow/views.tcl
 
 $(ECO_VIEWS)/adp_shift.sdc: $(ECO_VIEW_INPUTS)
 	mkdir -p $(ECO_VIEWS)
 	@$(RUN) $(ECO_VIEWS)/adp_shift.log env FLOW_OUT=$(ECO_FLOW) VIEWS_OUT=$(ECO_VIEWS) VIEW_MODE=shift \
+	    VIEW_TCL_VARS="$(SHIFT_TCL_VARS)" $(LAYOUT) flow/views.tcl
+
+$(ECO_VIEWS)/adp_capture.sdc: $(ECO_VIEW_INPUTS)
+	mkdir -p $(ECO_VIEWS)
+	@$(RUN) $(ECO_VIEWS)/adp_capture_sdc.log env FLOW_OUT=$(ECO_FLOW) VIEWS_OUT=$(ECO_VIEWS) VIEW_MODE=capture \
 	    $(LAYOUT) flow/views.tcl
 
 $(ECO_VIEWS)/adp_func.sdc $(ECO_VIEWS)/adp_raw.lef $(ECO_VIEWS)/adp.v &: $(ECO_VIEW_INPUTS)
@@ -401,11 +428,23 @@ eco-check-paths: $(ECO_VIEWS)/adp.v $(ECO_VIEWS)/adp_ss.spef $(ECO_VIEWS)/adp_ff
 	$(CHECKS)/path_classes.py --netlist $(ECO_VIEWS)/adp.v --spef-ss $(ECO_VIEWS)/adp_ss.spef \
 	    --spef-ff $(ECO_VIEWS)/adp_ff.spef --work $(ECO_CHECKS_OUT)/path_classes
 
-# The LEF abstract stays as released, byte for byte, and the models change only off the chain ports
-eco-check-libs: $(ECO_VIEW_FILES) $(VIEW_FILES)
+# The LEF abstract stays as released, byte for byte, the functional models change only off the chain ports
+# against release 1.0's, and on no chain-port or APB arc against release 1.1's, which are read from the
+# release commit
+RELEASE_1_1 := 66c1323
+RELEASE_1_1_VIEWS := build/release-1.1/views
+
+$(RELEASE_1_1_VIEWS)/%.lib:
+	mkdir -p $(@D)
+	git show $(RELEASE_1_1):views/$*.lib > $@.part
+	mv $@.part $@
+
+eco-check-libs: $(ECO_VIEW_FILES) $(VIEW_FILES) $(VIEW_CORNERS:%=$(RELEASE_1_1_VIEWS)/adp_%.lib)
 	cmp $(VIEWS_OUT)/adp.lef $(ECO_VIEWS)/adp.lef
 	$(CHECKS)/lib_compare.py --max-ps $(ECO_CHAIN_ARC_PS) \
 	    $(foreach corner,$(VIEW_CORNERS),--corner $(shell echo $(corner) | tr a-z A-Z) $(VIEWS_OUT)/adp_$(corner).lib $(ECO_VIEWS)/adp_$(corner).lib)
+	$(CHECKS)/lib_compare.py --max-ps $(ECO_CHAIN_ARC_PS) --ports 'est_*' 'pred_*' 'apb_*' \
+	    $(foreach corner,$(VIEW_CORNERS),--corner $(shell echo $(corner) | tr a-z A-Z) $(RELEASE_1_1_VIEWS)/adp_$(corner).lib $(ECO_VIEWS)/adp_$(corner).lib)
 
 # The checks fail on bad inputs
 test-checks:

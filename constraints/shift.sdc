@@ -14,12 +14,19 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test pins
-# Shifting: every scan mux takes SI and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+if {![info exists ::scan_en_timed] || !$::scan_en_timed} {
+    # Shifting: every scan mux takes SI and every clock gate is open
+    set_case_analysis 1 [get_ports scan_en]
+}
+# With scan_en_timed (release 1.2 on), scan_en is left free and timed as the tester's pin, on both clocks
+# (below): its rise before the first shift edge and its fall before the capture edge reach every scan mux
+# and clock gate in time, and both inputs of each scan mux are timed.
 # The resets come from the pins, past their synchronizers
 set_case_analysis 1 [get_ports scan_mode]
 
-# The reset pins also carry the tester's input delay, which the bound counts from
+# The reset pins also carry the tester's input delay, which the bound counts from. In shift the bypass takes
+# the resets from the pins and every register takes SI, so the bound of common.sdc only keeps the pins timed;
+# capture times their paths as data.
 set reset_lead 3000
 set chain_load 10
 source $sdc_dir/common.sdc
@@ -40,3 +47,13 @@ set_input_delay {*}[at_mean_arrival apb_pclk] -max 3000 $pclk_in
 set_input_delay {*}[at_mean_arrival apb_pclk] -min 0 $pclk_in
 set_output_delay {*}[at_mean_arrival apb_pclk] -max 3000 $pclk_out
 set_output_delay {*}[at_mean_arrival apb_pclk] -min 0 $pclk_out
+if {[info exists ::scan_en_timed] && $::scan_en_timed} {
+    # scan_en also reaches chain 7 and the APB registers' clock gate, on apb_pclk
+    set_input_delay {*}[at_mean_arrival apb_pclk] -max 3000 -add_delay [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival apb_pclk] -min 0 -add_delay [get_ports scan_en]
+    # scan_en's delay is given against each clock, and a register is timed against its own clock's delay
+    # alone, not across the clocks
+    set_false_path -from [get_clocks apb_pclk] -through [get_ports scan_en] -to [get_clocks clk]
+    # Nor from clk's delay to the apb_pclk registers
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks apb_pclk]
+}

@@ -389,9 +389,10 @@ Resets and synchronizers
 
 Each copy has a core reset (``rst_n``) and an APB reset (``apb_presetn``). Each asserts asynchronously and is
 released through its own two-flop synchronizer, so the top may drive them from any domain as long as they are
-free of glitches. The block bounds each reset's paths from its pin by one period of that clock (941 ps and 5 ns)
-and cuts hold on them. The top owes them no timing. With ``scan_mode`` high the resets come
-straight from the pins, past the synchronizers.
+free of glitches. In functional use the block bounds each reset's paths from its pin by one period of that clock
+(941 ps and 5 ns) and cuts hold on them, so the top owes them no timing. With ``scan_mode`` high the resets come
+straight from the pins, past the synchronizers, and in capture they are test inputs of their own clocks with the
+budgets of every other pin (Scan test).
 
 .. list-table::
    :header-rows: 1
@@ -477,16 +478,18 @@ netlist and the SPEF stay in the build.
        included
    * - Liberty (``adp_ss.lib``, ``adp_tt.lib``, ``adp_ff.lib``)
      - Timing models at SS (0.63 V, 100 °C), TT (0.70 V, 25 °C) and FF (0.77 V, 0 °C), functional mode
+   * - Liberty, test modes (``adp_shift_ss.lib`` and ``adp_capture_ss.lib``, and likewise at TT and FF)
+     - Timing models of the shift and capture modes at each corner, from release 1.2
    * - Netlist (``adp.v``)
      - The routed netlist with the scan chains stitched
    * - SPEF
      - Parasitics extracted from the routed layout at each corner
-   * - SDC (``adp_func.sdc``, ``adp_shift.sdc``)
-     - The constraints of the functional and shift modes
+   * - SDC (``adp_func.sdc``, ``adp_shift.sdc``, ``adp_capture.sdc``)
+     - The constraints of the functional, shift and capture modes (capture from release 1.2)
 
 Each Liberty model is written in a session of its own, with that corner's libraries alone, the layout's
-parasitics at that corner and the functional constraints without ``set_driving_cell``, so that the clock port's
-driver is not counted into every arc. The models' area attribute (19,708 um^2) is not the outline, which the top
+parasitics at that corner and its mode's constraints without ``set_driving_cell``, so that the clock port's
+driver is not counted into every arc. The three models of a corner read the same SPEF. The models' area attribute (19,708 um^2) is not the outline, which the top
 takes from the LEF (37,902 um^2).
 
 Timing models
@@ -521,8 +524,35 @@ Timing models
 
 The APB read and error responses pass through the copy combinationally. The block's constraints assume that the
 APB inputs arrive 2.2 ns after the ``apb_pclk`` edge and that the outputs are needed 2.2 ns before the next one,
-and the top times its APB paths through the copy with the models. The models hold no shift-mode timing, so the
-top's test pins keep to the budgets of the shift mode (see Scan test).
+and the top times its APB paths through the copy with the models.
+
+From release 1.2 the shift and capture models give the same pins the arcs of their own mode, at 10 ns on both
+clocks. They differ from the functional models in these pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Pins
+     - Shift models
+     - Capture models
+   * - ``scan_in``
+     - Setup and hold to the chain's clock
+     - Setup and hold to the chain's clock
+   * - ``scan_out``
+     - From the chain's clock
+     - From the chain's clock
+   * - ``scan_en``
+     - Setup and hold to both clocks
+     - None, since capture holds it at 0
+   * - ``scan_mode``
+     - None, since both modes hold it at 1
+     - None
+   * - ``rst_n``, ``apb_presetn``
+     - Setup only, from the bound of 3 ns plus one period
+     - Setup and hold to their own clocks
+
+The top times each mode of the row with that mode's models and its own constraints of the mode (Scan test).
 
 The SDC files are the block's own constraints. Their port delays refer to an internal register's clock pin near
 the mean clock arrival, so they serve to time the block with its netlist and SPEF. The top times the row with the
@@ -534,7 +564,7 @@ models under its own constraints.
 
    * - Item
      - Functional mode
-     - Shift mode
+     - Shift mode (release 1.0 and 1.1)
    * - Clocks
      - ``clk`` 941 ps, ``apb_pclk`` 5 ns
      - Both 10 ns
@@ -668,7 +698,89 @@ by the launching register's clock and is open while that clock is low, so the ne
 cycle later. There are 24 such latches. The five first stages of the configuration synchronizers are on chains
 but never at a chain's end. The four flip-flops of the two reset synchronizers are on no chain.
 
-The shift mode's constraints time every test pin 3 ns from the edge of its own clock at 10 ns, and run 015 met them
-with 4.82 ns of setup slack at SS. The top's test timing must keep to those budgets. No constraint of the block
-times capture with ``scan_mode`` high, and the equivalence check compared with ``scan_en`` and ``scan_mode`` at 0,
-so the top's test flow must check capture itself.
+Test modes and their timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scan pattern is loaded by shifting, captured in one cycle and unloaded by shifting again while the next pattern
+goes in. The block is timed in three modes. Functional mode holds ``scan_en`` and ``scan_mode`` low. Shift and
+capture hold ``scan_mode`` high, so that the resets come from the pins, and differ in ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Shift (``adp_shift.sdc``)
+     - Capture (``adp_capture.sdc``)
+   * - ``scan_mode``
+     - High, held through the whole test
+     - High, held through the whole test
+   * - ``scan_en``
+     - High while shifting, and timed as a pin on both clocks
+     - Low
+   * - Clocks
+     - ``clk`` and ``apb_pclk`` at 10 ns, both pulsing
+     - ``clk`` and ``apb_pclk`` at 10 ns, one of them pulsing in the capture cycle
+   * - Scan muxes
+     - SI, and D as well, since ``scan_en`` is timed
+     - D
+   * - Clock gates
+     - Open while ``scan_en`` is high
+     - Following their functional enables
+   * - Resets
+     - From the pins, bounded by 3 ns plus one period, hold cut
+     - From the pins, timed as data inputs (setup and hold). The synchronizers' recovery and removal are not
+       checked
+   * - Crossings
+     - 10 ns both ways, hold cut
+     - Setup timed as between two clocks of one waveform, hold cut
+   * - Port budgets
+     - Every pin 3 ns max and 0 min from the edge of its own clock, ``scan_en`` on both clocks
+     - Every pin 3 ns max and 0 min from the edge of its own clock
+   * - Drivers and loads
+     - BUFx4 on every input, 10 fF on every output
+     - BUFx4 on every input, 10 fF on every output
+   * - Models for the top
+     - ``adp_shift_ss.lib``, ``adp_shift_tt.lib``, ``adp_shift_ff.lib``
+     - ``adp_capture_ss.lib``, ``adp_capture_tt.lib``, ``adp_capture_ff.lib``
+
+The tester must keep to this protocol, which the capture constraints assume.
+
+1. ``scan_mode`` is set high before the first shift and stays high until the test ends. It is a static pin and
+   its transitions are not timed.
+2. Shift runs both clocks at 10 ns with their rising edges aligned, ``scan_en`` high. Every test pin changes
+   between 0 and 3 ns after the edge of its own clock.
+3. After the last shift edge ``scan_en`` falls, again within 3 ns of an edge, and at least one full period passes
+   before the capture edge. The shift mode times this fall (and the rise before the next unload) to every scan
+   mux and clock gate.
+4. The capture cycle gives one rising edge on ``clk`` or on ``apb_pclk``, never on both in the same cycle. Other
+   inputs, the resets included, may change in it within their 3 ns budget.
+5. ``scan_en`` rises again and the next shift unloads the response.
+6. To end the test, both resets are asserted while ``scan_mode`` is still high, ``scan_mode`` falls, and the
+   resets are released as in steps 1 and 2 of the bring-up (Configuration). Without that the core would start
+   from the last shifted state.
+
+Because each capture cycle pulses one clock, a register of one clock never captures on the edge that launches
+from the other, and hold is not checked across the clocks in capture. On a shift edge both clocks pulse, but every
+register that the other clock feeds is a scan flip-flop, which then takes SI. Setup across the clocks is timed,
+since the launching clock's last edge lies at least one period before the other clock's capture edge.
+
+With ``scan_mode`` high, ``rst_n`` and ``apb_presetn`` drive their domains' resets directly, past the
+synchronizers. The top may hold them high during a pattern or let the patterns drive them. The four flip-flops of
+``u_rst_core`` and ``u_rst_apb`` are set from the pins and clocked as in functional use, but their outputs are not
+used while ``scan_mode`` is high, and they are on no chain, since no scan flip-flop of the kit has an
+asynchronous set or clear. The capture constraints therefore do not check their recovery and removal, and scan
+test does not cover them.
+
+In capture each clock gate follows its functional enable, which its latch takes while the clock is low and holds
+while it is high, so a gated branch gets the capture edge only when its enable, as loaded by the shift, is high.
+The top's pattern generator must model the gates so. The memories are clocked by ``clk`` in every mode, and their
+enables, addresses and write data come from the scan registers' functional logic. They therefore read and write
+on every shift edge at addresses that the partly shifted state gives, and their read data at the capture edge is
+unknown. The pattern generator must treat them as black boxes whose outputs are unknown in capture and mask every
+captured bit that depends on them. Their read data is still timed into the logic at 10 ns in capture.
+
+The shift mode's constraints up to release 1.1 held ``scan_en`` high by case analysis, so its pin was not timed.
+From release 1.2 it is timed as above. Release 1.1's SDC views equal release 1.0's, which are kept in
+``views/release-1.0``.
+

@@ -1,6 +1,9 @@
 # Views of the final layout for the top, into VIEWS_OUT. With VIEW_CORNER set, the Liberty model and
 # SPEF of that corner, with its libraries alone loaded; with VIEW_MODE set, the SDC of that mode, and
-# for func also the LEF abstract and the netlist.
+# for func also the LEF abstract and the netlist. Options: VIEW_NAME names a model other than the
+# functional one (adp_MODE_CORNER), VIEW_SPEF reads that corner's SPEF, written by the functional
+# model's session, in place of extracting again, and VIEW_TCL_VARS sets Tcl variables that the
+# constraints read (pairs of name and value).
 source flow/settings.tcl
 source flow/lib.tcl
 
@@ -25,22 +28,31 @@ proc mark_generated {path} {
 
 set final $::env(FLOW_OUT)/6_final.odb
 set ::clock_tree_built 1
+if {[info exists ::env(VIEW_TCL_VARS)]} {
+    foreach {variable value} $::env(VIEW_TCL_VARS) { set ::$variable $value }
+}
 
 if {[info exists ::env(VIEW_CORNER)]} {
     set corner $::env(VIEW_CORNER)
     set name adp_[string tolower $corner]
+    if {[info exists ::env(VIEW_NAME)]} { set name $::env(VIEW_NAME) }
     foreach lib [kit_libs $corner] { read_liberty $lib }
     read_db $final
 
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-    write_spef $out/$name.spef
+    if {[info exists ::env(VIEW_SPEF)]} {
+        set spef $::env(VIEW_SPEF)
+    } else {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+        set spef $out/$name.spef
+        write_spef $spef
+    }
 
     # The constraints come without set_driving_cell: the model would count the clock port's driver
     # into every arc
     read_sdc $::env(VIEW_SDC)
     source $kit_dir/setRC.tcl
-    read_spef $out/$name.spef
+    read_spef $spef
     report_worst_slack -max
     report_worst_slack -min
     write_timing_model -library_name $name -cell_name $::env(DESIGN_TOP) $out/$name.lib

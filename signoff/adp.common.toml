@@ -1,12 +1,6 @@
 # Foshan-ADP hard macro: the sign-off settings that release 1.0 and the flush ECO share
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# The modes are each configuration's own
 
 # Kit memories
 [[macro]]

@@ -2,6 +2,14 @@
 include = ["signoff/adp.limits.toml", "signoff/adp.common.toml"]
 design = "design.json"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/flow/1_synth.v"
 def = "build/flow/6_final.def"

@@ -1,6 +1,28 @@
-# Foshan-ADP hard macro, release 1.1: sign-off configuration of the flush ECO on release 1.0's layout
+# Foshan-ADP hard macro, releases 1.1 and 1.2: sign-off configuration of the flush ECO on release 1.0's layout
 include = ["signoff/adp.limits.toml", "signoff/adp.common.toml"]
 design = "build/eco/design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+# From release 1.2, shift times scan_en as the tester's pin (constraints/shift.sdc, scan_en_timed)
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { scan_en_timed = "1" }
+
+# Release 1.2: scan capture
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# In capture, as in shift, scan_mode takes both resets from the pins past their synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["capture"]
+reason = "in capture, scan_mode takes both resets from the pins past their synchronizers, and the tester drives them as data inputs, timed against their clocks"
 
 [files]
 synth = "build/eco/flow/1_synth.v"
