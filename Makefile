@@ -424,9 +424,12 @@ eco-check-pins: $(ECO_VIEWS)/adp.lef
 eco-check-obstruction: $(ECO_VIEWS)/adp.lef $(ECO_FLOW)/6_final.gds
 	$(CHECKS)/m7_reserve.py $< --gds $(ECO_FLOW)/6_final.gds
 
-eco-check-paths: $(ECO_VIEWS)/adp.v $(ECO_VIEWS)/adp_ss.spef $(ECO_VIEWS)/adp_ff.spef constraints/func.sdc constraints/shift.sdc
+# From release 1.2 the shift mode times scan_en (SHIFT_TCL_VARS) and the capture mode is timed too
+eco-check-paths: $(ECO_VIEWS)/adp.v $(ECO_VIEWS)/adp_ss.spef $(ECO_VIEWS)/adp_ff.spef constraints/func.sdc \
+                 constraints/shift.sdc constraints/capture.sdc
 	$(CHECKS)/path_classes.py --netlist $(ECO_VIEWS)/adp.v --spef-ss $(ECO_VIEWS)/adp_ss.spef \
-	    --spef-ff $(ECO_VIEWS)/adp_ff.spef --work $(ECO_CHECKS_OUT)/path_classes
+	    --spef-ff $(ECO_VIEWS)/adp_ff.spef --shift-vars "$(SHIFT_TCL_VARS)" --capture-sdc constraints/capture.sdc \
+	    --work $(ECO_CHECKS_OUT)/path_classes
 
 # The LEF abstract stays as released, byte for byte, the functional models change only off the chain ports
 # against release 1.0's, and on no chain-port or APB arc against release 1.1's, which are read from the

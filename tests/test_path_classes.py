@@ -54,7 +54,7 @@ class Macro:
 
     def flop(self, name, data, clock="clk"):
         net = flop_output(name)
-        self.cell(FLOP, name, CLK=clock, D=data, SE="scan_en", QN=net)
+        self.cell(FLOP, name, CLK=clock, D=data, SE="scan_enable", QN=net)
         self.chains["apb_pclk" if clock == "apb_pclk" else "clk"].append(name)
         return net
 
@@ -119,32 +119,53 @@ class Macro:
         return "\n".join(lines)
 
 
-def macro(long_sorter=False, without_sorter=False, tied_scan_input=False):
-    """A path in every class, each register named after its unit, and hold buffers behind the chain, APB and
-    scan inputs."""
+def macro(long_sorter=False, without_sorter=False, tied_scan_input=False, without_gate=False,
+          bare_reset_bypass=False, plain_crossing=False, read_synchronizer=False):
+    """A path in every class of every mode, each register named after its unit, and hold buffers behind the
+    chain, APB and scan inputs, and delay on scan_en and the reset bypass."""
     design = Macro()
+    # scan_en reaches the SE pins through a buffer tree, as after the layout's hold repair
+    design.buffers("scan_enable_tree", "scan_en", 4)
+    design.cell(BUFFER, "scan_enable_root", A="scan_enable_tree_3", Y="scan_enable")
     west = design.flop("u_est.west_valid", design.buffers("hold", "est_in_valid", 3))
     middle = design.flop("u_est.middle_valid", west)
     out = design.flop("u_est.out_valid", middle)
     design.cell(BUFFER, "output_valid", A=out, Y="est_out_valid")
 
+    # Reset synchronizer, and the bypass that takes the pin with scan_mode high
     design.cell("DFFASRHQNx1_ASAP7_75t_L", "u_rst_core.stages0", CLK="clk", D="1'b1", RESETN="1'b1", SETN="rst_n",
                 QN="reset_q")
+    design.cell("DFFASRHQNx1_ASAP7_75t_L", "u_rst_core.stages1", CLK="clk", D="reset_q", RESETN="1'b1",
+                SETN="rst_n", QN="reset_sync")
+    design.cell("INVx1_ASAP7_75t_R", "u_rst_core.not_scan", A="scan_mode", Y="functional")
+    pin = "rst_n" if bare_reset_bypass else design.buffers("reset_pin", "rst_n", 4)
+    design.cell("OA22x2_ASAP7_75t_R", "u_rst_core.bypass", A1="functional", A2=pin, B1="scan_mode",
+                B2="reset_sync", Y="core_reset")
+    design.flop("u_drain.valid", "core_reset")
+    if read_synchronizer:
+        design.flop("u_drain.synchronized", "reset_sync")
 
     select = design.flop("u_apb.select", design.buffers("hold", "apb_psel", 3), "apb_pclk")
     design.cell(BUFFER, "output_ready", A=select, Y="apb_pready")
     word = design.flop("u_cfg.u_apb_side.hold0", select, "apb_pclk")
     configured = design.flop("u_cfg.u_core_side.cfg0", word)
     design.flop("u_cfg.u_core_side.acknowledge", configured)
+    if plain_crossing:
+        design.cell("DFFHQNx1_ASAP7_75t_L", "u_cfg.u_core_side.plain0", CLK="clk", D=word, QN="plain_q")
 
     # Engine behind its clock gate, reading and writing the grid
-    design.cell("ICGx1_ASAP7_75t_L", "u_engine.u_gate.u_cell", CLK="clk", ENA=configured, SE="scan_en",
-                GCLK="engine_clock")
+    engine_clock = "clk"
+    if not without_gate:
+        engine_clock = "engine_clock"
+        design.cell("ICGx1_ASAP7_75t_L", "u_engine.u_gate.u_cell", CLK="clk", ENA=configured, SE="scan_enable",
+                    GCLK=engine_clock)
     request = flop_output("u_engine.u_seq.read")
-    grid_word = design.memory("u_grid.banks[0].u_bank.u_macro", clk="clk", ce_in=request, we_in=request)
+    # No access while the core is in reset; the memory's hold time is the longest of any input
+    design.cell("AND2x2_ASAP7_75t_R", "u_grid.enable", A=request, B="core_reset", Y="grid_enable")
+    grid_word = design.memory("u_grid.banks[0].u_bank.u_macro", clk="clk", ce_in="grid_enable", we_in="grid_enable")
     read = design.flop("u_grid.eng_rd_word0", grid_word)
-    sample = design.flop("u_engine.u_fft.x0", read, "engine_clock")
-    design.flop("u_engine.u_seq.read", sample, "engine_clock")
+    sample = design.flop("u_engine.u_fft.x0", read, engine_clock)
+    design.flop("u_engine.u_seq.read", sample, engine_clock)
 
     power = design.flop("u_select.power0", sample)
     key = power
@@ -158,6 +179,9 @@ def macro(long_sorter=False, without_sorter=False, tied_scan_input=False):
     design.flop("u_recon.p0", weight)
     design.stitch(tied={"u_recon.p0"} if tied_scan_input else ())
     return design
+
+
+TEST_MODES = ("--shift-vars", "scan_en_timed 1", "--capture-sdc", os.path.join(ROOT, "constraints", "capture.sdc"))
 
 
 def run_check(folder, design, *replace, left_out=()):
@@ -190,9 +214,51 @@ class PathClasses(unittest.TestCase):
         self.assertRegex(result.stdout, r"\nclock crossings +1 +\d+\.\d +n/a\n")
         self.assertRegex(result.stdout, r"\nchain ports +0 +3 +3\n")
         self.assertRegex(result.stdout, r"\nscan +8 +0 +8\n")
-        self.assertIn("shift mode at SS: 14 of 14 scan inputs (SI) timed", result.stdout)
+        self.assertRegex(result.stdout, r"\nshift mode +\d+ +\d+\.\d +\d+\.\d\n")
+        self.assertIn("shift mode at SS: 15 of 15 scan inputs (SI) timed", result.stdout)
+        self.assertNotIn("capture mode", result.stdout)
         with open(os.path.join(self.folder, "work", "path_classes.txt")) as handle:
             self.assertEqual(handle.read(), result.stdout)
+
+    def test_test_modes_met_pass(self):
+        result = run_check(self.folder, macro(plain_crossing=True), *TEST_MODES)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertEqual(result.stdout.splitlines()[-1], "PASS path_classes")
+        shift = result.stdout[result.stdout.index("\nshift mode, scan_en timed\n"):]
+        capture = result.stdout[result.stdout.index("\ncapture mode\n"):]
+        self.assertRegex(shift, r"\nscan enable +16 +\d+\.\d +\d+\.\d\n")
+        self.assertRegex(capture, r"\nresets from pins +\d+ +\d+\.\d +\d+\.\d\n")
+        self.assertRegex(capture, r"\nclock-gate enables +1 +\d+\.\d +\d+\.\d\n")
+        self.assertRegex(capture, r"\nclock crossings +2 +\d+\.\d +n/a\n")
+        self.assertNotRegex(capture, r"\nscan enable ")
+        self.assertIn("\n2 clock-crossing endpoints in capture mode, 1 of them not the D pin of a scan flip-flop\n"
+                      "not a scan flip-flop's D pin: u_cfg.u_core_side.plain0/D (DFFHQNx1_ASAP7_75t_L)\n", capture)
+        self.assertIn("shift mode at FF: 15 of 15 scan inputs (SI) timed", shift)
+        self.assertIn("\ncapture mode at SS: 2 reset synchronizer flip-flops, paths from them end at 1 pins, 0 of them "
+                      "outside the synchronizers\n", capture)
+
+    def test_negative_capture_slack_fails(self):
+        result = run_check(self.folder, macro(bare_reset_bypass=True), *TEST_MODES)
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        # The only finding: the functional and shift modes false-path hold from the reset pins
+        lines = result.stdout.splitlines()
+        sessions = next(index for index, line in enumerate(lines) if re.fullmatch(r"6 sta sessions in \d+ s", line))
+        self.assertEqual(len(lines[sessions + 1:-1]), 1, result.stdout)
+        self.assertRegex(lines[sessions + 1], r"^capture mode: resets from pins: hold slack -\d+\.\d ps at FF, "
+                                              r"rst_n -> u_grid\.banks\[0\]\.u_bank\.u_macro/(ce|we)_in$")
+        self.assertEqual(lines[-1], "FAIL path_classes")
+
+    def test_read_synchronizer_in_capture_fails(self):
+        result = run_check(self.folder, macro(read_synchronizer=True), *TEST_MODES)
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("\ncapture mode: a reset synchronizer is read at u_drain.synchronized/D at SS\n", result.stdout)
+        self.assertEqual(result.stdout.splitlines()[-1], "FAIL path_classes")
+
+    def test_capture_class_without_endpoint_fails(self):
+        result = run_check(self.folder, macro(without_gate=True), *TEST_MODES)
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("\ncapture mode: clock-gate enables: no timed endpoint\n", result.stdout)
+        self.assertEqual(result.stdout.splitlines()[-1], "FAIL path_classes")
 
     def test_negative_setup_slack_fails(self):
         result = run_check(self.folder, macro(long_sorter=True))
@@ -210,15 +276,22 @@ class PathClasses(unittest.TestCase):
     def test_untimed_scan_input_fails(self):
         result = run_check(self.folder, macro(tied_scan_input=True))
         self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
-        self.assertIn("\nshift mode: 1 of 14 scan inputs (SI) not timed at SS\n", result.stdout)
+        self.assertIn("\nshift mode: 1 of 15 scan inputs (SI) not timed at SS\n", result.stdout)
         self.assertEqual(result.stdout.splitlines()[-1], "FAIL path_classes")
 
     def test_net_without_parasitics_fails(self):
         result = run_check(self.folder, macro(), left_out={"q_u_predict_w0"})
         self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
-        self.assertRegex(result.stdout, r"can't run: sta exited with 1 \(log .*\.log\)")
-        with open(os.path.join(self.folder, "work", "func_SS.log")) as handle:
+        failed = re.search(r"can't run: sta exited with 1 \(log (.*\.log)\)", result.stdout)
+        self.assertIsNotNone(failed, result.stdout)
+        with open(failed.group(1)) as handle:
             self.assertIn("u_predict.w0/QN drives 2 loads without parasitics", handle.read())
+        self.assertEqual(result.stdout.splitlines()[-1], "FAIL path_classes")
+
+    def test_unpaired_shift_variables_fail(self):
+        result = run_check(self.folder, macro(), "--shift-vars", "scan_en_timed")
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("can't run: --shift-vars 'scan_en_timed': not pairs of name and value", result.stdout)
         self.assertEqual(result.stdout.splitlines()[-1], "FAIL path_classes")
 
     def test_missing_spef_fails(self):

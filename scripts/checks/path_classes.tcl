@@ -1,7 +1,7 @@
 # Worst path to every timed endpoint of adp at one corner and mode, by group of startpoints.
-# Run from the repository's root by scripts/checks/path_classes.py, which sets PATHS_MODE (func or shift),
-# PATHS_CORNER (SS for setup, FF for hold), PATHS_NETLIST, PATHS_SPEF, PATHS_SDC, PATHS_OUT and, for one
-# session, PATHS_BUFFERS.
+# Run from the repository's root by scripts/checks/path_classes.py, which sets PATHS_MODE (func, shift or
+# capture), PATHS_CORNER (SS for setup, FF for hold), PATHS_NETLIST, PATHS_SPEF, PATHS_SDC, PATHS_OUT and,
+# for some sessions, PATHS_VARS and PATHS_BUFFERS.
 source flow/settings.tcl
 set corner $::env(PATHS_CORNER)
 set delay [dict get {SS max FF min} $corner]
@@ -32,21 +32,42 @@ foreach line [split $annotation \n] {
 if {$section eq ""} { error "no parasitic annotation report" }
 
 set ::clock_tree_built 1
+if {[info exists ::env(PATHS_VARS)]} {
+    foreach {variable value} $::env(PATHS_VARS) { set ::$variable $value }
+}
 read_sdc $::env(PATHS_SDC)
 set out [open $::env(PATHS_OUT) w]
 
-# Shift mode
-# scan_en holds every clock gate open through its SE pin, but sta then drops the gate's rising arc from
-# CLK to GCLK as constant, and every register behind a gate is left without a clock. Set SE to 0 at the
-# gates instead, so the clock passes as in functional mode, and false-path the enable checks, which an
-# open gate ignores. Every scan input must then be timed.
+# Clock gates held open
+# With scan_en held at 1 (shift mode as release 1.0 times it) every clock gate is open through its SE pin,
+# but sta then drops the gate's rising arc from CLK to GCLK as constant, and every register behind a gate
+# is left without a clock. Set SE to 0 at such gates instead, so the clock passes as in functional mode,
+# and false-path their enable checks, which an open gate ignores. Every scan input must then be timed.
+# With scan_en timed, SE is no constant and the gates are timed as they are.
+foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+    set enable [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
+    if {[sta::pin_sim_logic_value $enable] ne "1"} continue
+    set_case_analysis 0 $enable
+    set_false_path -to [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+}
+set scan_en [sta::pin_sim_logic_value [[sta::top_instance] find_pin scan_en]]
 if {$::env(PATHS_MODE) eq "shift"} {
-    set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
-    if {[llength $gates]} {
-        set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
-        set_false_path -to [get_pins -of_objects $gates -filter "lib_pin_name == ENA"]
-    }
+    puts $out "scan_en $scan_en"
     puts $out "scan_inputs [llength [get_pins -quiet */SI]]"
+}
+
+# Reset synchronizers in capture
+# Their recovery and removal are not checked in capture, since with scan_mode high nothing reads them. Every
+# path that leaves their flip-flops must therefore end at one of them.
+if {$::env(PATHS_MODE) eq "capture"} {
+    set flops [get_cells -quiet {u_rst_core.stages* u_rst_apb.stages*}]
+    puts $out "synchronizer_flops [llength $flops]"
+    if {[llength $flops]} {
+        foreach end [find_timing_paths -from $flops -path_delay $delay -unconstrained \
+                         -group_path_count 1000000 -endpoint_path_count 1] {
+            puts $out "synchronizer_end [get_full_name [get_property $end endpoint]]"
+        }
+    }
 }
 
 proc write_ends {group args} {
@@ -61,24 +82,31 @@ proc write_ends {group args} {
         set stop [get_full_name [get_property $end endpoint]]
         set slack [format %.2f [get_property $end slack]]
         puts $::out "path $group [join [$end check_role] _] $start $stop $slack [join $clocks { }]"
+        if {"-" ni $clocks && [lindex $clocks 0] ne [lindex $clocks 1]} {
+            set pin [get_pins -quiet $stop]
+            set cell [expr {[llength $pin] ? [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]] : "port"}]
+            puts $::out "crossing_end $stop $cell"
+        }
     }
 }
 
 # Startpoint groups
 # Each group's paths are written and then false-pathed, and the next group sees only the paths left.
 # A class is made of whole groups, which gives it its own worst path at every endpoint and not just the
-# endpoint's overall worst. The unfiltered run lets the script check that the groups add up.
+# endpoint's overall worst. The unfiltered run lets the script check that the groups add up. The shift
+# mode with scan_en held is one class, as release 1.0 reported it, and needs no groups.
 write_ends all
-if {$::env(PATHS_MODE) eq "func"} {
-    set grid {}
-    set predictor {}
-    foreach cell [get_cells -quiet *.u_macro] {
-        set name [get_full_name $cell]
-        if {[regexp {^u_grid\.banks\[\d+\]\.u_bank\.u_macro$} $name]} { lappend grid $cell }
-        if {[regexp {^u_predict\.\w+\.u_macro$} $name]} { lappend predictor $cell }
-    }
-    set groups [list chain [get_ports {est_in_* pred_in_*}] grid $grid predictor $predictor \
-                    apb_pclk [get_clocks apb_pclk] clk [get_clocks clk]]
+set grid {}
+set predictor {}
+foreach cell [get_cells -quiet *.u_macro] {
+    set name [get_full_name $cell]
+    if {[regexp {^u_grid\.banks\[\d+\]\.u_bank\.u_macro$} $name]} { lappend grid $cell }
+    if {[regexp {^u_predict\.\w+\.u_macro$} $name]} { lappend predictor $cell }
+}
+set groups [list resets [get_ports -quiet {rst_n apb_presetn}] scan_en [get_ports -quiet scan_en] \
+                scan_in [get_ports -quiet scan_in*] chain [get_ports {est_in_* pred_in_*}] \
+                grid $grid predictor $predictor apb_pclk [get_clocks apb_pclk] clk [get_clocks clk]]
+if {$::env(PATHS_MODE) ne "shift" || $scan_en ni {0 1}} {
     # A group that matches nothing is left out: -from with an empty list would take every path
     foreach {group from} $groups {
         if {![llength $from]} continue
