@@ -431,6 +431,23 @@ eco-check-paths: $(ECO_VIEWS)/adp.v $(ECO_VIEWS)/adp_ss.spef $(ECO_VIEWS)/adp_ff
 	    --spef-ff $(ECO_VIEWS)/adp_ff.spef --shift-vars "$(SHIFT_TCL_VARS)" --capture-sdc constraints/capture.sdc \
 	    --work $(ECO_CHECKS_OUT)/path_classes
 
+# Each mode's Liberty models against flat timing of the routed netlist, on the mode's port paths
+MODEL_PORTS = $(CHECKS)/model_ports.py --netlist $(ECO_VIEWS)/adp.v $(foreach corner,$(VIEW_CORNERS),--corner \
+              $(shell echo $(corner) | tr a-z A-Z) $(ECO_VIEWS)/adp_$(corner).spef $(ECO_VIEWS)/adp_$(1)$(corner).lib)
+APB_PINS := 'apb_paddr[7:2]' apb_psel apb_penable apb_pwrite 'apb_pwdata[15:0]' 'apb_prdata*' apb_pready apb_pslverr
+
+eco-check-models-func: $(ECO_VIEW_FILES)
+	$(call MODEL_PORTS,) --mode func --work $(ECO_CHECKS_OUT)/model_ports/func \
+	    --expect 'est_*' 'pred_*' $(APB_PINS)
+
+eco-check-models-shift: $(ECO_VIEW_FILES)
+	$(call MODEL_PORTS,shift_) --mode shift --vars "$(SHIFT_TCL_VARS)" --work $(ECO_CHECKS_OUT)/model_ports/shift \
+	    --expect 'scan_in*' 'scan_out*' scan_en
+
+eco-check-models-capture: $(ECO_VIEW_FILES)
+	$(call MODEL_PORTS,capture_) --mode capture --work $(ECO_CHECKS_OUT)/model_ports/capture \
+	    --expect rst_n apb_presetn $(APB_PINS) 'est_*' 'pred_*' 'scan_in*' 'scan_out*'
+
 # The LEF abstract stays as released, byte for byte, the functional models change only off the chain ports
 # against release 1.0's, and on no chain-port or APB arc against release 1.1's, which are read from the
 # release commit

@@ -48,12 +48,9 @@ set_input_delay {*}[at_mean_arrival apb_pclk] -min 0 $pclk_in
 set_output_delay {*}[at_mean_arrival apb_pclk] -max 3000 $pclk_out
 set_output_delay {*}[at_mean_arrival apb_pclk] -min 0 $pclk_out
 if {[info exists ::scan_en_timed] && $::scan_en_timed} {
-    # scan_en also reaches chain 7 and the APB registers' clock gate, on apb_pclk
+    # scan_en also reaches chain 7 and the APB registers' clock gate, on apb_pclk. Its paths from one
+    # clock's delay to the other clock's registers fall under the bound between the clocks above, while
+    # each register is timed in full against its own clock's delay.
     set_input_delay {*}[at_mean_arrival apb_pclk] -max 3000 -add_delay [get_ports scan_en]
     set_input_delay {*}[at_mean_arrival apb_pclk] -min 0 -add_delay [get_ports scan_en]
-    # scan_en's delay is given against each clock, and a register is timed against its own clock's delay
-    # alone, not across the clocks
-    set_false_path -from [get_clocks apb_pclk] -through [get_ports scan_en] -to [get_clocks clk]
-    # Nor from clk's delay to the apb_pclk registers
-    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks apb_pclk]
 }

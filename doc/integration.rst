@@ -604,6 +604,14 @@ models under its own constraints.
 The flat timing of two abutted copies in run 015 applied 5% OCV to cells, nets and the models alike and agreed
 within 3.3 ps, so the top derates the models as it derates its own cells.
 
+The models and SPEF rest on the router's extraction, which books 9.5% more capacitance than sign-off's, mostly on
+M2 to M5 (run 22). Against models built on sign-off's parasitics, the committed models' early delays of the
+chain and APB pins are up to 3.7% longer and their late delays up to 0.9% shorter, and their input checks are up
+to 3.6 ps (setup) and 4.6 ps (hold) lower. So that the top's timing of a copy does not rest on the more optimistic reading, the top sets the models'
+cell derate to 0.91 early and 1.06 late in place of its 0.95 and 1.05, and allows 4 ps more setup and 5 ps more
+hold uncertainty on paths that end at a copy's input pins. The pair's own margins (109 ps of hold and 157 ps of
+setup at the chain pins) cover these with room to spare, but the APB pins are the top's to close.
+
 The kit's memories have a typical timing view only, which is read at every corner, and the block's constraints
 derate their cell delays by 10% either way. No port path passes through a memory. A trace of the routed netlist of
 run 015 finds every path from an input pin ending at a flip-flop, a clock gate or an output pin, and every path to

@@ -445,6 +445,8 @@ set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin 
 set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_predict.u_nlms.u_mac.low[17]$_DFFE_PP_/CLK}] [get_ports {pred_in_valid}]
 set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_predict.u_nlms.u_mac.low[17]$_DFFE_PP_/CLK}] [get_ports {rst_n}]
 set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_predict.u_nlms.u_mac.low[17]$_DFFE_PP_/CLK}] [get_ports {rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb.carrier[0]$_SDFFE_PP0P_/CLK}] [get_ports {scan_en}]
+set_input_delay 3000.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb.carrier[0]$_SDFFE_PP0P_/CLK}] [get_ports {scan_en}]
 set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_predict.u_nlms.u_mac.low[17]$_DFFE_PP_/CLK}] [get_ports {scan_en}]
 set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_predict.u_nlms.u_mac.low[17]$_DFFE_PP_/CLK}] [get_ports {scan_en}]
 set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_predict.u_nlms.u_mac.low[17]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
@@ -1349,7 +1351,6 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin {Y} -input_transition_rise 0.0
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {scan_in[2]}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {scan_in[1]}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {scan_in[0]}]
-set_case_analysis 1 [get_ports {scan_en}]
 set_case_analysis 1 [get_ports {scan_mode}]
 set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500
