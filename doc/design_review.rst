@@ -316,3 +316,82 @@ cases in a simulation of the release 1.0 modules. The plan was then fixed as fol
      - minor
      - The interface and the integration notes are amended, and the run writes CONTROL instead.
      - ``apb_reset``.
+
+Release 1.2 test modes
+----------------------
+
+Before the capture constraints were final, they were read against the requirements, the interface, the capture
+protocol (Foshan-ADP integration notes, Scan test) and the SDC of both test modes by a reviewer with no part in
+them. The review worked each case on the routed netlist of release 1.1 in sta at SS and FF, and ran sign-off's
+timing and crossing checks on a copy of the project. One case had been found by sign-off before the review began:
+the first capture run failed removal at the four reset synchronizer flip-flops (-56.3 ps at SS, -43.1 ps at FF,
+run 21).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or why none
+     - Covered by
+   * - T0
+     - With ``scan_mode`` high the tester may release ``rst_n`` 0 ps after the edge, which reaches the
+       synchronizers' set pins 40 ps later while their clock arrives 54 ps after the mean. Removal failed at all
+       four.
+     - moderate
+     - With ``scan_mode`` high the bypass takes each reset from its pin and nothing reads the four flip-flops, so
+       their recovery and removal only decide on which edge they leave the set state. The capture constraints
+       disable both checks there, and the protocol says so. A false path to their set pins, tried first, served
+       sign-off but not the models (T1).
+     - The capture sessions of ``make eco-check-paths``: every path from the synchronizers ends at one of them.
+   * - T1
+     - The models' writer drops exceptions with ``-to``, so the capture models still carried the synchronizers'
+       removal, 284 ps of hold on ``rst_n`` at SS against 152 ps on the chain inputs.
+     - moderate
+     - The exception is written as disabled arcs, which the writer keeps. The capture model's ``rst_n`` hold is
+       then 120 ps at SS.
+     - ``make eco-check-models-capture`` on ``rst_n`` and ``apb_presetn``.
+   * - T2
+     - The integration notes still said that the top owes the resets no timing, listed no test-mode views, said
+       that the models hold no shift-mode timing, called the synchronizers cleared where they are set, and had
+       the clock gate's latch holding while the clock is low.
+     - moderate
+     - Corrected. In capture both resets are test inputs of their own clocks with the budgets of every other pin.
+     - Foshan-ADP integration notes, Resets and synchronizers, Hand-off views, Timing models and Scan test.
+   * - T3
+     - The memories read and write on every shift edge at addresses of the partly shifted state, so their read
+       data at the capture edge is unknown, and the protocol did not say so.
+     - minor
+     - The protocol tells the pattern generator to treat the memories as black boxes and mask every captured
+       bit that depends on them. No capture simulation lists those bits yet.
+     - Protocol only; listed as open in the README.
+   * - T4
+     - No reset was required when the test ends, so the core would start from the last shifted state.
+     - minor
+     - Step 6 of the protocol asserts both resets before ``scan_mode`` falls and releases them as at bring-up.
+     - Protocol only.
+   * - T5
+     - The shift mode's reset bound gave the synchronizer as its reason, which ``scan_mode`` bypasses in shift.
+     - minor
+     - The shift constraints say why the bound stands there: every register takes SI, and capture times the
+       pins' paths as data.
+     - ``constraints/shift.sdc``.
+   * - T6
+     - ``scan_en``'s delay on ``apb_pclk`` puts every path from it to a ``clk`` register under the bound between
+       the clocks too, which raises the excepted endpoints and moves the recorded hold figure.
+     - minor
+     - Each register is still timed in full against its own clock's delay, which the constraints now say. False
+       paths on the crossing combinations were tried and failed sign-off, which asks that a crossing keep its
+       bound (run 21). The sign-off record was written again (run 23).
+     - Sign-off's ``constrained``, ``exceptions`` and ``record`` checks.
+
+Worked through with no finding: untimed paths (check_setup clean in both modes at SS and FF), the width of the
+cross-clock hold exception in capture (35 and 31 ``u_cfg`` D pins, no port or scan pin), a capture edge on both
+clocks in one cycle (31 ``clk`` endpoints would miss hold by up to 68.8 ps at FF, which step 4 of the protocol
+forbids), shift edges at non-scan elements (no memory input has a path from ``apb_pclk``, and the lockup latches
+are in chain paths only), resets through the bypass in capture (setup and hold met), the clock gates' enables and
+test enables (ENA hold at least 177.7 ps and SE hold at least 134.0 ps at SS), ``scan_en`` transitions (timed on
+both clocks, thinnest hold 8.3 ps at FF), ``scan_mode`` (it reaches only the two bypasses), and the capture port
+budgets against the specification's limits.

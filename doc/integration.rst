@@ -16,8 +16,11 @@ Release 1.1 adds the history flush (Foshan-ADP history flush) as an ECO on relea
 Outline, pins, macros, power grid, cell places and clock trees are those of release 1.0, and its LEF abstract is
 the same file, byte for byte, so the row's floorplan and abutment stand. Its Liberty models change only off the
 chain ports, where no arc moved by more than 0.01 ps. The scan chains change as given in Scan test. Where this
-page gives figures of run 015, run 019 measured the same or says otherwise. The views committed in ``views/`` are
-release 1.1's.
+page gives figures of run 015, run 019 measured the same or says otherwise.
+
+Release 1.2 keeps release 1.1's layout and its functional models, byte for byte, and adds the capture mode, the
+shift mode with ``scan_en`` timed, and Liberty models of both test modes (Scan test, run 21). The views committed
+in ``views/`` are release 1.2's.
 
 Row traffic
 -----------
@@ -787,6 +790,42 @@ enables, addresses and write data come from the scan registers' functional logic
 on every shift edge at addresses that the partly shifted state gives, and their read data at the capture edge is
 unknown. The pattern generator must treat them as black boxes whose outputs are unknown in capture and mask every
 captured bit that depends on them. Their read data is still timed into the logic at 10 ns in capture.
+
+Sign-off met both test modes on release 1.1's layout at SS, TT and FF (run 21). The least setup slack is 4.82 ns in
+shift and capture alike, and the least hold slack is 8.3 ps in shift (``scan_en`` to ``u_cfg.u_apb_side.hold[28]``
+at FF) and 10.1 ps in capture (a scan input at FF). The test pins have these margins within their 3 ns budgets at
+SS, from ``make eco-check-paths``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Pins
+     - Mode
+     - Setup at SS
+     - Hold at FF
+   * - ``scan_in``
+     - Shift and capture
+     - 6.74 ns
+     - 16.9 ps
+   * - ``scan_out``
+     - Shift and capture
+     - 6.67 ns
+     - 58.2 ps
+   * - ``scan_en``
+     - Shift
+     - 6.60 ns
+     - 7.9 ps
+   * - ``rst_n``, ``apb_presetn``
+     - Capture
+     - 3.75 ns
+     - 55.2 ps
+
+The top times each test mode of the row with that mode's models and its own constraints of the mode. On the test
+pins the shift models agree with flat timing of the routed netlist within 0.8 ps at every corner. The capture
+models agree within 10 ps on every port but the hold arcs of ``apb_pwdata[1]``, ``[2]``, ``[10]``, ``[15]`` and
+``apb_presetn`` at SS and TT, where they are up to 14.8 ps tighter than flat timing, and so err on the safe side
+(run 21). The functional models have the same misfit on those ``apb_pwdata`` pins.
 
 The shift mode's constraints up to release 1.1 held ``scan_en`` high by case analysis, so its pin was not timed.
 From release 1.2 it is timed as above. Release 1.1's SDC views equal release 1.0's, which are kept in
