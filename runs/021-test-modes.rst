@@ -51,6 +51,28 @@ A crossing must keep its bound, so the false paths were taken out again. The pat
 bound between the clocks (10 ns, hold cut), while every register is timed in full against its own clock's delay,
 as the constraints now say. Slack, clocks, crossings, electrical, corners and the SDC check passed in both runs.
 
+The whole sign-off
+------------------
+
+With the constraints fixed, ``signoff run signoff/adp_eco.toml -j 8 --record`` (run 23, commit 81bd423 with the
+views of 2f67914) passed every check and wrote the new figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS adp_eco: 30 passed; not applicable: antenna, levels, faults, record
+   PASS  slack        60 of 60 items passed
+   PASS  crossings    12 of 12 items passed
+   PASS  constrained  26 of 26 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  frozen       11 of 11 items passed
+   PASS  rebuilt      13 of 13 items passed
+   figures: setup_slack_ns=0.020331 hold_slack_ns=0.00828 timed_endpoints=63740 exceptions=18 excepted_endpoints=19364
+
+Against release 1.1's record the timed endpoints rose from 36,852 to 63,740 and the excepted ones from 2,306 to
+19,364, because capture adds a mode and the shift mode now times both inputs of every scan mux and ``scan_en``'s
+paths across the clocks fall under the bound between them. The hold figure fell from 10.1 to 8.3 ps (``scan_en`` in
+shift).
+
 Slack
 -----
 

@@ -18,3 +18,6 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 018,drc-draws,6_final,13.84,0.00,9.99,0,0,20067,"DRC alone with seeds 2 to 4 on the release layout: all pass, 169 of 384 windows checked over four draws"
 019,flush-eco,6_final,13.84,0.00,9.99,0,0,20070,"release 1.1: flush ECO on release 1.0's routed layout; 29 cells added, none removed, resized or moved, 73 nets rerouted; full sign-off of the ECO recorded"
 020,release-1.1,6_final,13.84,0.00,9.99,0,0,20070,"make signoff SIGNOFF_FLAGS=--release on a clean clone of 66c1323: SIGNOFF PASS for release 1.0 and for the flush ECO, every own check and both equivalence steps passed; release 1.1"
+021,test-modes,6_final,13.84,0.00,9.99,0,0,20070,"release 1.2: capture mode and scan_en timed in shift on release 1.1's layout; first run failed removal at the reset synchronizers in capture (-56.3 ps at SS), fixed in the constraints; the crossing false paths tried for scan_en failed sign-off and were taken out"
+022,extraction,6_final,13.84,0.00,9.99,0,0,20070,"router's SPEF against sign-off's on release 1.1's layout: 9.5% more capacitance on M2 to M5 gives the 6 ps setup gap; models move by up to 12.8 ps on sign-off's parasitics"
+023,test-modes-record,6_final,13.84,0.00,9.99,0,0,20070,"whole sign-off of adp_eco with func, shift and capture, recorded: SIGNOFF PASS, 30 passed; hold 8.3 ps at FF (scan_en in shift)"

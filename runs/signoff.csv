@@ -17,13 +17,13 @@ adp_eco,bench_user_cycles,8248
 adp_eco,cell_area_um2,8277.21
 adp_eco,core_area_um2,37047.8
 adp_eco,die_area_um2,37901.5
-adp_eco,excepted_endpoints,2306
-adp_eco,exceptions,14
-adp_eco,hold_slack_ns,0.010103
+adp_eco,excepted_endpoints,19364
+adp_eco,exceptions,18
+adp_eco,hold_slack_ns,0.00828
 adp_eco,max_delays_ns,28.941
 adp_eco,period_ns,0.941
 adp_eco,power_mw,66.1704
 adp_eco,setup_slack_ns,0.020331
 adp_eco,synth_cells,51251
-adp_eco,timed_endpoints,36852
+adp_eco,timed_endpoints,63740
 adp_eco,wire_length_um,405015
