@@ -21,3 +21,4 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 021,test-modes,6_final,13.84,0.00,9.99,0,0,20070,"release 1.2: capture mode and scan_en timed in shift on release 1.1's layout; first run failed removal at the reset synchronizers in capture (-56.3 ps at SS), fixed in the constraints; the crossing false paths tried for scan_en failed sign-off and were taken out"
 022,extraction,6_final,13.84,0.00,9.99,0,0,20070,"router's SPEF against sign-off's on release 1.1's layout: 9.5% more capacitance on M2 to M5 gives the 6 ps setup gap; models move by up to 12.8 ps on sign-off's parasitics"
 023,test-modes-record,6_final,13.84,0.00,9.99,0,0,20070,"whole sign-off of adp_eco with func, shift and capture, recorded: SIGNOFF PASS, 30 passed; hold 8.3 ps at FF (scan_en in shift)"
+024,release-1.2-candidate,6_final,13.84,0.00,9.99,0,0,20070,"make signoff SIGNOFF_FLAGS=--release on a clean clone of 9b00e5f: SIGNOFF PASS for release 1.0 and for the current layout with func, shift and capture; eco-check-models-func and -capture fail on APB hold arcs at SS and TT; release 1.2 not declared"

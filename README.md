@@ -6,12 +6,73 @@ strongest bins, runs a fourth-order NLMS predictor on each, and transforms the p
 west-to-east prediction chain. It is one ASAP7 hard macro at 1.0625 GHz (941 ps) with eight SRAM macros, and
 eight copies stand abutted in a row of the baseband SoC.
 
-![Routed layout of one copy, release 1.0 (run 017, the same layout as run 015); release 1.1 adds 29 cells to it](doc/layout.png)
+![Routed layout of one copy, release 1.0 (run 017, the same layout as run 015); release 1.1 adds 29 cells to it, and release 1.2 keeps release 1.1's layout](doc/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), what is seen at the ports and registers is in
 [doc/interface.rst](doc/interface.rst), the row's duties in [doc/integration.rst](doc/integration.rst), the
 history flush of release 1.1 in [doc/flush.rst](doc/flush.rst) and the design review in
 [doc/design_review.rst](doc/design_review.rst).
+
+## Release 1.2
+
+Release 1.2 gives the top-level team what it needs to close the row's test timing, on release 1.1's layout,
+which stays as it is: a capture mode signed off beside the functional and shift modes, Liberty models of the shift
+and capture modes at SS, TT and FF, the shift mode with `scan_en` timed as a pin, and the gap between the router's
+parasitics and sign-off's traced. The capture protocol that the constraints assume, the test pins' budgets in each
+mode and the model that the top times each mode with are in Foshan-ADP integration notes, Scan test.
+
+Release 1.2 is not declared. Its candidate is commit 9b00e5f, and the clean-checkout release run of that commit
+(run 24, `make signoff SIGNOFF_FLAGS=--release`) gave `SIGNOFF PASS adp: 30 passed` for release 1.0 and
+`SIGNOFF PASS adp_eco: 31 passed; not applicable: antenna, levels, faults` for the current layout with the
+functional, shift and capture modes, both under the release bars. Every own check passed on both but two:
+`make eco-check-models-func` and `make eco-check-models-capture` fail, because the functional and capture models
+are 10.2 to 14.8 ps tighter than sta's flat timing on the hold arcs of `apb_pwdata[1]`, `[2]`, `[10]`, `[15]` and,
+in capture, `apb_presetn`, at SS and TT, against the 10 ps that the models must keep (run 21). At FF they agree
+within 7.53 ps, and on every other port arc of every mode within 7.02 ps. The layout tool's timer, which writes the
+models, lets two inputs of an `AO32x1` on one net switch together where sta times each alone. The functional models
+must stay as released, and they have the same misfit, so it can't be closed by rewriting them.
+
+Release 1.2 against the specification's targets, from run 24 (signoff/adp_eco.toml), where it adds to the release
+1.1 table below:
+
+| target | limit | measured | from |
+|---|---|---|---|
+| setup at SS / hold at FF, func, shift and capture | slack >= 0 | +20.3 ps (func) / +8.3 ps (`scan_en` in shift) | sign-off slack |
+| capture, worst slack | slack >= 0 | setup +4.82 ns at SS, hold +10.1 ps at FF | sign-off slack |
+| capture ports | 3 ns in and out | `scan_in` 6.74 ns, `scan_out` 6.67 ns, resets 3.75 ns of setup at SS | make eco-check-paths |
+| shift models against flat timing, test pins | within 10 ps | 0.72 ps (setup), 0.26 ps (hold) | make eco-check-models-shift |
+| capture models against flat timing, every port | within 10 ps | 14.80 ps on 5 APB hold arcs at SS and TT (fails); 7.53 ps at FF | make eco-check-models-capture |
+| functional models against flat timing, chain and APB pins | within 10 ps | 14.80 ps on 4 APB hold arcs at SS and TT (fails); 7.02 ps on every setup arc | make eco-check-models-func |
+| functional models against release 1.1's | as released | 0.00 ps on every chain and APB arc, byte for byte | make eco-check-libs |
+| LEF abstract | as released | byte for byte release 1.0's | make eco-check-libs |
+| crossings in capture | every crossing listed | 12 of 12, all 66 crossing endpoints scan flip-flops | sign-off crossings, make eco-check-paths |
+
+    signoff run signoff/adp_eco.toml -j 8 --release
+    SIGNOFF PASS adp_eco: 31 passed; not applicable: antenna, levels, faults
+    PASS  slack        60 of 60 items passed
+    pass slack setup/capture/SS: 4.8201 ns (at least 0); hold/capture/FF: 0.010103 ns (at least 0)
+    pass slack hold/shift/FF: 0.00828 ns (at least 0), scan_en to u_cfg.u_apb_side.hold[28]$_DFFE_PP_/SE
+    make eco-check-models-capture
+    capture SS hold: 417 of the mode's ports timed in both runs, largest difference 14.80 ps at apb_pwdata[2]
+    FAIL model_ports
+
+What changed for the top-level team:
+- New views: `views/adp_shift_{ss,tt,ff}.lib` and `views/adp_capture_{ss,tt,ff}.lib`, each written in a session of
+  its own from the same layout and SPEF as the functional model of its corner, and `views/adp_capture.sdc`.
+- `views/adp_shift.sdc` now times `scan_en` as a pin on both clocks, where release 1.0 and 1.1 held it high.
+- The protocol: one capture edge on `clk` or `apb_pclk`, never both in one cycle; the resets are test inputs in
+  capture; the memories' read data is unknown at the capture edge and must be masked; both resets are asserted
+  before `scan_mode` falls.
+- The views rest on the router's parasitics, which book 9.5% more capacitance than sign-off's extraction
+  (run 22). The top sets the models' cell derate to 0.91 early and 1.06 late, and allows 4 ps more setup and
+  5 ps more hold on paths into a copy's pins (Foshan-ADP integration notes, Timing models).
+
+What stayed as released: the layout, byte for byte release 1.1's (no ECO was needed, since no path of any mode
+misses); the LEF abstract, byte for byte release 1.0's; the functional models, byte for byte release 1.1's, so no
+chain-port or APB arc moved (0.00 ps at SS, TT and FF, `make eco-check-libs`).
+
+The capture sign-off, timing by path class in all three modes, the models against flat timing and what failed on
+the way are in the record of run 21, the extraction comparison in run 22's, and the release run in run 24's.
 
 ## Release 1.1
 
@@ -154,7 +215,7 @@ the four risks closed with figures, and timing by path class. The pending list i
 
 Release 1.0 is declared at commit 158491c, whose clean-checkout release run 017 passed (Release 1.0, above).
 Release 1.1 is declared at commit 66c1323, whose clean-checkout release run 020 passed for release 1.0 and for
-the flush ECO (Release 1.1, above). Later commits change only documents and run records.
+the flush ECO (Release 1.1, above). Release 1.2 is not declared (Release 1.2, above): its candidate 9b00e5f passed sign-off for both configurations in run 24, but two own checks fail on the models' APB hold arcs.
 
 Sign-off notes that stand: the DRC deck ran on 77 of the die's 384 windows, as the command draws them (three
 further draws on the release layout passed too, 169 windows in all, run 018); asap7 has
@@ -164,10 +225,12 @@ multipliers, sums of products and compares, located in the record of run 16), wh
 equivalence step proved every output and macro pin.
 
 Closed: the specification, interface and integration notes; the reference model; the RTL at full size
-(`K_MAX` = 16); the testbench (twelve runs, all passing); constraints for both modes; the flow from synthesis to
+(`K_MAX` = 16); the testbench (twelve runs, all passing); constraints for the functional, shift and capture modes; the flow from synthesis to
 GDS; the hand-off views (views/, compared with each fresh build by sign-off); the project's own checks, each with
 its make target and each seen to fail on a bad input (`tests/test_own_checks.py`, `tests/test_checks.py`,
-`tests/test_path_classes.py`).
+`tests/test_path_classes.py`, `tests/test_lib_compare.py`, `tests/test_model_ports.py`); release 1.2's capture
+mode, signed off with the functional and shift modes on release 1.1's layout (run 23), the test-mode models, and
+the extraction gap traced (run 22).
 
 Open and listed:
 - Release 1.1: two faults planted by hand in the flush logic pass the bench, because the ports cannot show them
@@ -181,8 +244,18 @@ Open and listed:
   bench may not reach inside the design, so its mutant figures stay at 90% and 95%.
 - The memories' timing and power views are typical only, so paths into them and the drop near them are
   estimates.
-- The Liberty models hold no shift-mode timing, and no constraint times capture with `scan_mode` high
-  (Foshan-ADP integration notes, Timing models and Scan test).
+- Release 1.2: the functional and capture models are up to 14.8 ps tighter than sta's flat timing on the hold
+  arcs of `apb_pwdata[1]`, `[2]`, `[10]`, `[15]` and, in capture, `apb_presetn`, at SS and TT (within 7.6 ps at
+  FF), because the layout tool's timer, which writes them, lets two inputs of an `AO32x1` on one net switch
+  together. `make eco-check-models-func` and `make eco-check-models-capture` fail there (run 21). The functional
+  models stay as released; no model writer at hand times those cells as sign-off's timer does and also writes
+  early arcs.
+- Release 1.2: no capture simulation lists the captured bits that depend on the memories' outputs, which the
+  top's pattern generator must mask.
+- Release 1.2: the capture constraints disable recovery and removal at the four reset synchronizer flip-flops,
+  which nothing reads while `scan_mode` is high; with them, capture would miss removal by 56 ps at SS (run 21).
+- Release 1.2: the thinnest hold of the block is now `scan_en` into `u_cfg.u_apb_side.hold[28]/SE` in shift,
+  +8.3 ps at FF, since release 1.2 times `scan_en`.
 - The seams between abutted copies' layouts are checked only by the top's DRC of the row.
 
 ## Building and testing
@@ -204,15 +277,16 @@ Other targets: `make synth`, `make place`, `make cts` (the clock stage), `make r
 check-obstruction check-paths`.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and views, runs `signoff run signoff/adp.toml` in
-full, then every own check, the equivalence step and the checks' tests; then it does the same for the flush ECO
-(`make eco-signoff`: the ECO's layout and views, `signoff run signoff/adp_eco.toml`, the `eco-check-*` targets,
-`make eco-equiv` and the patched model's tests). It fails if any part fails, and takes about an hour and a half on
-8 cores. `make signoff SIGNOFF_FLAGS=--release` applies sign-off's release bars, under which nothing may be open.
+full (functional and shift modes, as released), then every own check, the equivalence step and the checks' tests;
+then it does the same for the current layout, the flush ECO (`make eco-signoff`: the ECO's layout and views,
+`signoff run signoff/adp_eco.toml` with the functional, shift and capture modes, the `eco-check-*` targets, `make
+eco-equiv` and the patched model's tests). It fails if any part fails, and takes about two hours on 8 cores (124 minutes in run 24). `make signoff SIGNOFF_FLAGS=--release` applies sign-off's release bars, under which nothing may be open.
 
 The ECO's targets: `make eco-source` (the patched copy in build/eco/src), `make eco-patch` (the patch written
 again from an edited copy), `make eco-synth`, `make eco-layout`, `make eco-views`, `make eco-equiv`, and the own
 checks `make eco-check-scan eco-check-reset eco-check-flat eco-check-clock eco-check-inside eco-check-slvt
-eco-check-pins eco-check-obstruction eco-check-paths eco-check-libs` (eco/README.rst).
+eco-check-pins eco-check-obstruction eco-check-paths eco-check-libs eco-check-models-func eco-check-models-shift
+eco-check-models-capture` (eco/README.rst, scripts/checks/README.rst).
 
 ## Tools
 
@@ -229,12 +303,12 @@ and versions of the synthesis, layout, equivalence and simulation tools are in [
 | model/ | the bit-exact Python reference model |
 | tb/ | the top-level testbench, its vector generator and vectors |
 | tests/ | model tests, unit tests, tests of the project's checks, and their cases |
-| constraints/ | SDC for the `func` and `shift` modes |
+| constraints/ | SDC for the `func`, `shift` and `capture` modes |
 | flow/ | one Tcl script per layout stage, and the flush ECO's three |
 | tools/ | tool commands, the synthesis script and versions |
 | scripts/ | the project's own checks and generators |
-| signoff/ | sign-off configurations of release 1.0 (adp.toml) and of the flush ECO (adp_eco.toml), their shared settings, and the specification's limits |
+| signoff/ | sign-off configurations of release 1.0 (adp.toml) and of the current layout, the flush ECO (adp_eco.toml, with the capture mode from release 1.2), their shared settings, and the specification's limits |
 | eco/ | the flush ECO's patch of the RTL, model and testbench, and how make applies it |
-| views/ | the hand-off views of release 1.1: LEF abstract, Liberty at SS, TT and FF, SDC of both modes; release 1.0's in views/release-1.0 |
+| views/ | the hand-off views of release 1.2: LEF abstract, Liberty of each mode at SS, TT and FF, SDC of each mode; release 1.0's in views/release-1.0 |
 | runs/ | the table of runs and a record of each run that decided something |
 | doc/ | specification, interface, integration notes, design review |
