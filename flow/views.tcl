@@ -3,7 +3,8 @@
 # for func also the LEF abstract and the netlist. Options: VIEW_NAME names a model other than the
 # functional one (adp_MODE_CORNER), VIEW_SPEF reads that corner's SPEF, written by the functional
 # model's session, in place of extracting again, and VIEW_TCL_VARS sets Tcl variables that the
-# constraints read (pairs of name and value).
+# constraints read (pairs of name and value). VIEW_INPUTS_ALONE has the model time the inputs of a gate that
+# share a net one by one, as sign-off does, with the command that VIEW_HOOKS defines.
 source flow/settings.tcl
 source flow/lib.tcl
 
@@ -53,6 +54,11 @@ if {[info exists ::env(VIEW_CORNER)]} {
     read_sdc $::env(VIEW_SDC)
     source $kit_dir/setRC.tcl
     read_spef $spef
+    # The test modes' models only: the functional ones stay as released with the timer's default
+    if {[info exists ::env(VIEW_INPUTS_ALONE)] && $::env(VIEW_INPUTS_ALONE)} {
+        source $::env(VIEW_HOOKS)
+        time_inputs_alone
+    }
     report_worst_slack -max
     report_worst_slack -min
     write_timing_model -library_name $name -cell_name $::env(DESIGN_TOP) $out/$name.lib

@@ -29,7 +29,7 @@ synth = "build/eco/flow/1_synth.v"
 def = "build/eco/flow/6_final.def"
 gds = "build/eco/flow/6_final.gds"
 
-# Release 1.1's hand-off views, committed by make handoff, equal a fresh make eco-views
+# The hand-off views of the current layout, committed by make handoff, equal a fresh make eco-views
 [[rebuilt]]
 committed = "views/adp.lef"
 built = "build/eco/views/adp.lef"
@@ -41,6 +41,10 @@ built = "build/eco/views/*.lib"
 [[rebuilt]]
 committed = "views/*.sdc"
 built = "build/eco/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/adp_capture_masks.txt"
+built = "build/eco/views/adp_capture_masks.txt"
 
 # What the ECO keeps of release 1.0's routed, filled layout
 [frozen]
