@@ -365,8 +365,9 @@ run 21).
        data at the capture edge is unknown, and the protocol did not say so.
      - minor
      - The protocol tells the pattern generator to treat the memories as black boxes and mask every captured
-       bit that depends on them. No capture simulation lists those bits yet.
-     - Protocol only; listed as open in the README.
+       bit that depends on them, and ``views/adp_capture_masks.txt`` lists those bits, 878 scan flip-flops.
+     - ``make eco-capture-masks`` (run 25), a structural trace of the routed netlist, and its tests. No capture
+       simulation was run.
    * - T4
      - No reset was required when the test ends, so the core would start from the last shifted state.
      - minor

@@ -19,8 +19,8 @@ chain ports, where no arc moved by more than 0.01 ps. The scan chains change as 
 page gives figures of run 015, run 019 measured the same or says otherwise.
 
 Release 1.2 keeps release 1.1's layout and its functional models, byte for byte, and adds the capture mode, the
-shift mode with ``scan_en`` timed, and Liberty models of both test modes (Scan test, run 21). The views committed
-in ``views/`` are release 1.2's.
+shift mode with ``scan_en`` timed, Liberty models of both test modes and the list of captured bits that the
+memories make unknown (Scan test, runs 21 and 25). The views committed in ``views/`` are release 1.2's.
 
 Row traffic
 -----------
@@ -489,10 +489,15 @@ netlist and the SPEF stay in the build.
      - Parasitics extracted from the routed layout at each corner
    * - SDC (``adp_func.sdc``, ``adp_shift.sdc``, ``adp_capture.sdc``)
      - The constraints of the functional, shift and capture modes (capture from release 1.2)
+   * - Capture masks (``adp_capture_masks.txt``)
+     - The scan flip-flops whose captured value the memories' read data can reach, for the top's patterns (Scan
+       test), from release 1.2
 
 Each Liberty model is written in a session of its own, with that corner's libraries alone, the layout's
 parasitics at that corner and its mode's constraints without ``set_driving_cell``, so that the clock port's
-driver is not counted into every arc. The three models of a corner read the same SPEF. The models' area attribute (19,708 um^2) is not the outline, which the top
+driver is not counted into every arc. The three models of a corner read the same SPEF. The test modes' models
+time two inputs of a gate that share a net one by one, as sign-off does, while the functional ones keep the
+setting of release 1.1 (Scan test). The models' area attribute (19,708 um^2) is not the outline, which the top
 takes from the LEF (37,902 um^2).
 
 Timing models
@@ -791,6 +796,14 @@ on every shift edge at addresses that the partly shifted state gives, and their 
 unknown. The pattern generator must treat them as black boxes whose outputs are unknown in capture and mask every
 captured bit that depends on them. Their read data is still timed into the logic at 10 ns in capture.
 
+``views/adp_capture_masks.txt`` lists those bits: 878 scan flip-flops whose D input the read data of a memory can
+reach through logic (``make eco-capture-masks``, run 25). They are the grid's drain buffer and the grid banks' read
+registers (384, from the four banks), the NLMS state registers (256, from both state memories), the predictor's
+index registers (192) and the first FFT stage's line registers (46). No read bit reaches a clock gate's enable, an
+output port or another memory's input. The list comes from a structural trace without constants, so it may name
+a few bits that ``scan_mode`` blocks, but it names every bit that logic can reach. The names are those of the routed netlist
+without the escape character.
+
 Sign-off met both test modes on release 1.1's layout at SS, TT and FF (run 21). The least setup slack is 4.82 ns in
 shift and capture alike, and the least hold slack is 8.3 ps in shift (``scan_en`` to ``u_cfg.u_apb_side.hold[28]``
 at FF) and 10.1 ps in capture (a scan input at FF). The test pins have these margins within their 3 ns budgets at
@@ -821,11 +834,12 @@ SS, from ``make eco-check-paths``.
      - 3.75 ns
      - 55.2 ps
 
-The top times each test mode of the row with that mode's models and its own constraints of the mode. On the test
-pins the shift models agree with flat timing of the routed netlist within 0.8 ps at every corner. The capture
-models agree within 10 ps on every port but the hold arcs of ``apb_pwdata[1]``, ``[2]``, ``[10]``, ``[15]`` and
-``apb_presetn`` at SS and TT, where they are up to 14.8 ps tighter than flat timing, and so err on the safe side
-(run 21). The functional models have the same misfit on those ``apb_pwdata`` pins.
+The top times each test mode of the row with that mode's models and its own constraints of the mode. The shift and
+capture models agree with flat timing of the routed netlist within 0.96 ps on every port at every corner (run 25).
+They time the two inputs of a gate that share a net one by one, as sign-off does. The functional models are
+release 1.1's, written with the router's default, which takes such inputs as switching together. On the hold arcs
+of ``apb_pwdata[1]``, ``[2]``, ``[10]`` and ``[15]`` they are up to 14.8 ps tighter than flat timing at SS and TT,
+and so err on the safe side, and on every other arc they agree within 7.02 ps (runs 21 and 25).
 
 The shift mode's constraints up to release 1.1 held ``scan_en`` high by case analysis, so its pin was not timed.
 From release 1.2 it is timed as above. Release 1.1's SDC views equal release 1.0's, which are kept in
