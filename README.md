@@ -17,22 +17,27 @@ history flush of release 1.1 in [doc/flush.rst](doc/flush.rst) and the design re
 
 Release 1.2 gives the top-level team what it needs to close the row's test timing, on release 1.1's layout,
 which stays as it is: a capture mode signed off beside the functional and shift modes, Liberty models of the shift
-and capture modes at SS, TT and FF, the shift mode with `scan_en` timed as a pin, and the gap between the router's
-parasitics and sign-off's traced. The capture protocol that the constraints assume, the test pins' budgets in each
-mode and the model that the top times each mode with are in Foshan-ADP integration notes, Scan test.
+and capture modes at SS, TT and FF, the shift mode with `scan_en` timed as a pin, the list of captured bits that the
+memories make unknown, and the gap between the router's parasitics and sign-off's traced. The capture protocol that
+the constraints assume, the test pins' budgets in each mode and the model that the top times each mode with are in
+Foshan-ADP integration notes, Scan test.
 
-Release 1.2 is not declared. Its candidate is commit 9b00e5f, and the clean-checkout release run of that commit
-(run 24, `make signoff SIGNOFF_FLAGS=--release`) gave `SIGNOFF PASS adp: 30 passed` for release 1.0 and
+Release 1.2 is not declared. Its candidate is commit b7efcd7, and the clean-checkout release run of that commit
+(run 26, `make signoff SIGNOFF_FLAGS=--release`) gave `SIGNOFF PASS adp: 30 passed` for release 1.0 and
 `SIGNOFF PASS adp_eco: 31 passed; not applicable: antenna, levels, faults` for the current layout with the
-functional, shift and capture modes, both under the release bars. Every own check passed on both but two:
-`make eco-check-models-func` and `make eco-check-models-capture` fail, because the functional and capture models
-are 10.2 to 14.8 ps tighter than sta's flat timing on the hold arcs of `apb_pwdata[1]`, `[2]`, `[10]`, `[15]` and,
-in capture, `apb_presetn`, at SS and TT, against the 10 ps that the models must keep (run 21). At FF they agree
-within 7.53 ps, and on every other port arc of every mode within 7.02 ps. The layout tool's timer, which writes the
-models, lets two inputs of an `AO32x1` on one net switch together where sta times each alone. The functional models
-must stay as released, and they have the same misfit, so it can't be closed by rewriting them.
+functional, shift and capture modes, both under the release bars. Every own check passed on both but one:
+`make eco-check-models-func` fails, because the functional models are 10.2 to 14.8 ps tighter than sta's flat
+timing on the hold arcs of `apb_pwdata[1]`, `[2]`, `[10]` and `[15]` at SS and TT, against the 10 ps that the
+models must keep. The functional models must also stay as released, and both can't hold at once:
+- The router's timer, which writes the models, takes two inputs of a gate on one net as switching together by
+  default, where sta and sign-off time each alone. These paths pass an `AO32x1` with two inputs on one net.
+- The shift and capture models are now written with each input timed alone, and agree with flat timing within
+  0.96 ps on every port at every corner (run 25).
+- Written the same way, the functional models agree within 0.89 ps and keep every chain-port arc of release 1.1's
+  to 0.00 ps, but their APB arcs move by up to 15.08 ps (`make eco-compare-func-alone`, run 25).
+Which of the two binds is left to the lead. The committed functional models are release 1.1's.
 
-Release 1.2 against the specification's targets, from run 24 (signoff/adp_eco.toml), where it adds to the release
+Release 1.2 against the specification's targets, from run 26 (signoff/adp_eco.toml), where it adds to the release
 1.1 table below:
 
 | target | limit | measured | from |
@@ -41,24 +46,32 @@ Release 1.2 against the specification's targets, from run 24 (signoff/adp_eco.to
 | capture, worst slack | slack >= 0 | setup +4.82 ns at SS, hold +10.1 ps at FF | sign-off slack |
 | capture ports | 3 ns in and out | `scan_in` 6.74 ns, `scan_out` 6.67 ns, resets 3.75 ns of setup at SS | make eco-check-paths |
 | shift models against flat timing, test pins | within 10 ps | 0.72 ps (setup), 0.26 ps (hold) | make eco-check-models-shift |
-| capture models against flat timing, every port | within 10 ps | 14.80 ps on 5 APB hold arcs at SS and TT (fails); 7.53 ps at FF | make eco-check-models-capture |
+| capture models against flat timing, every port | within 10 ps | 0.96 ps (setup), 0.41 ps (hold) | make eco-check-models-capture |
 | functional models against flat timing, chain and APB pins | within 10 ps | 14.80 ps on 4 APB hold arcs at SS and TT (fails); 7.02 ps on every setup arc | make eco-check-models-func |
 | functional models against release 1.1's | as released | 0.00 ps on every chain and APB arc, byte for byte | make eco-check-libs |
 | LEF abstract | as released | byte for byte release 1.0's | make eco-check-libs |
 | crossings in capture | every crossing listed | 12 of 12, all 66 crossing endpoints scan flip-flops | sign-off crossings, make eco-check-paths |
+| captured bits that the memories reach | listed for masking | 878 scan flip-flops, no clock gate or output | make eco-capture-masks |
 
     signoff run signoff/adp_eco.toml -j 8 --release
     SIGNOFF PASS adp_eco: 31 passed; not applicable: antenna, levels, faults
     PASS  slack        60 of 60 items passed
+    PASS  rebuilt      14 of 14 items passed
     pass slack setup/capture/SS: 4.8201 ns (at least 0); hold/capture/FF: 0.010103 ns (at least 0)
     pass slack hold/shift/FF: 0.00828 ns (at least 0), scan_en to u_cfg.u_apb_side.hold[28]$_DFFE_PP_/SE
     make eco-check-models-capture
-    capture SS hold: 417 of the mode's ports timed in both runs, largest difference 14.80 ps at apb_pwdata[2]
+    capture SS hold: 417 of the mode's ports timed in both runs, largest difference 0.41 ps at est_out_data[53]
+    PASS model_ports
+    make eco-check-models-func
+    func SS hold: 399 of the mode's ports timed in both runs, largest difference 14.80 ps at apb_pwdata[2]
     FAIL model_ports
 
 What changed for the top-level team:
 - New views: `views/adp_shift_{ss,tt,ff}.lib` and `views/adp_capture_{ss,tt,ff}.lib`, each written in a session of
-  its own from the same layout and SPEF as the functional model of its corner, and `views/adp_capture.sdc`.
+  its own from the same layout and SPEF as the functional model of its corner, with each input of a gate timed
+  alone, and `views/adp_capture.sdc`.
+- `views/adp_capture_masks.txt`: the 878 scan flip-flops whose captured value the memories' read data can reach,
+  which the top's patterns must mask.
 - `views/adp_shift.sdc` now times `scan_en` as a pin on both clocks, where release 1.0 and 1.1 held it high.
 - The protocol: one capture edge on `clk` or `apb_pclk`, never both in one cycle; the resets are test inputs in
   capture; the memories' read data is unknown at the capture edge and must be masked; both resets are asserted
@@ -72,7 +85,9 @@ misses); the LEF abstract, byte for byte release 1.0's; the functional models, b
 chain-port or APB arc moved (0.00 ps at SS, TT and FF, `make eco-check-libs`).
 
 The capture sign-off, timing by path class in all three modes, the models against flat timing and what failed on
-the way are in the record of run 21, the extraction comparison in run 22's, and the release run in run 24's.
+the way are in the record of run 21, the extraction comparison in run 22's, the models with each input timed
+alone and the capture masks in run 25's, and the release run in run 26's. Run 24 was the release run of the
+earlier candidate 9b00e5f, where the capture models failed as well.
 
 ## Release 1.1
 
@@ -215,7 +230,8 @@ the four risks closed with figures, and timing by path class. The pending list i
 
 Release 1.0 is declared at commit 158491c, whose clean-checkout release run 017 passed (Release 1.0, above).
 Release 1.1 is declared at commit 66c1323, whose clean-checkout release run 020 passed for release 1.0 and for
-the flush ECO (Release 1.1, above). Release 1.2 is not declared (Release 1.2, above): its candidate 9b00e5f passed sign-off for both configurations in run 24, but two own checks fail on the models' APB hold arcs.
+the flush ECO (Release 1.1, above). Release 1.2 is not declared (Release 1.2, above): its candidate b7efcd7 passed sign-off for both
+configurations in run 26, but the functional models' check fails on four APB hold arcs.
 
 Sign-off notes that stand: the DRC deck ran on 77 of the die's 384 windows, as the command draws them (three
 further draws on the release layout passed too, 169 windows in all, run 018); asap7 has
@@ -244,14 +260,13 @@ Open and listed:
   bench may not reach inside the design, so its mutant figures stay at 90% and 95%.
 - The memories' timing and power views are typical only, so paths into them and the drop near them are
   estimates.
-- Release 1.2: the functional and capture models are up to 14.8 ps tighter than sta's flat timing on the hold
-  arcs of `apb_pwdata[1]`, `[2]`, `[10]`, `[15]` and, in capture, `apb_presetn`, at SS and TT (within 7.6 ps at
-  FF), because the layout tool's timer, which writes them, lets two inputs of an `AO32x1` on one net switch
-  together. `make eco-check-models-func` and `make eco-check-models-capture` fail there (run 21). The functional
-  models stay as released; no model writer at hand times those cells as sign-off's timer does and also writes
-  early arcs.
-- Release 1.2: no capture simulation lists the captured bits that depend on the memories' outputs, which the
-  top's pattern generator must mask.
+- Release 1.2: the functional models are up to 14.8 ps tighter than sta's flat timing on the hold arcs of
+  `apb_pwdata[1]`, `[2]`, `[10]` and `[15]` at SS and TT (within 7.53 ps at FF), because they are written with the
+  router's default, which takes two inputs of an `AO32x1` on one net as switching together. `make
+  eco-check-models-func` fails there (runs 21 and 25). They stay as released; rewritten with each input timed
+  alone, they would pass and move APB arcs by up to 15.08 ps (run 25).
+- Release 1.2: the capture masks come from a structural trace without constants, so they may name bits that
+  `scan_mode` blocks; no capture simulation was run.
 - Release 1.2: the capture constraints disable recovery and removal at the four reset synchronizer flip-flops,
   which nothing reads while `scan_mode` is high; with them, capture would miss removal by 56 ps at SS (run 21).
 - Release 1.2: the thinnest hold of the block is now `scan_en` into `u_cfg.u_apb_side.hold[28]/SE` in shift,
@@ -268,7 +283,9 @@ It runs the model and check tests, the unit tests, the patched copy of release 1
 model tests, `signoff run signoff/adp.toml --only lock,design,bench,coverage,mutants` and the same on
 signoff/adp_eco.toml beside it, the flow through placement with its gates, the equivalence check of the placed
 netlist against the RTL, `signoff run --early` on the placed layout and the floorplan check, and ends with a line
-`N passed, N failed`. The ECO's own layout is not built in CI; `make signoff` builds and signs it off.
+`N passed, N failed`. The ECO's own layout is not built in CI; `make signoff` builds and signs it off. CI took
+19 minutes at the last landing, within the 20-minute aim. A dry run of commit 01427df took 22 minutes while a
+release run shared the machine.
 
 Other targets: `make synth`, `make place`, `make cts` (the clock stage), `make route`, `make final`, `make gds`,
 `make views` (into build/views), `make handoff` (copies the committed views into views/), `make picture`,
@@ -280,13 +297,15 @@ check-obstruction check-paths`.
 full (functional and shift modes, as released), then every own check, the equivalence step and the checks' tests;
 then it does the same for the current layout, the flush ECO (`make eco-signoff`: the ECO's layout and views,
 `signoff run signoff/adp_eco.toml` with the functional, shift and capture modes, the `eco-check-*` targets, `make
-eco-equiv` and the patched model's tests). It fails if any part fails, and takes about two hours on 8 cores (124 minutes in run 24). `make signoff SIGNOFF_FLAGS=--release` applies sign-off's release bars, under which nothing may be open.
+eco-equiv` and the patched model's tests). It fails if any part fails, and takes about two hours on 8 cores (107 minutes in run 26). `make signoff SIGNOFF_FLAGS=--release` applies sign-off's release bars, under which nothing may be open.
 
 The ECO's targets: `make eco-source` (the patched copy in build/eco/src), `make eco-patch` (the patch written
 again from an edited copy), `make eco-synth`, `make eco-layout`, `make eco-views`, `make eco-equiv`, and the own
 checks `make eco-check-scan eco-check-reset eco-check-flat eco-check-clock eco-check-inside eco-check-slvt
 eco-check-pins eco-check-obstruction eco-check-paths eco-check-libs eco-check-models-func eco-check-models-shift
-eco-check-models-capture` (eco/README.rst, scripts/checks/README.rst).
+eco-check-models-capture` (eco/README.rst, scripts/checks/README.rst). `make eco-capture-masks` writes the
+capture masks (part of `make eco-views`), and `make eco-compare-func-alone` writes the functional models with each
+input of a gate timed alone and compares them with flat timing and release 1.1's, for the record.
 
 ## Tools
 
