@@ -49,9 +49,9 @@ input to ``apb_pslverr``, ``prdata``   -6.15 to +13.86 ps  -3.93 to +9.67 ps   -
 
 A top that met hold against release 1.1's models keeps its hold margin at the APB inputs, gains up to 15 ps
 there, and loses up to 8.4 ps at ``apb_prdata`` (a faster clock to output). Its setup paths through a copy's
-``apb_pslverr`` get up to 13.9 ps longer, against budgets of 2.2 ns. This is left to the lead: the functional
-models either stay as released, and miss the agreement with flat timing by up to 4.8 ps beyond the 10 ps, or
-are rewritten and move by the figures above.
+``apb_pslverr`` get up to 13.9 ps longer, against budgets of 2.2 ns. The functional models can either stay as
+released, and miss the agreement with flat timing by up to 4.8 ps beyond the 10 ps, or be rewritten and move by
+the figures above. The choice is not made here, and the committed models stay as released.
 
 OpenROAD's model writer was tried again, for the capture model at SS, since it times shared inputs as sta does.
 Its arcs are scalar and its clock to output arcs late only. Against flat timing its outputs' hold came out up to

@@ -29,13 +29,16 @@ functional, shift and capture modes, both under the release bars. Every own chec
 `make eco-check-models-func` fails, because the functional models are 10.2 to 14.8 ps tighter than sta's flat
 timing on the hold arcs of `apb_pwdata[1]`, `[2]`, `[10]` and `[15]` at SS and TT, against the 10 ps that the
 models must keep. The functional models must also stay as released, and both can't hold at once:
+
 - The router's timer, which writes the models, takes two inputs of a gate on one net as switching together by
   default, where sta and sign-off time each alone. These paths pass an `AO32x1` with two inputs on one net.
 - The shift and capture models are now written with each input timed alone, and agree with flat timing within
   0.96 ps on every port at every corner (run 25).
 - Written the same way, the functional models agree within 0.89 ps and keep every chain-port arc of release 1.1's
   to 0.00 ps, but their APB arcs move by up to 15.08 ps (`make eco-compare-func-alone`, run 25).
-Which of the two binds is left to the lead. The committed functional models are release 1.1's.
+
+Which of the two requirements binds is a decision outside this repository. Until it is made, the committed
+functional models are release 1.1's.
 
 Release 1.2 against the specification's targets, from run 26 (signoff/adp_eco.toml), where it adds to the release
 1.1 table below:
