@@ -797,9 +797,9 @@ unknown. The pattern generator must treat them as black boxes whose outputs are 
 captured bit that depends on them. Their read data is still timed into the logic at 10 ns in capture.
 
 ``views/adp_capture_masks.txt`` lists those bits: 878 scan flip-flops whose D input the read data of a memory can
-reach through logic (``make eco-capture-masks``, run 25). They are the grid's drain buffer and the grid banks' read
-registers (384, from the four banks), the NLMS state registers (256, from both state memories), the predictor's
-index registers (192) and the first FFT stage's line registers (46). No read bit reaches a clock gate's enable, an
+reach through logic (``make eco-capture-masks``, run 25). They are the grid's read word and the drain buffer (384, from
+the four banks), the NLMS fetched state (256, from both state memories), the predictor's slot indices and valid
+bits (192) and the first FFT stage's held sample and tag (46). No read bit reaches a clock gate's enable, an
 output port or another memory's input. The list comes from a structural trace without constants, so it may name
 a few bits that ``scan_mode`` blocks, but it names every bit that logic can reach. The names are those of the routed netlist
 without the escape character.
