@@ -36,12 +36,36 @@ signoff_step() {
     [ "$status" -eq 0 ] && tail -1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
+# One pytest a test file, side by side, to keep within the 20 minutes: run alone one after the other they
+# took 16 minutes, and the longest file takes 6
+test_files() {
+    local files=(tests/test_*.py)
+    [ -e "${files[0]}" ] || { echo "no test files"; return 1; }
+    mkdir -p build/ci/tests
+    local pids=() file status=0
+    for file in "${files[@]}"; do
+        python3 -m pytest -q "$file" > "build/ci/tests/$(basename "$file" .py).log" 2>&1 &
+        pids+=($!)
+    done
+    for index in "${!files[@]}"; do
+        file=${files[$index]}
+        if wait "${pids[$index]}"; then
+            echo "$file: $(tail -1 "build/ci/tests/$(basename "$file" .py).log")"
+        else
+            status=1
+            echo "$file: FAIL"
+            cat "build/ci/tests/$(basename "$file" .py).log"
+        fi
+    done
+    return $status
+}
+
 # The ECO's bench runs beside the rest, to keep within the 20 minutes
 eco_function() {
     signoff_step eco-function signoff/adp_eco.toml --only lock,design,bench,coverage,mutants -j 6
 }
 
-step "model and check tests" python3 -m pytest -q tests
+step "model and check tests" test_files
 for unit in tests/units/*/run.sh; do
     step "unit $(basename "$(dirname "$unit")")" bash "$unit"
 done
