@@ -286,9 +286,9 @@ It runs the model and check tests, the unit tests, the patched copy of release 1
 model tests, `signoff run signoff/adp.toml --only lock,design,bench,coverage,mutants` and the same on
 signoff/adp_eco.toml beside it, the flow through placement with its gates, the equivalence check of the placed
 netlist against the RTL, `signoff run --early` on the placed layout and the floorplan check, and ends with a line
-`N passed, N failed`. The ECO's own layout is not built in CI; `make signoff` builds and signs it off. CI took
-19 minutes at the last landing, within the 20-minute aim. A dry run of commit 01427df took 22 minutes while a
-release run shared the machine.
+`N passed, N failed`. The ECO's own layout is not built in CI; `make signoff` builds and signs it off. The test
+files run side by side, one pytest each, and a dry run of CI on commit 4792300 took 17 minutes, within the
+20-minute aim.
 
 Other targets: `make synth`, `make place`, `make cts` (the clock stage), `make route`, `make final`, `make gds`,
 `make views` (into build/views), `make handoff` (copies the committed views into views/), `make picture`,
