@@ -4,7 +4,7 @@ Run 26: the release run of release 1.2's second candidate
 The release run is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit b7efcd7 with an empty build
 folder, beside a dry run of CI for the next commit. It took 107 minutes on 8 cores. Both sign-off configurations
 passed under the release bars, and every own check passed but one, so make exited 2 and release 1.2 is not
-declared. The commits after b7efcd7 change only documents and run records.
+declared. The commits after b7efcd7 change only documents, run records and the way CI runs the test files.
 
 Release 1.0
 -----------
