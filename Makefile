@@ -391,6 +391,11 @@ eco-capture-masks: $(ECO_VIEWS)/adp_capture_masks.txt
 $(ECO_VIEWS)/adp_capture_masks.txt: $(ECO_VIEWS)/adp.v scripts/checks/capture_masks.py scripts/checks/netlist.py flow/settings.tcl
 	$(CHECKS)/capture_masks.py --netlist $< --out $@
 
+# Capture cycles of the routed netlist with the memories' read data unknown, against the capture masks
+eco-check-capture: $(ECO_VIEWS)/adp.v $(ECO_VIEWS)/adp_capture_masks.txt
+	$(CHECKS)/capture_sim.py --simulator '$(CHECK_SIMULATE)' --netlist $< --masks $(ECO_VIEWS)/adp_capture_masks.txt \
+	    --work $(ECO_CHECKS_OUT)/capture_sim
+
 $(ECO_VIEWS)/adp.lef: $(ECO_VIEWS)/adp_raw.lef scripts/lef_abstract.py
 	$(PYTHON) scripts/lef_abstract.py $< $@
 

@@ -22,17 +22,19 @@ TIME_OUT_S = 1800
 BENCH = os.path.join(ROOT, "scripts", "checks", "scan_shift_tb.sv")
 
 
-def trace(drivers, chain):
-    """Registers and inversions from scan_in[chain] to scan_out[chain], or the reason it can't be followed."""
-    net, registers, inversions = f"scan_out[{chain}]", 0, 0
+def walk(drivers, chain):
+    """Scan flops from scan_out[chain] back to scan_in[chain], the inversions on the way and the reason it can't
+    be followed."""
+    net, registers, inversions = f"scan_out[{chain}]", [], 0
     for _ in range(1_000_000):
         if net == f"scan_in[{chain}]":
-            return registers, inversions % 2, None
+            return registers, inversions, None
         if net not in drivers:
             return registers, inversions, f"nothing drives {net}"
         cell, name, pins = drivers[net]
         if cell.startswith("SDFH") and pins.get("QN") == net:
-            registers, inversions, net = registers + 1, inversions + 1, pins.get("SI")
+            registers.append(name)
+            inversions, net = inversions + 1, pins.get("SI")
         elif cell.startswith(("DLL", "DHL")) and pins.get("Q") == net:
             net = pins.get("D")
         elif cell.startswith(("BUF", "HB", "assign")):
@@ -44,6 +46,12 @@ def trace(drivers, chain):
         if not net:
             return registers, inversions, f"{name} ({cell}) has its chain input open"
     return registers, inversions, "the chain doesn't end"
+
+
+def trace(drivers, chain):
+    """Registers and inversions from scan_in[chain] to scan_out[chain], or the reason it can't be followed."""
+    registers, inversions, problem = walk(drivers, chain)
+    return len(registers), inversions % 2 if problem is None else inversions, problem
 
 
 def main():
