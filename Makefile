@@ -178,15 +178,24 @@ ECO_CHECK_TARGETS = $(sort $(shell sed -n 's/^\(eco-check-[A-Za-z0-9_-]*\):.*/\1
 .PHONY: $(ECO_CHECK_TARGETS)
 
 signoff: $(FLOW_OUT)/6_final.gds views
-	status=0; signoff run signoff/adp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	for target in $(CHECK_TARGETS) equiv test-checks; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	status=0; failed=; signoff run signoff/adp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	for target in $(CHECK_TARGETS) equiv test-checks; do \
+	    $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; done; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(call FAILED_CHECKS,release 1.0); \
 	exit $$status
 
 eco-signoff: $(ECO_FLOW)/6_final.gds eco-views
-	status=0; signoff run signoff/adp_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	for target in $(ECO_CHECK_TARGETS) eco-equiv eco-test-model; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	status=0; failed=; signoff run signoff/adp_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	for target in $(ECO_CHECK_TARGETS) eco-equiv eco-test-model; do \
+	    $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; done; \
+	$(call FAILED_CHECKS,the current layout); \
 	exit $$status
+
+# Own checks that failed, each with its row in signoff/pending or without one
+FAILED_CHECKS = for target in $$failed; do \
+	    if grep -q "^$$target[[:space:]]" signoff/pending 2>/dev/null; then echo "$(1): $$target failed, open in signoff/pending"; \
+	    else echo "$(1): $$target failed, not in signoff/pending"; fi; done
 
 # The patched model's own tests
 eco-test-model: $(ECO_OUT)/design.json
