@@ -366,8 +366,9 @@ run 21).
      - minor
      - The protocol tells the pattern generator to treat the memories as black boxes and mask every captured
        bit that depends on them, and ``views/adp_capture_masks.txt`` lists those bits, 878 scan flip-flops.
-     - ``make eco-capture-masks`` (run 25), a structural trace of the routed netlist, and its tests. No capture
-       simulation was run.
+     - ``make eco-capture-masks`` (run 25), a structural trace of the routed netlist, and ``make
+       eco-check-capture`` (run 27), a capture simulation with the read data unknown, in which every register
+       that captured X is listed. Both have tests.
    * - T4
      - No reset was required when the test ends, so the core would start from the last shifted state.
      - minor

@@ -801,8 +801,14 @@ reach through logic (``make eco-capture-masks``, run 25). They are the grid's re
 the four banks), the NLMS fetched state (256, from both state memories), the predictor's slot indices and valid
 bits (192) and the first FFT stage's held sample and tag (46). No read bit reaches a clock gate's enable, an
 output port or another memory's input. The list comes from a structural trace without constants, so it may name
-a few bits that ``scan_mode`` blocks, but it names every bit that logic can reach. The names are those of the routed netlist
-without the escape character.
+a few bits that ``scan_mode`` blocks, but it names every bit that logic can reach. The names are those of the routed
+netlist without the escape character.
+
+A capture simulation of the routed netlist with the memories' read data forced unknown confirms the list (``make
+eco-check-capture``, run 27). In 20 random patterns on each clock, 778 registers captured X on ``clk``, every one of
+them listed, and none on ``apb_pclk``. The 100 listed registers that never showed X are predictor slot indices and
+valid bits, which take the read word only for the slot row that the loaded state selects. The top should mask all
+878, since its own patterns will select other rows.
 
 Sign-off met both test modes on release 1.1's layout at SS, TT and FF (run 21). The least setup slack is 4.82 ns in
 shift and capture alike, and the least hold slack is 8.3 ps in shift (``scan_en`` to ``u_cfg.u_apb_side.hold[28]``

@@ -55,6 +55,7 @@ Release 1.2 against the specification's targets, from run 26 (signoff/adp_eco.to
 | LEF abstract | as released | byte for byte release 1.0's | make eco-check-libs |
 | crossings in capture | every crossing listed | 12 of 12, all 66 crossing endpoints scan flip-flops | sign-off crossings, make eco-check-paths |
 | captured bits that the memories reach | listed for masking | 878 scan flip-flops, no clock gate or output | make eco-capture-masks |
+| capture simulation, memories' read data unknown | every X capture listed | 778 of 778 listed, 20 patterns on each clock (run 27) | make eco-check-capture |
 
     signoff run signoff/adp_eco.toml -j 8 --release
     SIGNOFF PASS adp_eco: 31 passed; not applicable: antenna, levels, faults
@@ -269,7 +270,8 @@ Open and listed:
   eco-check-models-func` fails there (runs 21 and 25). They stay as released; rewritten with each input timed
   alone, they would pass and move APB arcs by up to 15.08 ps (run 25).
 - Release 1.2: the capture masks come from a structural trace without constants, so they may name bits that
-  `scan_mode` blocks; no capture simulation was run.
+  `scan_mode` blocks. A capture simulation of 20 random patterns on each clock found every register that captured
+  X in the list (run 27), but it held the resets high and is no substitute for the top's pattern generator.
 - Release 1.2: the capture constraints disable recovery and removal at the four reset synchronizer flip-flops,
   which nothing reads while `scan_mode` is high; with them, capture would miss removal by 56 ps at SS (run 21).
 - Release 1.2: the thinnest hold of the block is now `scan_en` into `u_cfg.u_apb_side.hold[28]/SE` in shift,
@@ -306,7 +308,7 @@ The ECO's targets: `make eco-source` (the patched copy in build/eco/src), `make 
 again from an edited copy), `make eco-synth`, `make eco-layout`, `make eco-views`, `make eco-equiv`, and the own
 checks `make eco-check-scan eco-check-reset eco-check-flat eco-check-clock eco-check-inside eco-check-slvt
 eco-check-pins eco-check-obstruction eco-check-paths eco-check-libs eco-check-models-func eco-check-models-shift
-eco-check-models-capture` (eco/README.rst, scripts/checks/README.rst). `make eco-capture-masks` writes the
+eco-check-models-capture eco-check-capture` (eco/README.rst, scripts/checks/README.rst). `make eco-capture-masks` writes the
 capture masks (part of `make eco-views`), and `make eco-compare-func-alone` writes the functional models with each
 input of a gate timed alone and compares them with flat timing and release 1.1's, for the record.
 
