@@ -25,3 +25,4 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 025,models-inputs-alone,6_final,13.84,0.00,9.99,0,0,20070,"release 1.2: shift and capture models written with shared gate inputs timed one by one agree with flat timing within 0.96 ps (capture passes, was 14.8 ps); functional models kept as released, rewritten ones would move APB arcs by up to 15.08 ps; capture masks list 878 scan flops"
 026,release-1.2-candidate-2,6_final,13.84,0.00,9.99,0,0,20070,"make signoff SIGNOFF_FLAGS=--release on a clean clone of b7efcd7: SIGNOFF PASS for release 1.0 and for the current layout with func, shift and capture; every own check passes but eco-check-models-func (functional models as released, 14.8 ps on APB hold); release 1.2 not declared"
 027,capture-simulation,6_final,13.84,0.00,9.99,0,0,20070,"capture simulation of the routed netlist, 20 patterns on each clock with the memories read data unknown: 778 registers captured X, all in the capture masks; 100 listed never X; make eco-check-capture passes"
+028,release-1.2,6_final,13.84,0.00,9.99,0,0,20070,"make signoff SIGNOFF_FLAGS=--release on a clean clone of 390a4b8: SIGNOFF PASS for release 1.0 and for the current layout with func, shift and capture; every own check passes but eco-check-models-func (14.80 ps, open in signoff/pending); release 1.2 declared, not signed off in full"
