@@ -26,3 +26,4 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 026,release-1.2-candidate-2,6_final,13.84,0.00,9.99,0,0,20070,"make signoff SIGNOFF_FLAGS=--release on a clean clone of b7efcd7: SIGNOFF PASS for release 1.0 and for the current layout with func, shift and capture; every own check passes but eco-check-models-func (functional models as released, 14.8 ps on APB hold); release 1.2 not declared"
 027,capture-simulation,6_final,13.84,0.00,9.99,0,0,20070,"capture simulation of the routed netlist, 20 patterns on each clock with the memories read data unknown: 778 registers captured X, all in the capture masks; 100 listed never X; make eco-check-capture passes"
 028,release-1.2,6_final,13.84,0.00,9.99,0,0,20070,"make signoff SIGNOFF_FLAGS=--release on a clean clone of 390a4b8: SIGNOFF PASS for release 1.0 and for the current layout with func, shift and capture; every own check passes but eco-check-models-func (14.80 ps, open in signoff/pending); release 1.2 declared, not signed off in full"
+029,drc-draws-current-layout,6_final,13.84,0.00,9.99,0,0,20070,"three more DRC draws (seeds 2 to 4) on the current layout, each 77 windows: all pass, no marker in a judged rule"

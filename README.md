@@ -249,7 +249,8 @@ the flush ECO (Release 1.1, above). Release 1.2 is declared at commit 390a4b8 an
 check but the functional models' check, which is open in signoff/pending on four APB hold arcs.
 
 Sign-off notes that stand: the DRC deck ran on 77 of the die's 384 windows, as the command draws them (three
-further draws on the release layout passed too, 169 windows in all, run 018); asap7 has
+further draws on release 1.0's layout passed too, 169 windows in all, run 018, and the same three seeds passed
+on the current layout, run 029); asap7 has
 no LVS deck, so LVS traced metal and vias to the cells' pins without extracting devices; the memories' views are
 typical only; 957 of 26,922 RTL compare points rest on 20,000 random cycles rather than a proof (all in
 multipliers, sums of products and compares, located in the record of run 16), while the placed netlist's own
