@@ -123,6 +123,7 @@ doc/layout.png: $(FLOW_OUT)/6_final.odb scripts/layout_image.tcl
 # Views for the top: GDS, LEF abstract, Liberty and SPEF at each corner, netlist, SDC of each mode
 VIEWS_OUT := build/views
 VIEW_CORNERS := ss tt ff
+UPPER = $(shell echo $(1) | tr a-z A-Z)
 VIEW_MODES := func shift
 VIEW_FILES := $(VIEWS_OUT)/adp.lef $(VIEWS_OUT)/adp.v $(VIEW_MODES:%=$(VIEWS_OUT)/adp_%.sdc) \
               $(VIEW_CORNERS:%=$(VIEWS_OUT)/adp_%.lib) $(VIEW_CORNERS:%=$(VIEWS_OUT)/adp_%.spef)
@@ -157,7 +158,7 @@ HANDOFF_NAMES := adp.lef $(VIEW_CORNERS:%=adp_%.lib) $(VIEW_MODES:%=adp_%.sdc)
 ECO_HANDOFF_NAMES := $(HANDOFF_NAMES) adp_capture.sdc adp_capture_masks.txt \
                      $(foreach mode,shift capture,$(VIEW_CORNERS:%=adp_$(mode)_%.lib))
 
-handoff: $(ECO_HANDOFF_NAMES:%=views/%) $(HANDOFF_NAMES:%=views/release-1.0/%)
+handoff: $(ECO_HANDOFF_NAMES:%=views/%) $(HANDOFF_NAMES:%=views/release-1.0/%) views/adp_apb_arcs.txt
 
 views/release-1.0/%: $(VIEWS_OUT)/%
 	cp $< $@
@@ -271,7 +272,7 @@ equiv: $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/job.yaml
 # the RTL, model and testbench in build/eco/src; the changed RTL is synthesized, the ECO's netlist repeats
 # the released scan chains, and the ECO stage brings it into the layout. Release 1.0 stays in build/flow.
 
-.PHONY: eco-source eco-patch eco-synth eco-layout eco-views eco-signoff eco-equiv eco-test-model eco-compare-func-alone eco-capture-masks
+.PHONY: eco-source eco-patch eco-synth eco-layout eco-views eco-signoff eco-equiv eco-test-model eco-capture-masks
 eco-source: $(ECO_OUT)/design.json
 
 $(ECO_OUT)/source.stamp: FORCE
@@ -338,9 +339,10 @@ $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.odb scripts/def2gds.py
 
 # The ECO's views, made as release 1.0's are, and from release 1.2 the models and SDC of the test modes:
 # shift with scan_en timed (SHIFT_TCL_VARS) and capture. Each model of a corner reads the SPEF that the
-# functional model's session extracted, so that the three modes rest on the same parasitics. The test
-# modes' models time the inputs of a gate that share a net one by one (VIEW_INPUTS_ALONE), as sign-off does,
-# while the functional ones keep release 1.1's setting.
+# functional model's session extracted, so that the three modes rest on the same parasitics. Every model of
+# the current layout times the inputs of a gate that share a net one by one (VIEW_INPUTS_ALONE), as sign-off
+# does: the test modes' from release 1.2, the functional ones from release 1.2.1. Release 1.0's views keep
+# the timer's default.
 ECO_VIEW_MODES := func shift capture
 SHIFT_TCL_VARS := scan_en_timed 1
 ECO_MODE_MODELS := $(foreach mode,shift capture,$(VIEW_CORNERS:%=$(ECO_VIEWS)/adp_$(mode)_%.lib))
@@ -356,12 +358,11 @@ $(ECO_VIEW_SDC)/func.sdc: constraints/func.sdc constraints/common.sdc constraint
 	mkdir -p $(@D)
 	for file in $^; do sed -e '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 
-$(ECO_VIEWS)/adp_%.lib $(ECO_VIEWS)/adp_%.spef &: $(ECO_VIEW_INPUTS) $(ECO_VIEW_SDC)/func.sdc
-	@$(RUN) $(ECO_VIEWS)/adp_$*.log env FLOW_OUT=$(ECO_FLOW) VIEWS_OUT=$(ECO_VIEWS) \
-	    VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_SDC=$(ECO_VIEW_SDC)/func.sdc $(LAYOUT) flow/views.tcl
-
 MODE_MODEL = env FLOW_OUT=$(ECO_FLOW) VIEWS_OUT=$(ECO_VIEWS) VIEW_CORNER=$$(echo $* | tr a-z A-Z) \
              VIEW_INPUTS_ALONE=1 VIEW_HOOKS=$(VIEW_HOOKS)
+
+$(ECO_VIEWS)/adp_%.lib $(ECO_VIEWS)/adp_%.spef &: $(ECO_VIEW_INPUTS) $(VIEW_HOOKS) $(ECO_VIEW_SDC)/func.sdc
+	@$(RUN) $(ECO_VIEWS)/adp_$*.log $(MODE_MODEL) VIEW_SDC=$(ECO_VIEW_SDC)/func.sdc $(LAYOUT) flow/views.tcl
 
 $(ECO_VIEWS)/adp_shift_%.lib: $(ECO_VIEWS)/adp_%.spef $(ECO_VIEW_INPUTS) $(VIEW_HOOKS) $(ECO_VIEW_SDC)/func.sdc
 	@$(RUN) $(ECO_VIEWS)/adp_shift_$*.log $(MODE_MODEL) VIEW_NAME=adp_shift_$* VIEW_SDC=$(ECO_VIEW_SDC)/shift.sdc \
@@ -370,14 +371,6 @@ $(ECO_VIEWS)/adp_shift_%.lib: $(ECO_VIEWS)/adp_%.spef $(ECO_VIEW_INPUTS) $(VIEW_
 $(ECO_VIEWS)/adp_capture_%.lib: $(ECO_VIEWS)/adp_%.spef $(ECO_VIEW_INPUTS) $(VIEW_HOOKS) $(ECO_VIEW_SDC)/func.sdc
 	@$(RUN) $(ECO_VIEWS)/adp_capture_$*.log $(MODE_MODEL) VIEW_NAME=adp_capture_$* \
 	    VIEW_SDC=$(ECO_VIEW_SDC)/capture.sdc VIEW_SPEF=$< $(LAYOUT) flow/views.tcl
-
-# The functional models written as the test modes' are, for the record only (make eco-compare-func-alone)
-ECO_ALONE_VIEWS := $(ECO_OUT)/views-inputs-alone
-
-$(ECO_ALONE_VIEWS)/adp_%.lib: $(ECO_VIEWS)/adp_%.spef $(ECO_VIEW_INPUTS) $(VIEW_HOOKS) $(ECO_VIEW_SDC)/func.sdc
-	mkdir -p $(@D)
-	@$(RUN) $(@D)/adp_$*.log $(MODE_MODEL) VIEWS_OUT=$(@D) VIEW_SDC=$(ECO_VIEW_SDC)/func.sdc VIEW_SPEF=$< \
-	    $(LAYOUT) flow/views.tcl
 
 $(ECO_VIEWS)/adp_shift.sdc: $(ECO_VIEW_INPUTS)
 	mkdir -p $(ECO_VIEWS)
@@ -481,37 +474,37 @@ eco-check-models-capture: $(ECO_VIEW_FILES)
 	$(call MODEL_PORTS,capture_) --mode capture --work $(ECO_CHECKS_OUT)/model_ports/capture \
 	    --expect rst_n apb_presetn $(APB_PINS) 'est_*' 'pred_*' 'scan_in*' 'scan_out*'
 
-# The LEF abstract stays as released, byte for byte, the functional models change only off the chain ports
-# against release 1.0's, and on no chain-port or APB arc against release 1.1's, which are read from the
-# release commit
+# The LEF abstract stays as released, byte for byte, and the functional models change only off the chain ports
+# against release 1.0's. Against release 1.1's, which are kept in views/release-1.1 as released (and equal the
+# release commit's), no chain-port arc moves by more than 0.01 ps, and every APB arc that moved goes into a
+# table at the specification's driver and load (constraints/common.sdc), which make handoff commits as
+# views/adp_apb_arcs.txt and which must equal the committed one.
 RELEASE_1_1 := 66c1323
-RELEASE_1_1_VIEWS := build/release-1.1/views
+RELEASE_1_1_VIEWS := views/release-1.1
+RELEASE_1_1_CHAIN_PS := 0.01
+SPEC_DRIVER := BUFx4_ASAP7_75t_L
+SPEC_LOAD_FF := 10
+KIT_DRIVER_LIBS = $(filter %INVBUF_LVT_$(1)_nldm_220122.lib.gz,$(shell echo 'source flow/settings.tcl; puts [kit_libs $(1)]' | tclsh))
+APB_ARCS := $(ECO_CHECKS_OUT)/adp_apb_arcs.txt
 
-$(RELEASE_1_1_VIEWS)/%.lib:
+$(APB_ARCS): $(VIEW_CORNERS:%=$(ECO_VIEWS)/adp_%.lib) $(VIEW_CORNERS:%=$(RELEASE_1_1_VIEWS)/adp_%.lib) \
+             scripts/checks/lib_compare.py
 	mkdir -p $(@D)
-	git show $(RELEASE_1_1):views/$*.lib > $@.part
-	mv $@.part $@
+	$(CHECKS)/lib_compare.py --max-ps $(RELEASE_1_1_CHAIN_PS) --ports 'est_*' 'pred_*' --table $@ --table-ports 'apb_*' \
+	    --old-name 'release 1.1' --driver $(SPEC_DRIVER) --load-ff $(SPEC_LOAD_FF) \
+	    $(foreach corner,$(VIEW_CORNERS),--corner $(call UPPER,$(corner)) $(RELEASE_1_1_VIEWS)/adp_$(corner).lib \
+	    $(ECO_VIEWS)/adp_$(corner).lib --driver-lib $(call UPPER,$(corner)) $(call KIT_DRIVER_LIBS,$(call UPPER,$(corner))))
 
-eco-check-libs: $(ECO_VIEW_FILES) $(VIEW_FILES) $(VIEW_CORNERS:%=$(RELEASE_1_1_VIEWS)/adp_%.lib)
+views/adp_apb_arcs.txt: $(APB_ARCS)
+	cp $< $@
+
+eco-check-libs: $(ECO_VIEW_FILES) $(VIEW_FILES) $(APB_ARCS)
 	cmp $(VIEWS_OUT)/adp.lef $(ECO_VIEWS)/adp.lef
 	$(CHECKS)/lib_compare.py --max-ps $(ECO_CHAIN_ARC_PS) \
-	    $(foreach corner,$(VIEW_CORNERS),--corner $(shell echo $(corner) | tr a-z A-Z) $(VIEWS_OUT)/adp_$(corner).lib $(ECO_VIEWS)/adp_$(corner).lib)
-	$(CHECKS)/lib_compare.py --max-ps $(ECO_CHAIN_ARC_PS) --ports 'est_*' 'pred_*' 'apb_*' \
-	    $(foreach corner,$(VIEW_CORNERS),--corner $(shell echo $(corner) | tr a-z A-Z) $(RELEASE_1_1_VIEWS)/adp_$(corner).lib $(ECO_VIEWS)/adp_$(corner).lib)
-
-# The functional models with the inputs of a gate that share a net timed one by one, against flat timing and
-# against release 1.1's. The chain-port arcs must stay as released; the APB arcs move, so their comparison is
-# shown and its failure does not stop the target.
-eco-compare-func-alone: $(ECO_VIEW_FILES) $(VIEW_CORNERS:%=$(ECO_ALONE_VIEWS)/adp_%.lib) \
-                        $(VIEW_CORNERS:%=$(RELEASE_1_1_VIEWS)/adp_%.lib)
-	$(CHECKS)/model_ports.py --netlist $(ECO_VIEWS)/adp.v --mode func --work $(ECO_CHECKS_OUT)/model_ports/func-alone \
-	    $(foreach corner,$(VIEW_CORNERS),--corner $(shell echo $(corner) | tr a-z A-Z) $(ECO_VIEWS)/adp_$(corner).spef \
-	    $(ECO_ALONE_VIEWS)/adp_$(corner).lib) --expect 'est_*' 'pred_*' $(APB_PINS)
-	$(CHECKS)/lib_compare.py --max-ps $(ECO_CHAIN_ARC_PS) --ports 'est_*' 'pred_*' \
-	    $(foreach corner,$(VIEW_CORNERS),--corner $(shell echo $(corner) | tr a-z A-Z) $(RELEASE_1_1_VIEWS)/adp_$(corner).lib $(ECO_ALONE_VIEWS)/adp_$(corner).lib)
-	-$(CHECKS)/lib_compare.py --max-ps $(ECO_CHAIN_ARC_PS) --ports 'apb_*' \
-	    $(foreach corner,$(VIEW_CORNERS),--corner $(shell echo $(corner) | tr a-z A-Z) $(RELEASE_1_1_VIEWS)/adp_$(corner).lib $(ECO_ALONE_VIEWS)/adp_$(corner).lib) \
-	    | grep -v 'over $(ECO_CHAIN_ARC_PS) ps'
+	    $(foreach corner,$(VIEW_CORNERS),--corner $(call UPPER,$(corner)) $(VIEWS_OUT)/adp_$(corner).lib $(ECO_VIEWS)/adp_$(corner).lib)
+	for corner in $(VIEW_CORNERS); do git show $(RELEASE_1_1):views/adp_$$corner.lib | \
+	    cmp - $(RELEASE_1_1_VIEWS)/adp_$$corner.lib || exit 1; done
+	cmp views/adp_apb_arcs.txt $(APB_ARCS) || { echo "views/adp_apb_arcs.txt differs from $(APB_ARCS): make handoff"; exit 1; }
 
 # The checks fail on bad inputs
 test-checks:

@@ -54,7 +54,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
     read_sdc $::env(VIEW_SDC)
     source $kit_dir/setRC.tcl
     read_spef $spef
-    # The test modes' models only: the functional ones stay as released with the timer's default
+    # The current layout's models; release 1.0's keep the timer's default, as released
     if {[info exists ::env(VIEW_INPUTS_ALONE)] && $::env(VIEW_INPUTS_ALONE)} {
         source $::env(VIEW_HOOKS)
         time_inputs_alone

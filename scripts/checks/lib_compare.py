@@ -1,8 +1,13 @@
 #!/usr/bin/env python3
-"""Chain-port arcs of two releases' Liberty models of adp agree within a given number of ps."""
+"""Chain-port arcs of two releases' Liberty models of adp agree within a given number of ps.
+
+With --table, every arc of the table's pins (the APB pins) that moved is also written into a table: its value
+in each release at the specification's driver and load, and its largest change over the old release's table.
+"""
 import argparse
 import bisect
 import fnmatch
+import gzip
 import itertools
 import os
 import re
@@ -33,7 +38,7 @@ class Group:
 
 # Liberty syntax
 def parse(path):
-    with open(path) as handle:
+    with (gzip.open(path, "rt") if path.endswith(".gz") else open(path)) as handle:
         text = handle.read()
     tokens, places = [], []
 
@@ -183,7 +188,8 @@ class Table:
 
 
 class Library:
-    def __init__(self, path):
+    def __init__(self, path, cell=None):
+        """The model in path, which holds one cell, or the named cell of a cell library."""
         if not os.path.isfile(path):
             raise Unreadable(f"{path}: missing")
         self.path = path
@@ -217,6 +223,10 @@ class Library:
 
         # Cell and pins
         cells = library.find("cell")
+        if cell is not None:
+            cells = [group for group in cells if group.args and group.args[0] == cell]
+            if not cells:
+                raise Unreadable(f"{path}: no cell {cell}")
         if len(cells) != 1:
             raise Unreadable(f"{path}: {len(cells)} cells, expected one")
         self.cell = cells[0].args[0] if cells[0].args else ""
@@ -303,7 +313,8 @@ def describe(key):
     return " ".join(words)
 
 
-def compare(corner, old, new, patterns, max_ps, max_ff):
+def compare(corner, old, new, patterns, max_ps, max_ff, table=None):
+    """Findings of one corner. With table (a Moved), the moved arcs of its pins are added to it."""
     findings = []
 
     def chain(names):
@@ -333,6 +344,8 @@ def compare(corner, old, new, patterns, max_ps, max_ff):
     others, others_differing, others_alone = 0, 0, 0
     for key in sorted(old.arcs.keys() | new.arcs.keys()):
         is_chain = chain(key[0]) or chain(key[1])
+        if table is not None and not is_chain and table.covers(key[0]):
+            findings += table.add(corner, key, old, new)
         if key not in old.arcs or key not in new.arcs:
             if is_chain:
                 path = new.path if key in old.arcs else old.path
@@ -362,6 +375,8 @@ def compare(corner, old, new, patterns, max_ps, max_ff):
     alone = f", {others_alone} in one file only" if others_alone else ""
     print(f"{corner}: {others_differing} of {others} APB and other arcs differ by more than "
           f"{OTHER_LIMIT_PS:g} ps{alone}")
+    if table is not None:
+        findings += table.summary(corner, old, new)
 
     # Pin capacitance
     largest, largest_at, compared = 0.0, "", 0
@@ -386,14 +401,166 @@ def compare(corner, old, new, patterns, max_ps, max_ff):
     return findings
 
 
+# The table of moved arcs
+MOVED_PS = 0.005
+SPEC_VARIABLES = ("input_net_transition", "related_pin_transition", "constrained_pin_transition",
+                  "total_output_net_capacitance")
+
+
+class Driver:
+    """The specification's driver: the larger output transition of a library cell, from a 0 ps input slew,
+    into a given load."""
+
+    def __init__(self, cell, paths):
+        self.cell = cell
+        found = []
+        for path in paths:
+            try:
+                found.append(Library(path, cell))
+            except Unreadable as error:
+                if not str(error).endswith(f": no cell {cell}"):
+                    raise
+        if len(found) != 1:
+            raise Unreadable(f"driver {cell}: in {len(found)} of {' '.join(paths)}, expected one")
+        self.library = found[0]
+        self.tables = [table for key, table in self.library.arcs.items()
+                       if key[2] == "combinational" and key[5] in ("rise_transition", "fall_transition")]
+        if not self.tables:
+            raise Unreadable(f"{self.library.path}: {cell}: no rise_transition or fall_transition table")
+        for table in self.tables:
+            if sorted(table.variables) != ["input_net_transition", "total_output_net_capacitance"]:
+                raise Unreadable(f"{self.library.path}: {cell}: transition table over "
+                                 f"{', '.join(table.variables)}")
+
+    def slew_ps(self, load_ff):
+        points = {"input_net_transition": 0.0, "total_output_net_capacitance": load_ff / self.library.ff}
+        return max(table.at(points) for table in self.tables) * self.library.ps
+
+
+class Moved:
+    """Arcs of the table's pins that differ between two releases' models, at the specification's driver
+    and load and over the old release's table points."""
+
+    def __init__(self, patterns, drivers, load_ff):
+        self.patterns = patterns
+        self.drivers = drivers
+        self.load_ff = load_ff
+        self.rows = []
+        self.counts = {}
+        self.slews = {}
+
+    def covers(self, name):
+        return any(fnmatch.fnmatchcase(name, pattern) for pattern in self.patterns)
+
+    def slew(self, corner, library, name):
+        caps = library.pins.get(name)
+        if not caps:
+            raise Unreadable(f"{library.path}: pin {name}: no capacitance to load the driver with")
+        slew = self.drivers[corner].slew_ps(max(caps.values()))
+        self.slews.setdefault(corner, []).append(slew)
+        return slew
+
+    def value(self, corner, library, key):
+        """The arc's value in ps at the specification's driver and load."""
+        table = library.arcs[key]
+        pin, related = key[0], key[1].split() or [key[0]]
+        point = {}
+        for variable in table.variables:
+            if variable == "total_output_net_capacitance":
+                point[variable] = self.load_ff / library.ff
+            elif variable in ("input_net_transition", "related_pin_transition"):
+                point[variable] = max(self.slew(corner, library, name) for name in related) / library.ps
+            elif variable == "constrained_pin_transition":
+                point[variable] = self.slew(corner, library, pin) / library.ps
+            else:
+                raise Unreadable(f"{library.path}: {describe(key)}: table over {variable}")
+        return table.at(point) * library.ps
+
+    def add(self, corner, key, old, new):
+        self.counts.setdefault(corner, [0, 0])
+        if key not in old.arcs or key not in new.arcs:
+            path = new.path if key in old.arcs else old.path
+            return [f"{corner} {describe(key)}: missing from {path}"]
+        if sorted(old.arcs[key].variables) != sorted(new.arcs[key].variables):
+            return [f"{corner} {describe(key)}: table over {', '.join(old.arcs[key].variables)} in {old.path}, "
+                    f"over {', '.join(new.arcs[key].variables)} in {new.path}"]
+        largest = 0.0
+        for point, value in old.arcs[key].points():
+            change = new.arcs[key].at(point) - value
+            if abs(change) > abs(largest):
+                largest = change
+        largest *= old.ps
+        before, after = self.value(corner, old, key), self.value(corner, new, key)
+        self.counts[corner][1] += 1
+        if abs(largest) >= MOVED_PS or abs(after - before) >= MOVED_PS:
+            self.counts[corner][0] += 1
+            self.rows.append((corner, key, before, after, largest))
+        return []
+
+    def summary(self, corner, old, new):
+        moved, compared = self.counts.get(corner, [0, 0])
+        if not compared:
+            return [f"{corner}: can't run: no arc of {', '.join(self.patterns)} in both {old.path} and {new.path}"]
+        changes = [row[3] - row[2] for row in self.rows if row[0] == corner]
+        spread = f", from {min(changes):+.2f} to {max(changes):+.2f} ps at the driver and load" if changes else ""
+        print(f"{corner}: {moved} of {compared} arcs of {', '.join(self.patterns)} moved{spread}")
+        return []
+
+    def write(self, path, old_name, corners):
+        lines = [
+            f"# Arcs of the pins {', '.join(self.patterns)} that moved from {old_name}'s models to these, in ps.",
+            "# Generated by scripts/checks/lib_compare.py --table (make eco-check-libs); make handoff copies it",
+            "# into views/. Do not edit.",
+            f"# value: at the specification's driver and load: {self.drivers[corners[0]].cell} from a 0 ps input slew "
+            "into the",
+            f"# capacitance of each input and clock pin, and {self.load_ff:g} fF on each output. change: new less "
+            f"{old_name}'s.",
+            f"# largest: the change of largest size over {old_name}'s table points, with its sign. An arc counts "
+            f"as moved",
+            f"# when either change is {MOVED_PS * 2:g} ps or more when rounded.",
+        ]
+        for corner in corners:
+            moved, compared = self.counts.get(corner, [0, 0])
+            slews = self.slews.get(corner)
+            at = f"; driver slew {min(slews):.1f} to {max(slews):.1f} ps" if slews else ""
+            lines.append(f"# {corner}: {moved} of {compared} arcs moved{at}")
+        header = ("corner", "pin", "arc", "from", "table", old_name.replace(" ", "_"), "new", "change", "largest")
+        rows = []
+        order = {corner: index for index, corner in enumerate(corners)}
+        for corner, key, before, after, largest in sorted(self.rows, key=lambda row: (order[row[0]], row[1])):
+            pin, related, timing_type, sense, condition, kind, number = key
+            arc = " ".join([timing_type] + [word for word in (sense, condition) if word])
+            kind += f"/{number}" if number > 1 else ""
+            rows.append((corner, pin, arc.replace(" ", "_"), related.replace(" ", ",") or "-", kind,
+                         f"{before:.2f}", f"{after:.2f}", f"{after - before:+.2f}", f"{largest:+.2f}"))
+        widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
+        for row in [header] + rows:
+            lines.append("  ".join(word.ljust(width) for word, width in zip(row, widths)).rstrip())
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "OLD", "NEW"))
     parser.add_argument("--max-ps", type=float, required=True)
     parser.add_argument("--max-ff", type=float)
     parser.add_argument("--ports", nargs="+", default=["est_*", "pred_*"])
+    parser.add_argument("--table", help="file for the table of moved arcs, written when the check passes")
+    parser.add_argument("--table-ports", nargs="+", default=["apb_*"])
+    parser.add_argument("--old-name", default="the old release", help="the old release's name in the table")
+    parser.add_argument("--driver", help="the specification's driving cell")
+    parser.add_argument("--driver-lib", nargs="+", action="append", default=[], metavar=("NAME", "LIB"),
+                        help="a corner and the cell libraries that hold its driving cell")
+    parser.add_argument("--load-ff", type=float, help="the specification's load on each output")
     try:
         arguments = parser.parse_args()
+        if arguments.table and (not arguments.driver or arguments.load_ff is None):
+            parser.error("--table needs --driver and --load-ff")
+        if any(len(words) < 2 for words in arguments.driver_lib):
+            parser.error("--driver-lib needs a corner and at least one library")
+        if len({words[0] for words in arguments.driver_lib}) != len(arguments.driver_lib):
+            parser.error("--driver-lib given twice for a corner")
     except SystemExit as error:
         if not error.code:
             raise
@@ -402,16 +569,36 @@ def main():
         return 1
 
     findings = []
+    table = None
+    if arguments.table:
+        if os.path.exists(arguments.table):
+            os.remove(arguments.table)
+        drivers = {}
+        libraries = {words[0]: words[1:] for words in arguments.driver_lib}
+        for corner, _, _ in arguments.corner:
+            if corner not in libraries:
+                findings.append(f"{corner}: can't run: no --driver-lib for the corner")
+                continue
+            try:
+                drivers[corner] = Driver(arguments.driver, libraries[corner])
+            except (Unreadable, OSError, UnicodeDecodeError, EOFError) as error:
+                findings.append(f"{corner}: can't run: {error}")
+        table = Moved(arguments.table_ports, drivers, arguments.load_ff)
     libraries = {}
     for corner, old_path, new_path in arguments.corner:
+        if table is not None and corner not in table.drivers:
+            continue
         try:
             for path in (old_path, new_path):
                 if path not in libraries:
                     libraries[path] = Library(path)
             findings += compare(corner, libraries[old_path], libraries[new_path], arguments.ports,
-                                arguments.max_ps, arguments.max_ff)
+                                arguments.max_ps, arguments.max_ff, table)
         except (Unreadable, OSError, UnicodeDecodeError) as error:
             findings.append(f"{corner}: can't run: {error}")
+    if table is not None and not findings:
+        table.write(arguments.table, arguments.old_name, [corner for corner, _, _ in arguments.corner])
+        print(f"table of moved arcs: {arguments.table}")
     for finding in findings:
         print(finding)
     print(f"{'FAIL' if findings else 'PASS'} lib_compare")
