@@ -506,6 +506,33 @@ eco-check-libs: $(ECO_VIEW_FILES) $(VIEW_FILES) $(APB_ARCS)
 	    cmp - $(RELEASE_1_1_VIEWS)/adp_$$corner.lib || exit 1; done
 	cmp views/adp_apb_arcs.txt $(APB_ARCS) || { echo "views/adp_apb_arcs.txt differs from $(APB_ARCS): make handoff"; exit 1; }
 
+# Study, not a check: the current layout's models of every mode rebuilt on sign-off's parasitics and compared
+# with the committed ones, for the derate and margins that the integration notes give the top (Timing
+# models). SIGNOFF_SPEF names the SPEF of a sign-off timing run of signoff/adp_eco.toml.
+ECO_SIGNOFF_VIEWS := $(ECO_OUT)/views-signoff-spef
+ECO_STUDY_MODELS := $(foreach mode,func shift capture,$(VIEW_CORNERS:%=$(ECO_SIGNOFF_VIEWS)/adp_$(mode)_%.lib))
+STUDY_MODEL = @test -f "$(SIGNOFF_SPEF)" || { echo "SIGNOFF_SPEF: no such file: '$(SIGNOFF_SPEF)'"; exit 1; }; \
+              mkdir -p $(@D); $(RUN) $(@D)/$(basename $(@F)).log $(MODE_MODEL) VIEWS_OUT=$(@D) VIEW_SPEF=$(SIGNOFF_SPEF)
+
+$(ECO_SIGNOFF_VIEWS)/adp_func_%.lib: $(ECO_VIEW_INPUTS) $(VIEW_HOOKS) $(ECO_VIEW_SDC)/func.sdc
+	$(STUDY_MODEL) VIEW_NAME=adp_func_$* VIEW_SDC=$(ECO_VIEW_SDC)/func.sdc $(LAYOUT) flow/views.tcl
+
+$(ECO_SIGNOFF_VIEWS)/adp_shift_%.lib: $(ECO_VIEW_INPUTS) $(VIEW_HOOKS) $(ECO_VIEW_SDC)/func.sdc
+	$(STUDY_MODEL) VIEW_NAME=adp_shift_$* VIEW_SDC=$(ECO_VIEW_SDC)/shift.sdc VIEW_TCL_VARS="$(SHIFT_TCL_VARS)" \
+	    $(LAYOUT) flow/views.tcl
+
+$(ECO_SIGNOFF_VIEWS)/adp_capture_%.lib: $(ECO_VIEW_INPUTS) $(VIEW_HOOKS) $(ECO_VIEW_SDC)/func.sdc
+	$(STUDY_MODEL) VIEW_NAME=adp_capture_$* VIEW_SDC=$(ECO_VIEW_SDC)/capture.sdc $(LAYOUT) flow/views.tcl
+
+.PHONY: eco-extraction-study
+eco-extraction-study: $(ECO_VIEW_FILES) $(ECO_STUDY_MODELS)
+	$(PYTHON) scripts/model_ratios.py --driver $(SPEC_DRIVER) --load-ff $(SPEC_LOAD_FF) \
+	    --out $(ECO_SIGNOFF_VIEWS)/model_ratios.txt \
+	    $(foreach corner,$(VIEW_CORNERS),--driver-lib $(call UPPER,$(corner)) $(call KIT_DRIVER_LIBS,$(call UPPER,$(corner))) \
+	    --pair func $(call UPPER,$(corner)) $(ECO_VIEWS)/adp_$(corner).lib $(ECO_SIGNOFF_VIEWS)/adp_func_$(corner).lib \
+	    $(foreach mode,shift capture,--pair $(mode) $(call UPPER,$(corner)) $(ECO_VIEWS)/adp_$(mode)_$(corner).lib \
+	    $(ECO_SIGNOFF_VIEWS)/adp_$(mode)_$(corner).lib))
+
 # The checks fail on bad inputs
 test-checks:
 	$(PYTHON) tests/test_checks.py
