@@ -1,4 +1,4 @@
-# Commands of laypnr that flow/views.tcl uses for the test modes' models (VIEW_HOOKS in tools.mk)
+# Commands of laypnr that flow/views.tcl uses for the current layout's models (VIEW_HOOKS in tools.mk)
 
 # laypnr's timer takes the inputs of a gate that carry one signal as switching together by default
 # (set_joint_inputs 1); sta and sign-off time each input alone. At an AO32x1 of the APB write decode with
