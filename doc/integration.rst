@@ -20,7 +20,12 @@ page gives figures of run 015, run 019 measured the same or says otherwise.
 
 Release 1.2 keeps release 1.1's layout and its functional models, byte for byte, and adds the capture mode, the
 shift mode with ``scan_en`` timed, Liberty models of both test modes and the list of captured bits that the
-memories make unknown (Scan test, runs 21 and 25). The views committed in ``views/`` are release 1.2's.
+memories make unknown (Scan test, runs 21 and 25).
+
+Release 1.2.1 keeps release 1.2's layout, LEF abstract, SDC files and test modes' models, and rewrites the
+functional models so that they agree with flat timing of the routed netlist. Only their APB arcs change (Timing
+models). The views committed in ``views/`` are release 1.2.1's, and release 1.1's functional models are kept in
+``views/release-1.1``.
 
 Row traffic
 -----------
@@ -492,12 +497,14 @@ netlist and the SPEF stay in the build.
    * - Capture masks (``adp_capture_masks.txt``)
      - The scan flip-flops whose captured value the memories' read data can reach, for the top's patterns (Scan
        test), from release 1.2
+   * - Moved APB arcs (``adp_apb_arcs.txt``)
+     - Every APB arc of the functional models that moved from release 1.1's, at each corner (Timing models), from
+       release 1.2.1
 
 Each Liberty model is written in a session of its own, with that corner's libraries alone, the layout's
 parasitics at that corner and its mode's constraints without ``set_driving_cell``, so that the clock port's
-driver is not counted into every arc. The three models of a corner read the same SPEF. The test modes' models
-time two inputs of a gate that share a net one by one, as sign-off does, while the functional ones keep the
-setting of release 1.1 (Scan test). The models' area attribute (19,708 um^2) is not the outline, which the top
+driver is not counted into every arc. The three models of a corner read the same SPEF. Every model of the current
+layout times two inputs of a gate that share a net one by one, as sign-off does (Timing models). The models' area attribute (19,708 um^2) is not the outline, which the top
 takes from the LEF (37,902 um^2).
 
 Timing models
@@ -626,6 +633,106 @@ run 015 finds every path from an input pin ending at a flip-flop, a clock gate o
 an output pin starting at a flip-flop or an input pin. The port arcs of the models therefore do not rest on the
 memories' views. The block's own paths into and out of the memories, its power and its drop near them do, and
 they remain estimates.
+
+Changes in release 1.2.1
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The router's timer takes two inputs of a gate that share a net as switching together unless told otherwise, while
+sta and sign-off time each input alone. The functional models of releases 1.0 to 1.2 were written with that
+default. Behind an ``AO32x1`` of the APB write decode with two inputs on one net, they ask up to 14.8 ps more hold
+of ``apb_pwdata[1]``, ``[2]``, ``[10]`` and ``[15]`` at SS than flat timing of the routed netlist gives, 10.1 ps at
+TT and 7.5 ps at FF. Release 1.0's models read release 1.0's layout in the same way (14.81 ps at SS, run 30). From
+release 1.2.1 every model of the current layout times each input alone, and the functional models agree with flat
+timing on every chain and APB port (run 30).
+
+==========  ===========================  ==========================
+corner      setup, largest difference    hold, largest difference
+==========  ===========================  ==========================
+SS          0.89 ps                      0.52 ps
+TT          0.69 ps                      0.35 ps
+FF          0.55 ps                      0.26 ps
+==========  ===========================  ==========================
+
+The chain-port arcs and pin capacitances are release 1.1's within 0.01 ps, so the row's chain timing stands as
+released. Only APB arcs moved, and ``views/adp_apb_arcs.txt`` lists each of them: its value in release 1.1's model
+and in the new one at the specification's driver (``BUFx4_ASAP7_75t_L`` into the pin) and load (10 fF), and its
+largest change over the table. ``apb_pready`` did not move. By class, the new value less release 1.1's at the
+driver and load is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 16 16 24
+
+   * - Arcs
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - For the top
+   * - APB input setup
+     - -6.40 to -0.38
+     - -4.12 to -0.20
+     - -3.06 to -0.13
+     - More setup slack
+   * - APB input hold
+     - -14.78 to -0.06
+     - -10.12 to -0.03
+     - -7.52 to 0.00
+     - More hold slack
+   * - ``apb_pclk`` to ``apb_prdata``, early
+     - 0.00 to +1.20
+     - 0.00 to +1.54
+     - 0.00 to +1.60
+     - More hold slack at the receivers
+   * - ``apb_pclk`` to ``apb_prdata``, late
+     - -8.36 to -0.37
+     - -5.51 to -0.23
+     - -4.02 to -0.17
+     - More setup slack
+   * - Inputs to ``apb_prdata``, early
+     - 0.00 to +0.68
+     - -0.04 to +0.40
+     - 0.00 to +0.30
+     - More hold slack, but at TT up to 0.08 ps less over the table
+   * - Inputs to ``apb_prdata``, late
+     - -0.18 to 0.00
+     - -0.12 to 0.00
+     - -0.07
+     - More setup slack, but at TT up to 0.01 ps less over the table
+   * - Inputs to ``apb_pslverr``, early
+     - +0.21 to +13.86
+     - +0.15 to +9.67
+     - +0.09 to +7.12
+     - More hold slack
+   * - Inputs to ``apb_pslverr``, late
+     - -6.14 to -0.04
+     - -3.93 to -0.01
+     - -2.92 to 0.00
+     - More setup slack
+   * - ``apb_pclk`` minimum period
+     - -0.41
+     - -0.27
+     - -0.20
+     -
+   * - Output transitions
+     - -0.01 to +0.01
+     - 0.00 to +0.01
+     - 0.00 to +0.01
+     - Up to 0.03 ps over the table
+
+Release 1.1's models were thus the more pessimistic reading of nearly every APB arc: higher checks, longer late
+delays and shorter early ones. A top that closed its APB paths through the row against release 1.1's models must
+time them again with release 1.2.1's at every corner it signs off. At SS and FF no APB check loses slack. For
+example, a register of the top that takes ``apb_prdata`` met hold at FF against release 1.1's early arc from
+``apb_pclk``, and the new arc is up to 1.60 ps later, so that hold slack grows by as much. At TT the early arcs
+from the APB inputs to ``apb_prdata`` moved by up to -0.04 ps at the driver and load (-0.08 ps over the table), so
+a hold check at TT with under 0.1 ps to spare must be looked at again.
+
+A top that closed against release 1.0's models must time every APB path again in any case, since release 1.1's
+flush changed the APB decode. From release 1.0's models to release 1.2.1's, at the driver and load at SS, the APB
+input setup checks grew by up to 222.5 ps, the late arcs into ``apb_pslverr`` by up to 204.1 ps and from
+``apb_pclk`` to ``apb_prdata`` by up to 77.2 ps, and ``apb_pclk``'s minimum period by 9.4 ps. A few early arcs
+into ``apb_pslverr`` and ``apb_prdata`` became up to 0.09 ps shorter over the table, and every hold check is lower
+(run 30).
 
 Scan test
 ---------
@@ -841,11 +948,9 @@ SS, from ``make eco-check-paths``.
      - 55.2 ps
 
 The top times each test mode of the row with that mode's models and its own constraints of the mode. The shift and
-capture models agree with flat timing of the routed netlist within 0.96 ps on every port at every corner (run 25).
-They time the two inputs of a gate that share a net one by one, as sign-off does. The functional models are
-release 1.1's, written with the router's default, which takes such inputs as switching together. On the hold arcs
-of ``apb_pwdata[1]``, ``[2]``, ``[10]`` and ``[15]`` they are up to 14.8 ps tighter than flat timing at SS and TT,
-and so err on the safe side, and on every other arc they agree within 7.02 ps (runs 21 and 25).
+capture models agree with flat timing of the routed netlist within 0.96 ps on every port at every corner (runs 25
+and 30). Like the functional models from release 1.2.1, they time the two inputs of a gate that share a net one by
+one, as sign-off does (Timing models).
 
 The shift mode's constraints up to release 1.1 held ``scan_en`` high by case analysis, so its pin was not timed.
 From release 1.2 it is timed as above. Release 1.1's SDC views equal release 1.0's, which are kept in
