@@ -501,11 +501,11 @@ netlist and the SPEF stay in the build.
      - Every APB arc of the functional models that moved from release 1.1's, at each corner (Timing models), from
        release 1.2.1
 
-Each Liberty model is written in a session of its own, with that corner's libraries alone, the layout's
-parasitics at that corner and its mode's constraints without ``set_driving_cell``, so that the clock port's
-driver is not counted into every arc. The three models of a corner read the same SPEF. Every model of the current
-layout times two inputs of a gate that share a net one by one, as sign-off does (Timing models). The models' area attribute (19,708 um^2) is not the outline, which the top
-takes from the LEF (37,902 um^2).
+Each Liberty model is written in a session of its own, with that corner's libraries alone, the layout's parasitics
+at that corner and its mode's constraints without ``set_driving_cell``, so that the clock port's driver is not
+counted into every arc. The three models of a corner read the same SPEF. Every model of the current layout times two
+inputs of a gate that share a net one by one, as sign-off does (Timing models). The models' area attribute (19,708
+um^2) is not the outline, which the top takes from the LEF (37,902 um^2).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -619,13 +619,17 @@ models under its own constraints.
 The flat timing of two abutted copies in run 015 applied 5% OCV to cells, nets and the models alike and agreed
 within 3.3 ps, so the top derates the models as it derates its own cells.
 
-The models and SPEF rest on the router's extraction, which books 9.5% more capacitance than sign-off's, mostly on
-M2 to M5 (run 22). Against models built on sign-off's parasitics, the committed models' early delays of the
-chain and APB pins are up to 3.7% longer and their late delays up to 0.9% shorter, and their input checks are up
-to 3.6 ps (setup) and 4.6 ps (hold) lower. So that the top's timing of a copy does not rest on the more optimistic reading, the top sets the models'
-cell derate to 0.91 early and 1.06 late in place of its 0.95 and 1.05, and allows 4 ps more setup and 5 ps more
-hold uncertainty on paths that end at a copy's input pins. The pair's own margins (109 ps of hold and 157 ps of
-setup at the chain pins) cover these with room to spare, but the APB pins are the top's to close.
+The models and SPEF rest on the router's extraction, which books 9.5% more capacitance than sign-off's, mostly on M2
+to M5 (run 22). Run 30 rebuilt every model of release 1.2.1 (functional, shift and capture, at SS, TT and FF) on
+sign-off's parasitics and compared them with the committed ones (``make eco-extraction-study``). Against those, the
+committed models' early delays of the chain and APB pins are up to 3.7% longer and their late delays up to 0.8%
+shorter, and their input checks are up to 3.6 ps (setup) and 4.6 ps (hold) lower. The figures are the same in all
+three modes and within 0.1 point and 0.1 ps of what run 22 measured on release 1.1's functional models. So that the
+top's timing of a copy does not rest on the more optimistic reading, the top sets the models' cell derate to 0.91
+early and 1.06 late in place of its 0.95 and 1.05, and allows 4 ps more setup and 5 ps more hold uncertainty on
+paths that end at a copy's input pins, in every mode. The scan inputs, which only the test modes time, have setup
+checks up to 4.1 ps lower, so the top allows 5 ps more setup there. The pair's own margins (109 ps of hold and 157
+ps of setup at the chain pins) cover these with room to spare, but the APB pins are the top's to close.
 
 The kit's memories have a typical timing view only, which is read at every corner, and the block's constraints
 derate their cell delays by 10% either way. No port path passes through a memory. A trace of the routed netlist of
