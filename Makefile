@@ -136,9 +136,10 @@ $(VIEWS_OUT)/sdc/func.sdc: constraints/func.sdc constraints/common.sdc constrain
 	mkdir -p $(@D)
 	for file in $^; do sed -e '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 
+# Release 1.0's models keep the timer's default for inputs of a gate on one net, as released
 $(VIEWS_OUT)/adp_%.lib $(VIEWS_OUT)/adp_%.spef &: $(VIEW_INPUTS) $(VIEWS_OUT)/sdc/func.sdc
 	@$(RUN) $(VIEWS_OUT)/adp_$*.log env VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_SDC=$(VIEWS_OUT)/sdc/func.sdc \
-	    $(LAYOUT) flow/views.tcl
+	    VIEW_INPUTS_ALONE=0 $(LAYOUT) flow/views.tcl
 
 $(VIEWS_OUT)/adp_shift.sdc: $(VIEW_INPUTS)
 	@$(RUN) $(VIEWS_OUT)/adp_shift.log env VIEW_MODE=shift $(LAYOUT) flow/views.tcl
@@ -158,7 +159,7 @@ HANDOFF_NAMES := adp.lef $(VIEW_CORNERS:%=adp_%.lib) $(VIEW_MODES:%=adp_%.sdc)
 ECO_HANDOFF_NAMES := $(HANDOFF_NAMES) adp_capture.sdc adp_capture_masks.txt \
                      $(foreach mode,shift capture,$(VIEW_CORNERS:%=adp_$(mode)_%.lib))
 
-handoff: $(ECO_HANDOFF_NAMES:%=views/%) $(HANDOFF_NAMES:%=views/release-1.0/%) views/adp_apb_arcs.txt
+handoff: $(ECO_HANDOFF_NAMES:%=views/%) $(HANDOFF_NAMES:%=views/release-1.0/%) views/adp_moved_arcs.txt
 
 views/release-1.0/%: $(VIEWS_OUT)/%
 	cp $< $@
@@ -475,36 +476,42 @@ eco-check-models-capture: $(ECO_VIEW_FILES)
 	    --expect rst_n apb_presetn $(APB_PINS) 'est_*' 'pred_*' 'scan_in*' 'scan_out*'
 
 # The LEF abstract stays as released, byte for byte, and the functional models change only off the chain ports
-# against release 1.0's. Against release 1.1's, which are kept in views/release-1.1 as released (and equal the
-# release commit's), no chain-port arc moves by more than 0.01 ps, and every APB arc that moved goes into a
-# table at the specification's driver and load (constraints/common.sdc), which make handoff commits as
-# views/adp_apb_arcs.txt and which must equal the committed one.
-RELEASE_1_1 := 66c1323
+# against release 1.0's. Against release 1.1's, which are kept in views/release-1.1 as released (the files of its
+# release commit, by their SHA-256), no chain-port arc moves by more than 0.01 ps, the models' last digit, and no
+# pin's capacitance by more than 0.001 fF. Every other arc that moved goes into a table at the specification's
+# driver and load, read from constraints/common.sdc, which make handoff commits as views/adp_moved_arcs.txt and
+# which must equal the committed one.
 RELEASE_1_1_VIEWS := views/release-1.1
+RELEASE_1_1_SHA256 := 343d7f972a2f136e196ab579ee0884fb723a0a4d67441695600e8b4006b6c388 adp_ss.lib \
+                      1edd1ca742b3dec4540253f530fed8586db94df443158d06aed9df6f41a56baf adp_tt.lib \
+                      a95e1eee2720dd13d0e58c6d3f3d0011597469951a2b1c85005e67b72eefa9f5 adp_ff.lib
 RELEASE_1_1_CHAIN_PS := 0.01
-SPEC_DRIVER := BUFx4_ASAP7_75t_L
-SPEC_LOAD_FF := 10
+RELEASE_1_1_PIN_FF := 0.001
+SPEC_DRIVER := $(shell sed -n 's/^set_driving_cell -lib_cell \([^ ]*\) .*\[all_inputs\]$$/\1/p' constraints/common.sdc)
+SPEC_LOAD_FF := $(shell sed -n 's/^set_load \([0-9.]*\) \[all_outputs\]$$/\1/p' constraints/common.sdc)
 KIT_DRIVER_LIBS = $(filter %INVBUF_LVT_$(1)_nldm_220122.lib.gz,$(shell echo 'source flow/settings.tcl; puts [kit_libs $(1)]' | tclsh))
-APB_ARCS := $(ECO_CHECKS_OUT)/adp_apb_arcs.txt
+MOVED_ARCS := $(ECO_CHECKS_OUT)/adp_moved_arcs.txt
 
-$(APB_ARCS): $(VIEW_CORNERS:%=$(ECO_VIEWS)/adp_%.lib) $(VIEW_CORNERS:%=$(RELEASE_1_1_VIEWS)/adp_%.lib) \
-             scripts/checks/lib_compare.py
+$(MOVED_ARCS): $(VIEW_CORNERS:%=$(ECO_VIEWS)/adp_%.lib) $(VIEW_CORNERS:%=$(RELEASE_1_1_VIEWS)/adp_%.lib) \
+               scripts/checks/lib_compare.py constraints/common.sdc \
+               $(foreach corner,$(VIEW_CORNERS),$(call KIT_DRIVER_LIBS,$(call UPPER,$(corner))))
+	@test -n "$(SPEC_DRIVER)" -a -n "$(SPEC_LOAD_FF)" || \
+	    { echo "constraints/common.sdc: no set_driving_cell or set_load on every input or output"; exit 1; }
 	mkdir -p $(@D)
-	$(CHECKS)/lib_compare.py --max-ps $(RELEASE_1_1_CHAIN_PS) --ports 'est_*' 'pred_*' --table $@ --table-ports 'apb_*' \
-	    --old-name 'release 1.1' --driver $(SPEC_DRIVER) --load-ff $(SPEC_LOAD_FF) \
+	$(CHECKS)/lib_compare.py --max-ps $(RELEASE_1_1_CHAIN_PS) --max-ff $(RELEASE_1_1_PIN_FF) --ports 'est_*' 'pred_*' \
+	    --table $@ --old-name 'release 1.1' --driver $(SPEC_DRIVER) --load-ff $(SPEC_LOAD_FF) \
 	    $(foreach corner,$(VIEW_CORNERS),--corner $(call UPPER,$(corner)) $(RELEASE_1_1_VIEWS)/adp_$(corner).lib \
 	    $(ECO_VIEWS)/adp_$(corner).lib --driver-lib $(call UPPER,$(corner)) $(call KIT_DRIVER_LIBS,$(call UPPER,$(corner))))
 
-views/adp_apb_arcs.txt: $(APB_ARCS)
+views/adp_moved_arcs.txt: $(MOVED_ARCS)
 	cp $< $@
 
-eco-check-libs: $(ECO_VIEW_FILES) $(VIEW_FILES) $(APB_ARCS)
+eco-check-libs: $(ECO_VIEW_FILES) $(VIEW_FILES) $(MOVED_ARCS)
 	cmp $(VIEWS_OUT)/adp.lef $(ECO_VIEWS)/adp.lef
 	$(CHECKS)/lib_compare.py --max-ps $(ECO_CHAIN_ARC_PS) \
 	    $(foreach corner,$(VIEW_CORNERS),--corner $(call UPPER,$(corner)) $(VIEWS_OUT)/adp_$(corner).lib $(ECO_VIEWS)/adp_$(corner).lib)
-	for corner in $(VIEW_CORNERS); do git show $(RELEASE_1_1):views/adp_$$corner.lib | \
-	    cmp - $(RELEASE_1_1_VIEWS)/adp_$$corner.lib || exit 1; done
-	cmp views/adp_apb_arcs.txt $(APB_ARCS) || { echo "views/adp_apb_arcs.txt differs from $(APB_ARCS): make handoff"; exit 1; }
+	cd $(RELEASE_1_1_VIEWS) && printf '%s  %s\n' $(RELEASE_1_1_SHA256) | sha256sum --check --strict
+	cmp views/adp_moved_arcs.txt $(MOVED_ARCS) || { echo "views/adp_moved_arcs.txt differs from $(MOVED_ARCS): make handoff"; exit 1; }
 
 # Study, not a check: the current layout's models of every mode rebuilt on sign-off's parasitics and compared
 # with the committed ones, for the derate and margins that the integration notes give the top (Timing

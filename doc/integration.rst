@@ -23,9 +23,9 @@ shift mode with ``scan_en`` timed, Liberty models of both test modes and the lis
 memories make unknown (Scan test, runs 21 and 25).
 
 Release 1.2.1 keeps release 1.2's layout, LEF abstract, SDC files and test modes' models, and rewrites the
-functional models so that they agree with flat timing of the routed netlist. Only their APB arcs change (Timing
-models). The views committed in ``views/`` are release 1.2.1's, and release 1.1's functional models are kept in
-``views/release-1.1``.
+functional models so that they agree with flat timing of the routed netlist. Only their APB arcs and the minimum
+period of ``clk`` change (Timing models). The views committed in ``views/`` are release 1.2.1's, and release 1.1's
+functional models are kept in ``views/release-1.1``.
 
 Row traffic
 -----------
@@ -497,8 +497,8 @@ netlist and the SPEF stay in the build.
    * - Capture masks (``adp_capture_masks.txt``)
      - The scan flip-flops whose captured value the memories' read data can reach, for the top's patterns (Scan
        test), from release 1.2
-   * - Moved APB arcs (``adp_apb_arcs.txt``)
-     - Every APB arc of the functional models that moved from release 1.1's, at each corner (Timing models), from
+   * - Moved arcs (``adp_moved_arcs.txt``)
+     - Every arc of the functional models that moved from release 1.1's, at each corner (Timing models), from
        release 1.2.1
 
 Each Liberty model is written in a session of its own, with that corner's libraries alone, the layout's parasitics
@@ -657,11 +657,13 @@ TT          0.69 ps                      0.35 ps
 FF          0.55 ps                      0.26 ps
 ==========  ===========================  ==========================
 
-The chain-port arcs and pin capacitances are release 1.1's within 0.01 ps, so the row's chain timing stands as
-released. Only APB arcs moved, and ``views/adp_apb_arcs.txt`` lists each of them: its value in release 1.1's model
-and in the new one at the specification's driver (``BUFx4_ASAP7_75t_L`` into the pin) and load (10 fF), and its
-largest change over the table. ``apb_pready`` did not move. By class, the new value less release 1.1's at the
-driver and load is:
+The chain-port arcs are release 1.1's within 0.01 ps and no pin's capacitance changed, so the row's chain timing
+stands as released. The APB arcs moved, and the minimum period of ``clk`` fell by 1.47 ps at SS and 0.38 ps at FF.
+``views/adp_moved_arcs.txt`` lists each arc that moved: its value in release 1.1's model and in the new one at the
+specification's driver (``BUFx4_ASAP7_75t_L`` into the pin) and load (10 fF), and its largest change over the table.
+Each output arc stands in the models twice, the early delays in the group with ``sdf_cond`` set to ``1'b1`` and the
+late ones in the other, and the table's ``delays`` column says which. ``apb_pready`` did not move. By class, the new
+value less release 1.1's at the driver and load is:
 
 .. list-table::
    :header-rows: 1

@@ -58,6 +58,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
     if {[info exists ::env(VIEW_INPUTS_ALONE)] && $::env(VIEW_INPUTS_ALONE)} {
         source $::env(VIEW_HOOKS)
         time_inputs_alone
+        puts "views: inputs of a gate on one net timed one by one"
     }
     report_worst_slack -max
     report_worst_slack -min

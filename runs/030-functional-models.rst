@@ -28,7 +28,7 @@ models     pins        SS                  TT                  FF
 =========  ==========  ==================  ==================  ==================
 func       399         0.89 / 0.52 ps      0.69 / 0.35 ps      0.55 / 0.26 ps
 shift      17          0.72 / 0.26 ps      0.45 / 0.24 ps      0.30 / 0.21 ps
-capture    417         0.96 / 0.41 ps      passes              passes
+capture    417         0.96 / 0.41 ps      0.77 / 0.37 ps      0.55 / 0.38 ps
 =========  ==========  ==================  ==================  ==================
 
 .. code-block:: text
@@ -43,13 +43,14 @@ The same script on release 1.0's layout and models (``build/views``, run by hand
 did: 14.81 ps on the hold of ``apb_pwdata[2]`` at SS, 10.15 ps at TT and 7.54 ps at FF, and 5.94 ps on the setup of
 ``apb_pwrite`` at SS. Release 1.0's views stay as released, so this misreading stays in them.
 
-APB arcs
---------
+Moved arcs
+----------
 
 ``make eco-check-libs`` compares the new models with release 1.1's, now kept in ``views/release-1.1``. No chain-port
-arc moved (largest 0.00 ps at each corner, 2,040 arcs), nor any chain pin's capacitance. Of the 2,373 APB arcs,
-721 moved at SS, 505 at TT and 552 at FF, and each is listed in ``views/adp_apb_arcs.txt`` at the specification's
-driver and load. The integration notes (Timing models, Changes in release 1.2.1) give them by class. At the driver
+arc moved (largest 0.00 ps at each corner, 2,040 arcs), nor any pin's capacitance. Of the 2,446 other arcs, 723
+moved at SS, 505 at TT and 554 at FF, and each is listed in ``views/adp_moved_arcs.txt`` at the specification's
+driver and load. All are APB arcs but the minimum period of ``clk``, which fell by 1.47 ps at SS and 0.38 ps at FF.
+The integration notes (Timing models, Changes in release 1.2.1) give them by class. At the driver
 and load the new value less release 1.1's is, at SS:
 
 ======================================  ====================  =====================
@@ -75,9 +76,10 @@ hold slack.
 
 The check was seen to fail on each bad input: a chain-port arc of the built SS model raised by 0.02 ps (``differs
 by 0.02 ps, over 0.01 ps``, and no table written), the committed table missing, empty or stale, and one byte of
-``views/release-1.1/adp_tt.lib`` changed against the release commit. The tests of ``lib_compare.py`` cover the
-table's cases (a moved arc at and off the driver and load, no moved arc, a missing APB arc, no driver library, no
-APB pin).
+``views/release-1.1/adp_tt.lib`` changed. The tests of ``lib_compare.py`` cover the table's cases: a moved arc at
+and off the driver and load, an early and a late delay, a clock pin's arc, no moved arc, a missing APB arc, a pin's
+capacitance over the limit, a driver library at another voltage or without a temperature, no driver library and
+no pin to tabulate. A step of one digit on a chain-port arc passes.
 
 Against release 1.0's models, at the driver and load at SS, the APB input setup checks grew by up to 222.5 ps, the
 late arcs into ``apb_pslverr`` by up to 204.1 ps and from ``apb_pclk`` to ``apb_prdata`` by up to 77.2 ps, and
@@ -89,7 +91,14 @@ Extraction
 ----------
 
 ``signoff run signoff/adp_eco.toml --only timing`` gave sign-off's parasitics of the layout (one SPEF for every
-corner). ``make eco-extraction-study`` then wrote all nine models of the current layout again on that SPEF and
+corner), with every slack as in run 28:
+
+.. code-block:: text
+
+   figures: period_ns=0.941 setup_slack_ns=0.020331 hold_slack_ns=0.00828 timed_endpoints=63740 ...
+   SIGNOFF PARTIAL adp_eco (not signed off): 8 passed; not run: lock, design, bench, ...
+
+ ``make eco-extraction-study`` then wrote all nine models of the current layout again on that SPEF and
 compared each with the committed one (``scripts/model_ratios.py``), as run 22 did for the functional models alone.
 Over the chain and APB pins the figures are the same in every mode:
 

@@ -1,4 +1,4 @@
-# Foshan-ADP hard macro, releases 1.1 and 1.2: sign-off configuration of the flush ECO on release 1.0's layout
+# Foshan-ADP hard macro, releases 1.1, 1.2 and 1.2.1: sign-off configuration of the flush ECO on release 1.0's layout
 include = ["signoff/adp.limits.toml", "signoff/adp.common.toml"]
 design = "build/eco/design.json"
 

@@ -203,6 +203,7 @@ class Library:
         if not match or match.group(2) not in TIME_UNITS_PS:
             raise Unreadable(f"{path}: no time_unit that can be read")
         self.time_unit = library.attributes["time_unit"]
+        self.nominal = {attribute: library.attributes.get(attribute) for attribute in ("nom_voltage", "nom_temperature")}
         self.ps = float(match.group(1)) * TIME_UNITS_PS[match.group(2)]
         load = library.complex.get("capacitive_load_unit", [[]])[0]
         if len(load) != 2 or load[1].lower() not in CAPACITANCE_UNITS_FF:
@@ -363,7 +364,7 @@ def compare(corner, old, new, patterns, max_ps, max_ff, table=None):
             ps *= old.ps
             if ps > largest or not largest_arc:
                 largest, largest_arc = ps, describe(key)
-            if ps > max_ps:
+            if round(ps, 6) > max_ps:
                 findings.append(f"{corner} {describe(key)}: differs by {ps:.2f} ps, over {max_ps:g} ps")
         else:
             others += 1
@@ -376,7 +377,7 @@ def compare(corner, old, new, patterns, max_ps, max_ff, table=None):
     print(f"{corner}: {others_differing} of {others} APB and other arcs differ by more than "
           f"{OTHER_LIMIT_PS:g} ps{alone}")
     if table is not None:
-        findings += table.summary(corner, old, new)
+        findings += table.summary(corner, old, new, chain)
 
     # Pin capacitance
     largest, largest_at, compared = 0.0, "", 0
@@ -391,7 +392,7 @@ def compare(corner, old, new, patterns, max_ps, max_ff, table=None):
                 ff = abs(old.pins[name][attribute] - new.pins[name][attribute])
                 if ff > largest or not largest_at:
                     largest, largest_at = ff, f"{name} {attribute}"
-                if max_ff is not None and ff > max_ff:
+                if max_ff is not None and round(ff, 6) > max_ff:
                     findings.append(f"{corner} {name}: {attribute} differs by {ff:.4f} fF, over {max_ff:g} fF")
     if compared:
         print(f"{corner}: largest chain pin capacitance difference {largest:.4f} fF at {largest_at}, "
@@ -403,6 +404,7 @@ def compare(corner, old, new, patterns, max_ps, max_ff, table=None):
 
 # The table of moved arcs
 MOVED_PS = 0.005
+EARLY_CONDITION = "1'b1"
 SPEC_VARIABLES = ("input_net_transition", "related_pin_transition", "constrained_pin_transition",
                   "total_output_net_capacitance")
 
@@ -441,10 +443,11 @@ class Moved:
     """Arcs of the table's pins that differ between two releases' models, at the specification's driver
     and load and over the old release's table points."""
 
-    def __init__(self, patterns, drivers, load_ff):
+    def __init__(self, patterns, drivers, load_ff, max_ff=None):
         self.patterns = patterns
         self.drivers = drivers
         self.load_ff = load_ff
+        self.max_ff = max_ff
         self.rows = []
         self.counts = {}
         self.slews = {}
@@ -497,18 +500,48 @@ class Moved:
             self.rows.append((corner, key, before, after, largest))
         return []
 
-    def summary(self, corner, old, new):
+    def summary(self, corner, old, new, chain):
+        findings = []
         moved, compared = self.counts.get(corner, [0, 0])
         if not compared:
             return [f"{corner}: can't run: no arc of {', '.join(self.patterns)} in both {old.path} and {new.path}"]
+
+        # The driver's library must stand at the model's voltage and temperature
+        driver = self.drivers[corner].library
+        for attribute in ("nom_voltage", "nom_temperature"):
+            values = [library.nominal[attribute] for library in (driver, new)]
+            if None in values:
+                path = driver.path if values[0] is None else new.path
+                findings.append(f"{corner}: can't run: no {attribute} in {path}")
+            elif float(values[0]) != float(values[1]):
+                findings.append(f"{corner}: {attribute} {values[0]} in the driver's library {driver.path}, "
+                                f"{values[1]} in {new.path}")
+
+        # Pin capacitance of the table's pins
+        if self.max_ff is not None:
+            for name in sorted(old.pins.keys() & new.pins.keys()):
+                if chain(name) or not self.covers(name):
+                    continue
+                for attribute in CAPACITANCES:
+                    if (attribute in old.pins[name]) != (attribute in new.pins[name]):
+                        path = new.path if attribute in old.pins[name] else old.path
+                        findings.append(f"{corner} {name}: {attribute} missing from {path}")
+                    elif attribute in old.pins[name]:
+                        ff = abs(old.pins[name][attribute] - new.pins[name][attribute])
+                        if round(ff, 6) > self.max_ff:
+                            findings.append(f"{corner} {name}: {attribute} differs by {ff:.4f} fF, "
+                                            f"over {self.max_ff:g} fF")
         changes = [row[3] - row[2] for row in self.rows if row[0] == corner]
         spread = f", from {min(changes):+.2f} to {max(changes):+.2f} ps at the driver and load" if changes else ""
-        print(f"{corner}: {moved} of {compared} arcs of {', '.join(self.patterns)} moved{spread}")
-        return []
+        pins = "off the chain ports" if self.patterns == ["*"] else f"of {', '.join(self.patterns)}"
+        print(f"{corner}: {moved} of {compared} arcs {pins} moved{spread}")
+        return findings
 
-    def write(self, path, old_name, corners):
+    def write(self, path, old_name, corners, chain_patterns):
+        pins = "" if self.patterns == ["*"] else f" of the pins {', '.join(self.patterns)}"
         lines = [
-            f"# Arcs of the pins {', '.join(self.patterns)} that moved from {old_name}'s models to these, in ps.",
+            f"# Arcs{pins} off the chain ports ({', '.join(chain_patterns)}) that moved from {old_name}'s models "
+            "to these, in ps.",
             "# Generated by scripts/checks/lib_compare.py --table (make eco-check-libs); make handoff copies it",
             "# into views/. Do not edit.",
             f"# value: at the specification's driver and load: {self.drivers[corners[0]].cell} from a 0 ps input slew "
@@ -516,22 +549,30 @@ class Moved:
             f"# capacitance of each input and clock pin, and {self.load_ff:g} fF on each output. change: new less "
             f"{old_name}'s.",
             f"# largest: the change of largest size over {old_name}'s table points, with its sign. An arc counts "
-            f"as moved",
-            f"# when either change is {MOVED_PS * 2:g} ps or more when rounded.",
+            "as moved",
+            f"# when either change is {MOVED_PS * 2:g} ps or more when rounded. delays: each output arc stands twice "
+            "in the models,",
+            f"# the early delays in the group with sdf_cond \"{EARLY_CONDITION}\" and the late ones in the other.",
         ]
         for corner in corners:
             moved, compared = self.counts.get(corner, [0, 0])
             slews = self.slews.get(corner)
             at = f"; driver slew {min(slews):.1f} to {max(slews):.1f} ps" if slews else ""
             lines.append(f"# {corner}: {moved} of {compared} arcs moved{at}")
-        header = ("corner", "pin", "arc", "from", "table", old_name.replace(" ", "_"), "new", "change", "largest")
+        header = ("corner", "pin", "arc", "from", "delays", "table", old_name.replace(" ", "_"), "new", "change",
+                  "largest")
         rows = []
         order = {corner: index for index, corner in enumerate(corners)}
         for corner, key, before, after, largest in sorted(self.rows, key=lambda row: (order[row[0]], row[1])):
             pin, related, timing_type, sense, condition, kind, number = key
+            early = f"sdf_cond {EARLY_CONDITION}"
+            delays = "-"
+            if timing_type in ("rising_edge", "falling_edge", "combinational"):
+                delays = "early" if condition.endswith(early) else "late"
+                condition = condition.replace(early, "").strip()
             arc = " ".join([timing_type] + [word for word in (sense, condition) if word])
             kind += f"/{number}" if number > 1 else ""
-            rows.append((corner, pin, arc.replace(" ", "_"), related.replace(" ", ",") or "-", kind,
+            rows.append((corner, pin, arc.replace(" ", "_"), related.replace(" ", ",") or "-", delays, kind,
                          f"{before:.2f}", f"{after:.2f}", f"{after - before:+.2f}", f"{largest:+.2f}"))
         widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
         for row in [header] + rows:
@@ -547,7 +588,8 @@ def main():
     parser.add_argument("--max-ff", type=float)
     parser.add_argument("--ports", nargs="+", default=["est_*", "pred_*"])
     parser.add_argument("--table", help="file for the table of moved arcs, written when the check passes")
-    parser.add_argument("--table-ports", nargs="+", default=["apb_*"])
+    parser.add_argument("--table-ports", nargs="+", default=["*"], help="pins whose arcs the table covers, "
+                        "beside the chain ports")
     parser.add_argument("--old-name", default="the old release", help="the old release's name in the table")
     parser.add_argument("--driver", help="the specification's driving cell")
     parser.add_argument("--driver-lib", nargs="+", action="append", default=[], metavar=("NAME", "LIB"),
@@ -583,7 +625,7 @@ def main():
                 drivers[corner] = Driver(arguments.driver, libraries[corner])
             except (Unreadable, OSError, UnicodeDecodeError, EOFError) as error:
                 findings.append(f"{corner}: can't run: {error}")
-        table = Moved(arguments.table_ports, drivers, arguments.load_ff)
+        table = Moved(arguments.table_ports, drivers, arguments.load_ff, arguments.max_ff)
     libraries = {}
     for corner, old_path, new_path in arguments.corner:
         if table is not None and corner not in table.drivers:
@@ -597,7 +639,8 @@ def main():
         except (Unreadable, OSError, UnicodeDecodeError) as error:
             findings.append(f"{corner}: can't run: {error}")
     if table is not None and not findings:
-        table.write(arguments.table, arguments.old_name, [corner for corner, _, _ in arguments.corner])
+        table.write(arguments.table, arguments.old_name, [corner for corner, _, _ in arguments.corner],
+                    arguments.ports)
         print(f"table of moved arcs: {arguments.table}")
     for finding in findings:
         print(finding)

@@ -4,6 +4,8 @@ library (driver_case) {
   delay_model : table_lookup;
   capacitive_load_unit (1,ff);
   time_unit : "1ps";
+  nom_voltage : 0.63;
+  nom_temperature : 100;
   lu_table_template(slew_load) {
     variable_1 : input_net_transition;
     variable_2 : total_output_net_capacitance;

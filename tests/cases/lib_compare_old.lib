@@ -3,6 +3,8 @@ library (adp_case) {
   delay_model : table_lookup;
   capacitive_load_unit (1,fF);
   time_unit : "1ps";
+  nom_voltage : 0.63;
+  nom_temperature : 100;
   voltage_unit : "1V";
 
   lu_table_template(template_1) {
