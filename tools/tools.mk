@@ -13,7 +13,7 @@ SYNTHESIZE = env SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
 LAYOUT_HOOKS := tools/hooks.tcl
 LAYOUT = env LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -threads $(LAYOUT_THREADS) -no_init -exit
 
-# The test modes' models time the inputs of a gate that share a net one by one, with laypnr's own command
+# The current layout's models time the inputs of a gate that share a net one by one, with laypnr's own command
 VIEW_HOOKS := tools/view_hooks.tcl
 
 # The flush ECO brings its netlist into the released layout with laypnr's own command
