@@ -397,3 +397,102 @@ are in chain paths only), resets through the bypass in capture (setup and hold m
 test enables (ENA hold at least 177.7 ps and SE hold at least 134.0 ps at SS), ``scan_en`` transitions (timed on
 both clocks, thinnest hold 8.3 ps at FF), ``scan_mode`` (it reaches only the two bypasses), and the capture port
 budgets against the specification's limits.
+
+Release 1.2.1 functional models
+-------------------------------
+
+Before the release run of release 1.2.1, the rewrite of the functional models was read by a reviewer with no part
+in it, against the requirements, the integration notes' instructions to the top (Timing models), the writer's
+setting in the flow and the comparison with release 1.1's models. The review ran each case in a clone and build
+folder of its own, at commit d0e0854. One case had been found while the table of moved arcs was first read (M0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or why none
+     - Covered by
+   * - M0
+     - Each output arc stands in the models twice, the early delays in the group with ``sdf_cond`` and the late
+       ones in the other. Run 25 took both groups together, so it read the 8.36 ps on ``apb_pclk`` to
+       ``apb_prdata`` as a loss of hold at the top's receivers and the 13.86 ps into ``apb_pslverr`` as a longer
+       setup path. The first is a late arc and the second an early one, so both give the top slack.
+     - moderate
+     - The notes give the moved arcs by class with early and late apart, and run 30's record corrects run 25's
+       reading.
+     - ``scripts/model_ratios.py`` fails where an early group lies above its late one. Test
+       ``test_table_tells_early_delays_apart``.
+   * - M1
+     - The notes said that only APB arcs moved. The minimum period of ``clk`` fell by 1.47 ps at SS and 0.38 ps at
+       FF, and the table, which covered ``apb_*`` pins only, did not show it.
+     - moderate
+     - The table covers every arc off the chain ports, and the notes name the ``clk`` change.
+     - ``views/adp_moved_arcs.txt``. Test ``test_table_lists_a_clock_pin_arc``.
+   * - M2
+     - The 0.01 ps limit on chain-port arcs equals the models' last digit, so a step of one digit passed or failed
+       by floating-point rounding (83.82 to 83.83 ps failed, 87.04 to 87.05 ps passed).
+     - moderate
+     - Differences are rounded to 1e-6 ps before they are judged, so one digit passes and two fail.
+     - Test ``test_chain_arc_moved_by_the_models_last_digit_passes``, which fails without the rounding, and test
+       ``test_chain_arc_moved_over_a_hundredth_fails_without_a_table``.
+   * - M3
+     - Against release 1.1 the APB arcs had been held within 0.5 ps, and now any APB move passes once the
+       committed table is made again. No pin's capacitance was limited.
+     - moderate
+     - Every pin's capacitance is held within 0.001 fF of release 1.1's. The APB arcs are allowed to move, since
+       the models now follow the layout, and no bound was put on moves against the top. Every move shows as a
+       change of the committed table, which the check compares with a fresh one, and the notes tell the top the
+       direction of each class.
+     - Test ``test_table_pin_capacitance_over_max_ff_fails``. ``make eco-check-libs`` compares the tables.
+   * - M4
+     - Neither the table nor the notes said which rows hold early delays, which run 25 misread (M0).
+     - moderate
+     - The table has a ``delays`` column, and its header and the notes say which group is early.
+     - Test ``test_table_tells_early_delays_apart``.
+   * - M5
+     - ``make eco-check-libs`` read release 1.1's models from the release commit with ``git show``, so it failed
+       in a shallow clone or a copy without history.
+     - minor
+     - The target checks ``views/release-1.1`` against the SHA-256 of the release commit's files.
+     - Run 30, in which the target's SHA-256 step failed on one changed byte of ``views/release-1.1/adp_tt.lib``.
+   * - M6
+     - The specification's driver and load were written into the Makefile, not read from the constraints, and a
+       driver library of another corner passed.
+     - minor
+     - Both are read from ``constraints/common.sdc``, which becomes a prerequisite with the kit's libraries, and the
+       driver library's voltage and temperature must be the model's.
+     - Test ``test_driver_library_at_another_voltage_fails``.
+   * - M7
+     - The setting left no trace in the logs, and release 1.0's rule kept the default only by leaving the variable
+       out.
+     - minor
+     - The view session prints a line when the setting applies, and release 1.0's rule sets it to 0.
+     - The view logs of run 31. Release 1.0's views equal ``views/release-1.0``, byte for byte, in sign-off's
+       ``rebuilt`` check.
+   * - M8
+     - The README, the comment of the tools' make include and the header of the current layout's sign-off
+       configuration still described the functional models as released and the check as open.
+     - minor
+     - Amended.
+     - Documents only.
+   * - M9
+     - The extraction study (``make eco-extraction-study``, ``scripts/model_ratios.py`` and its tests) may read as
+       a comparison study, which the requirements put out of scope.
+     - minor
+     - Kept. The integration notes give the top a derate and margins whose basis must be measured on the models
+       that are handed off, and the target makes that measurement again from committed files. It is no check and
+       no part of ``make signoff``.
+     - Run 30.
+
+Worked through with no finding: release 1.0's views rebuilt from a clean checkout with the new setting in the tree
+(all six equal ``views/release-1.0``), the fourteen current views rebuilt, a model of the current layout written
+by hand without the setting (byte for byte release 1.1's), five rows of the table recomputed from the two Liberty
+files, the notes' class figures against release 1.1's and release 1.0's models, a top that closed hold at
+``apb_prdata`` against release 1.1's models (every early arc into ``apb_prdata`` rose at SS and FF, and fell by at
+most 0.08 ps at TT, as the notes say), a chain-port arc raised by 0.02 ps (fails, no table), the committed table
+missing, empty or stale (each fails), the generator without a driver or without APB pins, or with an APB arc
+missing (each fails), and the ``rebuilt`` entries of both sign-off configurations. Not tried by the review: the
+sign-off command, a full build in a shallow clone, and the timing of a top or of the derate.

@@ -76,7 +76,8 @@ hold slack.
 
 The check was seen to fail on each bad input: a chain-port arc of the built SS model raised by 0.02 ps (``differs
 by 0.02 ps, over 0.01 ps``, and no table written), the committed table missing, empty or stale, and one byte of
-``views/release-1.1/adp_tt.lib`` changed. The tests of ``lib_compare.py`` cover the table's cases: a moved arc at
+``views/release-1.1/adp_tt.lib`` changed (first against the release commit, and after the review against the
+recorded SHA-256: ``adp_tt.lib: FAILED``). The tests of ``lib_compare.py`` cover the table's cases: a moved arc at
 and off the driver and load, an early and a late delay, a clock pin's arc, no moved arc, a missing APB arc, a pin's
 capacitance over the limit, a driver library at another voltage or without a temperature, no driver library and
 no pin to tabulate. A step of one digit on a chain-port arc passes.
