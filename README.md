@@ -6,12 +6,77 @@ strongest bins, runs a fourth-order NLMS predictor on each, and transforms the p
 west-to-east prediction chain. It is one ASAP7 hard macro at 1.0625 GHz (941 ps) with eight SRAM macros, and
 eight copies stand abutted in a row of the baseband SoC.
 
-![Routed layout of one copy, release 1.0 (run 017, the same layout as run 015); release 1.1 adds 29 cells to it, and release 1.2 keeps release 1.1's layout](doc/layout.png)
+![Routed layout of one copy, release 1.0 (run 017, the same layout as run 015); release 1.1 adds 29 cells to it, and releases 1.2 and 1.2.1 keep release 1.1's layout](doc/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), what is seen at the ports and registers is in
 [doc/interface.rst](doc/interface.rst), the row's duties in [doc/integration.rst](doc/integration.rst), the
 history flush of release 1.1 in [doc/flush.rst](doc/flush.rst) and the design review in
 [doc/design_review.rst](doc/design_review.rst).
+
+## Release 1.2.1
+
+Release 1.2.1 corrects the functional models, on release 1.1's layout, which stays as it is. The router's timer
+had written them taking two inputs of a gate on one net as switching together, where sta and sign-off time each
+input alone, so that they asked up to 14.8 ps more hold of four APB inputs than the layout needs. They are now
+written with each input timed alone, as the shift and capture models have been since release 1.2, and agree with
+flat timing of the routed netlist within 0.89 ps on every chain and APB port at SS, TT and FF (run 30). Release
+1.0's and 1.1's functional models carry the same misreading; release 1.0's views stay as released, and release
+1.1's functional models are kept in views/release-1.1 as the reference for what moved.
+
+Release 1.2.1 is commit 3885793 and is signed off in full. Its release run (run 31) was `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of that commit with an empty build folder, placed beside the locked files
+so that sign-off's lock check judged both configurations. It gave `SIGNOFF PASS adp: 30 passed` for release 1.0
+and `SIGNOFF PASS adp_eco: 31 passed; not applicable: antenna, levels, faults` for the current layout with the
+functional, shift and capture modes, both under the release bars with the lock passed. Every own check, both
+equivalence steps and the tests passed on both, no own row stands in signoff/pending, and `make` exited 0 after
+123 minutes. Later commits change only documents and run records.
+
+What changed for the top-level team:
+- The functional models' APB arcs and the minimum period of `clk`. `views/adp_moved_arcs.txt` lists every arc that
+  moved from release 1.1's models, at each corner, with both values at the specification's driver and load and the
+  largest change over the table. Every APB check fell (hold by up to 14.78 ps, setup by up to 6.40 ps at SS), every
+  late delay fell (by up to 8.36 ps from `apb_pclk` to `apb_prdata`) and every early delay rose (by up to 13.86 ps
+  into `apb_pslverr`), so no APB check of the top loses slack at SS or FF. At TT a few early arcs into `apb_prdata`
+  fell by up to 0.08 ps over the table. `clk`'s minimum period fell by 1.47 ps at SS.
+- A top that closed against release 1.1's or release 1.0's models times its APB paths through the row again with
+  the new ones (Foshan-ADP integration notes, Timing models, Changes in release 1.2.1, which give every class at
+  each corner).
+- The derate and margins for the router's extraction were measured again on all nine models (run 30) and did not
+  change: the top sets the models' cell derate to 0.91 early and 1.06 late and allows 4 ps more setup and 5 ps
+  more hold at a copy's pins, and 5 ps more setup at the scan inputs in the test modes.
+
+What stayed as released: the layout, byte for byte release 1.1's; the LEF abstract, byte for byte release 1.0's;
+every chain-port arc (0.00 ps from release 1.1's at SS, TT and FF, against a limit of 0.01 ps) and every pin's
+capacitance; the shift and capture models, the three SDC files and the capture masks, byte for byte release 1.2's.
+
+Release 1.2.1 against the specification's targets, where it adds to or changes the release 1.2 table below:
+
+| target | limit | measured | from |
+|---|---|---|---|
+| functional models against flat timing, chain and APB pins | within 10 ps | 0.89 ps (setup), 0.52 ps (hold), SS worst | make eco-check-models-func |
+| shift and capture models against flat timing | within 10 ps | 0.72 / 0.26 ps and 0.96 / 0.41 ps | make eco-check-models-shift, -capture |
+| functional models against release 1.1's, chain ports | 0.01 ps, 0.001 fF | 0.00 ps, 0.0000 fF | make eco-check-libs |
+| functional models against release 1.1's, other arcs | listed | 723 / 505 / 554 arcs at SS / TT / FF in views/adp_moved_arcs.txt | make eco-check-libs |
+| LEF abstract | as released | byte for byte release 1.0's | make eco-check-libs |
+| models against sign-off's parasitics, every mode | derate and margins given | 0.91 / 1.06, 4 / 5 ps, unchanged | make eco-extraction-study |
+
+    signoff run signoff/adp_eco.toml -j 8 --release
+    PASS  lock         1 of 1 items passed, 2 s
+    PASS  rebuilt      14 of 14 items passed, 10 s
+    SIGNOFF PASS adp_eco: 31 passed; not applicable: antenna, levels, faults
+    make eco-check-models-func
+    func SS setup: 399 of the mode's ports timed in both runs, largest difference 0.89 ps at est_out_data[32]
+    func SS hold: 399 of the mode's ports timed in both runs, largest difference 0.52 ps at pred_out_side[10]
+    PASS model_ports
+    make eco-check-libs
+    SS: largest chain-port difference 0.00 ps at est_in_data[0] hold_rising from clk fall_constraint, 2040 arcs compared
+    SS: 723 of 2446 arcs off the chain ports moved, from -14.78 to +13.86 ps at the driver and load
+    PASS lib_compare
+    make rc=0 after 7378 s
+
+The rewrite, the flat agreement by mode and corner, the moved arcs and the extraction study are in run 30's
+record, and the release run in run 31's. An independent reading of the change found ten cases, M0 to M9 in the
+design review, each fixed or answered before the release run.
 
 ## Release 1.2
 
@@ -22,11 +87,12 @@ memories make unknown, and the gap between the router's parasitics and sign-off'
 the constraints assume, the test pins' budgets in each mode and the model that the top times each mode with are in
 Foshan-ADP integration notes, Scan test.
 
-Release 1.2 is commit 390a4b8. It is not signed off in full, since one own check is open. Its clean-checkout
+Release 1.2 is commit 390a4b8. It is not signed off in full, since one own check was open; release 1.2.1 closes
+it. Its clean-checkout
 release run (run 28, `make signoff SIGNOFF_FLAGS=--release`) gave `SIGNOFF PASS adp: 29 passed` for release 1.0
 and `SIGNOFF PASS adp_eco: 31 passed; not applicable: antenna, levels, faults` for the current layout with the
 functional, shift and capture modes, both under the release bars. Every own check passed on both but
-`make eco-check-models-func`, which stands in signoff/pending with its figure. The functional models are 10.2 to
+`make eco-check-models-func`, which stood in signoff/pending with its figure until release 1.2.1. The functional models are 10.2 to
 14.8 ps tighter than sta's flat timing on the hold arcs of `apb_pwdata[1]`, `[2]`, `[10]` and `[15]` at SS and TT,
 against the 10 ps that the models must keep. They must also stay as released, and both can't hold at once:
 
@@ -35,13 +101,13 @@ against the 10 ps that the models must keep. They must also stay as released, an
 - The shift and capture models are written with each input timed alone, and agree with flat timing within
   0.96 ps on every port at every corner (runs 25 and 28).
 - Written the same way, the functional models agree within 0.89 ps and keep every chain-port arc of release 1.1's
-  to 0.00 ps, but their APB arcs move by up to 15.08 ps (`make eco-compare-func-alone`, run 25).
+  to 0.00 ps, but their APB arcs move by up to 15.08 ps (run 25).
 - OpenROAD's model writer, the third attempt, writes scalar arcs whose hold is up to 106 ps looser (run 25).
 
 After these three attempts the release goes on with the functional models as released, byte for byte release
 1.1's, and the miss stays listed. The error is on the safe side at the specification's drivers and loads, since
 the models read these hold checks tighter than flat timing does. Which of the two demands binds is not decided
-here. In release 1.0's part of run 28 the lock check had nothing to compare, because the clone stood in a folder
+here; release 1.2.1 took agreement with flat timing as binding. In release 1.0's part of run 28 the lock check had nothing to compare, because the clone stood in a folder
 without the locked files beside it; it passed when run alone on the same clone.
 
 Release 1.2 against the specification's targets, from run 28 (signoff/adp_eco.toml), where it adds to the release
@@ -54,7 +120,7 @@ Release 1.2 against the specification's targets, from run 28 (signoff/adp_eco.to
 | capture ports | 3 ns in and out | `scan_in` 6.74 ns, `scan_out` 6.67 ns, resets 3.75 ns of setup at SS | make eco-check-paths |
 | shift models against flat timing, test pins | within 10 ps | 0.72 ps (setup), 0.26 ps (hold) | make eco-check-models-shift |
 | capture models against flat timing, every port | within 10 ps | 0.96 ps (setup), 0.41 ps (hold) | make eco-check-models-capture |
-| functional models against flat timing, chain and APB pins | within 10 ps | 14.80 ps on 4 APB hold arcs at SS and TT (fails, open in signoff/pending); 7.02 ps on every setup arc | make eco-check-models-func |
+| functional models against flat timing, chain and APB pins | within 10 ps | 14.80 ps on 4 APB hold arcs at SS and TT (failed, open in signoff/pending until release 1.2.1); 7.02 ps on every setup arc | make eco-check-models-func |
 | functional models against release 1.1's | as released | 0.00 ps on every chain and APB arc, byte for byte | make eco-check-libs |
 | LEF abstract | as released | byte for byte release 1.0's | make eco-check-libs |
 | crossings in capture | every crossing listed | 12 of 12, all 66 crossing endpoints scan flip-flops | sign-off crossings, make eco-check-paths |
@@ -135,7 +201,7 @@ to 0x18 no longer gets `apb_pslverr`. Every other register behaves as in release
 What stayed as released: outline, pins and pin order, macros, power grid, the clock trunk and trees (three new
 registers hang on leaf nets of the released trees), and every released cell in its place, none moved, resized or
 removed, as sign-off's `frozen` check confirms against release 1.0's routed database. rtl/ holds release 1.0's RTL,
-unchanged. The views in views/ are release 1.1's; release 1.0's are in views/release-1.0.
+unchanged. The views in views/ were release 1.1's; release 1.0's are in views/release-1.0.
 
 Release 1.1 against the specification's targets, from run 020 (signoff/adp_eco.toml; the release 1.0 table below
 holds for every row that is not listed here, with the same figure):
@@ -246,7 +312,10 @@ Release 1.0 is declared at commit 158491c, whose clean-checkout release run 017 
 Release 1.1 is declared at commit 66c1323, whose clean-checkout release run 020 passed for release 1.0 and for
 the flush ECO (Release 1.1, above). Release 1.2 is declared at commit 390a4b8 and is not signed off in full
 (Release 1.2, above): its clean-checkout release run 028 passed sign-off for both configurations and every own
-check but the functional models' check, which is open in signoff/pending on four APB hold arcs.
+check but the functional models' check. Release 1.2.1 is declared at commit 3885793 and closes that check: its
+clean-checkout release run 031 passed sign-off for both configurations, with the lock judged in both, and every
+own check (Release 1.2.1, above). Releases 1.0, 1.1 and 1.2.1 are signed off in full; release 1.2 is not. The
+pending list is empty, and signoff/pending no longer exists.
 
 Sign-off notes that stand: the DRC deck ran on 77 of the die's 384 windows, as the command draws them (three
 further draws on release 1.0's layout passed too, 169 windows in all, run 018, and the same three seeds passed
@@ -263,7 +332,8 @@ its make target and each seen to fail on a bad input (`tests/test_own_checks.py`
 `tests/test_path_classes.py`, `tests/test_lib_compare.py`, `tests/test_model_ports.py`,
 `tests/test_capture_masks.py`, `tests/test_capture_sim.py`); release 1.2's capture
 mode, signed off with the functional and shift modes on release 1.1's layout (runs 23 and 28), the test-mode
-models, the extraction gap traced (run 22), and the capture masks with their capture simulation (runs 25 and 27).
+models, the extraction gap traced (run 22), and the capture masks with their capture simulation (runs 25 and 27);
+release 1.2.1's functional models, which agree with flat timing (run 30).
 
 Open and listed:
 - Release 1.1: two faults planted by hand in the flush logic pass the bench, because the ports cannot show them
@@ -277,12 +347,11 @@ Open and listed:
   bench may not reach inside the design, so its mutant figures stay at 90% and 95%.
 - The memories' timing and power views are typical only, so paths into them and the drop near them are
   estimates.
-- Release 1.2: the functional models are up to 14.8 ps tighter than sta's flat timing on the hold arcs of
-  `apb_pwdata[1]`, `[2]`, `[10]` and `[15]` at SS and TT (within 7.53 ps at FF), because they are written with the
-  router's default, which takes two inputs of an `AO32x1` on one net as switching together. `make
-  eco-check-models-func` fails there (runs 21, 25 and 28), and the row `eco-check-models-func` of signoff/pending
-  holds the miss. They stay as released; rewritten with each input timed alone, they would pass and move APB arcs
-  by up to 15.08 ps (run 25).
+- Release 1.0's functional models, kept as released in views/release-1.0, read release 1.0's layout in the same
+  way as release 1.1's did: up to 14.81 ps more hold on `apb_pwdata[2]` at SS than flat timing (run 30). They err
+  on the safe side on that arc; release 1.2.1's models are the ones to time with.
+- Release 1.2.1: the table of moved arcs shows every APB move against release 1.1's models, but no bound stops a
+  move that costs the top slack; such a move shows only as a change of the committed table (design review M3).
 - Release 1.2: the capture masks come from a structural trace without constants, so they may name bits that
   `scan_mode` blocks. A capture simulation of 20 random patterns on each clock found every register that captured
   X in the list (run 27), but it held the resets high and is no substitute for the top's pattern generator.
@@ -303,7 +372,7 @@ model tests, `signoff run signoff/adp.toml --only lock,design,bench,coverage,mut
 signoff/adp_eco.toml beside it, the flow through placement with its gates, the equivalence check of the placed
 netlist against the RTL, `signoff run --early` on the placed layout and the floorplan check, and ends with a line
 `N passed, N failed`. The ECO's own layout is not built in CI; `make signoff` builds and signs it off. The test
-files run side by side, one pytest each, and a dry run of CI on commit 390a4b8 took 17 minutes beside a release run, within the
+files run side by side, one pytest each, and a dry run of CI on commit 3885793 took 15 minutes beside a release run, within the
 20-minute aim.
 
 Other targets: `make synth`, `make place`, `make cts` (the clock stage), `make route`, `make final`, `make gds`,
@@ -316,15 +385,16 @@ check-obstruction check-paths`.
 full (functional and shift modes, as released), then every own check, the equivalence step and the checks' tests;
 then it does the same for the current layout, the flush ECO (`make eco-signoff`: the ECO's layout and views,
 `signoff run signoff/adp_eco.toml` with the functional, shift and capture modes, the `eco-check-*` targets, `make
-eco-equiv` and the patched model's tests). It fails if any part fails, names at its end each own check that failed and whether signoff/pending lists it, and takes about two hours on 8 cores (139 minutes in run 28, beside a dry run of CI). `make signoff SIGNOFF_FLAGS=--release` applies sign-off's release bars, under which nothing may be open.
+eco-equiv` and the patched model's tests). It fails if any part fails, names at its end each own check that failed and whether signoff/pending lists it, and takes about two hours on 8 cores (123 minutes in run 31, beside a dry run of CI). `make signoff SIGNOFF_FLAGS=--release` applies sign-off's release bars, under which nothing may be open.
 
 The ECO's targets: `make eco-source` (the patched copy in build/eco/src), `make eco-patch` (the patch written
 again from an edited copy), `make eco-synth`, `make eco-layout`, `make eco-views`, `make eco-equiv`, and the own
 checks `make eco-check-scan eco-check-reset eco-check-flat eco-check-clock eco-check-inside eco-check-slvt
 eco-check-pins eco-check-obstruction eco-check-paths eco-check-libs eco-check-models-func eco-check-models-shift
 eco-check-models-capture eco-check-capture` (eco/README.rst, scripts/checks/README.rst). `make eco-capture-masks` writes the
-capture masks (part of `make eco-views`), and `make eco-compare-func-alone` writes the functional models with each
-input of a gate timed alone and compares them with flat timing and release 1.1's, for the record.
+capture masks (part of `make eco-views`). `make eco-extraction-study SIGNOFF_SPEF=FILE` writes every model of the
+current layout again on the SPEF of a sign-off timing run and compares them with the committed ones, which gives
+the derate and margins of the integration notes (run 30); it is no check and no part of `make signoff`.
 
 ## Tools
 
@@ -344,9 +414,9 @@ and versions of the synthesis, layout, equivalence and simulation tools are in [
 | constraints/ | SDC for the `func`, `shift` and `capture` modes |
 | flow/ | one Tcl script per layout stage, and the flush ECO's three |
 | tools/ | tool commands, the synthesis script and versions |
-| scripts/ | the project's own checks and generators |
+| scripts/ | the project's own checks, generators and the extraction study |
 | signoff/ | sign-off configurations of release 1.0 (adp.toml) and of the current layout, the flush ECO (adp_eco.toml, with the capture mode from release 1.2), their shared settings, and the specification's limits |
 | eco/ | the flush ECO's patch of the RTL, model and testbench, and how make applies it |
-| views/ | the hand-off views of release 1.2: LEF abstract, Liberty of each mode at SS, TT and FF, SDC of each mode; release 1.0's in views/release-1.0 |
+| views/ | the hand-off views of release 1.2.1: LEF abstract, Liberty of each mode at SS, TT and FF, SDC of each mode, capture masks and the table of arcs moved from release 1.1; release 1.0's views in views/release-1.0 and release 1.1's functional models in views/release-1.1 |
 | runs/ | the table of runs and a record of each run that decided something |
 | doc/ | specification, interface, integration notes, design review |
