@@ -1,7 +1,9 @@
 Run 30: functional models with shared inputs timed alone (release 1.2.1)
 ========================================================================
 
-Release 1.1's layout and SPEF, as in runs 21 to 29. Only the functional models changed, at commit 3044f8d.
+Release 1.1's layout and SPEF, as in runs 21 to 29. Only the functional models changed, at commit 3044f8d. The
+check of the moved arcs took its present form after the review of the change (Foshan-ADP design review, M1 to M7,
+commit 756ea72), and its figures below are from that form.
 
 Rebuild
 -------

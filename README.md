@@ -34,10 +34,11 @@ equivalence steps and the tests passed on both, no own row stands in signoff/pen
 What changed for the top-level team:
 - The functional models' APB arcs and the minimum period of `clk`. `views/adp_moved_arcs.txt` lists every arc that
   moved from release 1.1's models, at each corner, with both values at the specification's driver and load and the
-  largest change over the table. Every APB check fell (hold by up to 14.78 ps, setup by up to 6.40 ps at SS), every
-  late delay fell (by up to 8.36 ps from `apb_pclk` to `apb_prdata`) and every early delay rose (by up to 13.86 ps
-  into `apb_pslverr`), so no APB check of the top loses slack at SS or FF. At TT a few early arcs into `apb_prdata`
-  fell by up to 0.08 ps over the table. `clk`'s minimum period fell by 1.47 ps at SS.
+  largest change over the table. At SS and FF every APB check fell (hold by up to 14.78 ps, setup by up to 6.40 ps
+  at SS), every late delay fell or stayed (by up to 8.36 ps from `apb_pclk` to `apb_prdata`) and every early delay
+  rose or stayed (by up to 13.86 ps into `apb_pslverr`), so no APB check of the top loses slack there. At TT a few
+  early arcs into `apb_prdata` fell by up to 0.08 ps and one late arc rose by 0.01 ps over the table. `clk`'s
+  minimum period fell by 1.47 ps at SS and 0.38 ps at FF.
 - A top that closed against release 1.1's or release 1.0's models times its APB paths through the row again with
   the new ones (Foshan-ADP integration notes, Timing models, Changes in release 1.2.1, which give every class at
   each corner).
