@@ -184,6 +184,7 @@ signoff: $(FLOW_OUT)/6_final.gds views
 	for target in $(CHECK_TARGETS) equiv test-checks; do \
 	    $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; done; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory dense-signoff || status=1; \
 	$(call FAILED_CHECKS,release 1.0); \
 	exit $$status
 
@@ -551,3 +552,204 @@ clean:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Release 1.3, the denser derivative: the patched RTL's netlist (the one that release 1.1's ECO takes) laid
+# out anew from the floorplan on, in the outline and with the settings of flow/variant_dense.tcl, in
+# build/dense. Releases 1.0 and 1.1 stay as they are.
+DENSE_OUT := build/dense
+DENSE_FLOW := $(DENSE_OUT)/flow
+DENSE_VIEWS := $(DENSE_OUT)/views
+DENSE_CHECKS_OUT := $(DENSE_OUT)/checks
+DENSE_NETLIST := $(ECO_FLOW)/1_synth.v
+DENSE_SETTINGS := flow/variant_dense.tcl
+DENSE_COMMON = $(FLOW_COMMON) $(DENSE_SETTINGS)
+DENSE_ENV := env FLOW_OUT=$(DENSE_FLOW) FLOW_VARIANT=dense FLOW_NETLIST=$(DENSE_NETLIST)
+
+.PHONY: dense-floorplan dense-place dense-cts dense-grt dense-route dense-final dense-gds dense-picture \
+        dense-views dense-handoff dense-signoff dense-early dense-equiv dense-capture-masks
+
+define dense_stage
+$(DENSE_FLOW)/$(1).stamp: FORCE | $(2)
+	@mkdir -p $(DENSE_FLOW)
+	@$$(STAMP) $$@ $(2) flow/$(3).tcl $$(DENSE_COMMON)
+
+$(DENSE_FLOW)/$(1).odb: $(DENSE_FLOW)/$(1).stamp
+	@$$(RUN) $(DENSE_FLOW)/$(1).log $(DENSE_ENV) $$(LAYOUT) flow/$(3).tcl
+endef
+
+$(eval $(call dense_stage,2_1_floorplan,$(DENSE_NETLIST),floorplan))
+$(eval $(call dense_stage,2_2_scan_swap,$(DENSE_FLOW)/2_1_floorplan.odb,scan_swap))
+$(eval $(call dense_stage,2_3_pdn,$(DENSE_FLOW)/2_2_scan_swap.odb,pdn))
+$(eval $(call dense_stage,3_1_place_gp,$(DENSE_FLOW)/2_3_pdn.odb,place))
+$(eval $(call dense_stage,3_2_scan_stitch,$(DENSE_FLOW)/3_1_place_gp.odb,scan_stitch))
+$(eval $(call dense_stage,3_3_place,$(DENSE_FLOW)/3_2_scan_stitch.odb,repair))
+$(eval $(call dense_stage,4_cts,$(DENSE_FLOW)/3_3_place.odb,cts))
+$(eval $(call dense_stage,5_1_grt,$(DENSE_FLOW)/4_cts.odb,global_route))
+$(eval $(call dense_stage,5_2_route,$(DENSE_FLOW)/5_1_grt.odb,route))
+$(eval $(call dense_stage,5_3_eco,$(DENSE_FLOW)/5_2_route.odb,eco))
+$(eval $(call dense_stage,6_final,$(DENSE_FLOW)/5_3_eco.odb,finish))
+
+dense-floorplan: $(DENSE_FLOW)/2_3_pdn.odb
+dense-place: $(DENSE_FLOW)/3_3_place.checked
+dense-cts: $(DENSE_FLOW)/4_cts.odb
+dense-grt: $(DENSE_FLOW)/5_1_grt.odb
+dense-route: $(DENSE_FLOW)/5_2_route.odb
+dense-final: $(DENSE_FLOW)/6_final.odb
+dense-gds: $(DENSE_FLOW)/6_final.gds
+
+$(DENSE_FLOW)/3_3_place.checked: $(DENSE_FLOW)/3_3_place.odb flow/check_placed.tcl constraints/shift.sdc $(DENSE_COMMON)
+	@$(RUN) $(DENSE_FLOW)/3_3_place_check.log $(DENSE_ENV) $(LAYOUT) flow/check_placed.tcl
+	touch $@
+$(DENSE_FLOW)/4_cts.stamp: | $(DENSE_FLOW)/3_3_place.checked
+
+$(DENSE_FLOW)/6_final.gds: $(DENSE_FLOW)/6_final.odb scripts/def2gds.py
+	@$(RUN) $(DENSE_FLOW)/6_final_gds.log $(PYTHON) scripts/def2gds.py --def $(DENSE_FLOW)/6_final.def \
+	    --tech $(KIT_LAYOUT_TECH) --lef $(KIT_LEFS) --cells $(KIT_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@
+
+dense-picture: doc/layout-dense.png
+
+doc/layout-dense.png: $(DENSE_FLOW)/6_final.odb scripts/layout_image.tcl
+	@$(RUN) $(DENSE_FLOW)/layout_image.log env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(DENSE_FLOW)/6_final.def \
+	    IMAGE_PNG=$@ IMAGE_WIDTH=300 openroad -threads 1 -no_init -exit scripts/layout_image.tcl
+	@size=$$(stat -c %s $@); [ $$size -lt 204800 ] || { echo "$@: $$size bytes, over 200 KB"; rm -f $@; exit 1; }
+
+dense-early: $(DENSE_FLOW)/3_3_place.odb
+	signoff run signoff/adp_dense.toml --early $(DENSE_FLOW)/3_3_place.def
+
+# The derivative's views, made as the current layout's are: every model times the inputs of a gate that
+# share a net one by one, and each corner's models of the three modes read one SPEF
+DENSE_MARK := make dense-views (flow/views.tcl), denser derivative of release 1.3, 138.24 x 207.36 um
+DENSE_VIEW_FILES := $(subst $(ECO_VIEWS)/,$(DENSE_VIEWS)/,$(ECO_VIEW_FILES))
+DENSE_VIEW_INPUTS := $(DENSE_FLOW)/6_final.odb flow/views.tcl $(DENSE_COMMON) constraints/shift.sdc constraints/capture.sdc
+DENSE_VIEW_ENV = env FLOW_OUT=$(DENSE_FLOW) FLOW_VARIANT=dense VIEWS_OUT=$(DENSE_VIEWS) VIEW_MARK='$(DENSE_MARK)'
+DENSE_MODEL = $(DENSE_VIEW_ENV) VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_INPUTS_ALONE=1 VIEW_HOOKS=$(VIEW_HOOKS)
+
+dense-views: $(DENSE_VIEW_FILES) $(DENSE_FLOW)/6_final.gds
+
+$(DENSE_VIEWS)/sdc/func.sdc: constraints/func.sdc constraints/common.sdc constraints/shift.sdc constraints/capture.sdc
+	mkdir -p $(@D)
+	for file in $^; do sed -e '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+
+$(DENSE_VIEWS)/adp_%.lib $(DENSE_VIEWS)/adp_%.spef &: $(DENSE_VIEW_INPUTS) $(VIEW_HOOKS) $(DENSE_VIEWS)/sdc/func.sdc
+	@$(RUN) $(DENSE_VIEWS)/adp_$*.log $(DENSE_MODEL) VIEW_SDC=$(DENSE_VIEWS)/sdc/func.sdc $(LAYOUT) flow/views.tcl
+
+$(DENSE_VIEWS)/adp_shift_%.lib: $(DENSE_VIEWS)/adp_%.spef $(DENSE_VIEW_INPUTS) $(VIEW_HOOKS) $(DENSE_VIEWS)/sdc/func.sdc
+	@$(RUN) $(DENSE_VIEWS)/adp_shift_$*.log $(DENSE_MODEL) VIEW_NAME=adp_shift_$* VIEW_SDC=$(DENSE_VIEWS)/sdc/shift.sdc \
+	    VIEW_SPEF=$< VIEW_TCL_VARS="$(SHIFT_TCL_VARS)" $(LAYOUT) flow/views.tcl
+
+$(DENSE_VIEWS)/adp_capture_%.lib: $(DENSE_VIEWS)/adp_%.spef $(DENSE_VIEW_INPUTS) $(VIEW_HOOKS) $(DENSE_VIEWS)/sdc/func.sdc
+	@$(RUN) $(DENSE_VIEWS)/adp_capture_$*.log $(DENSE_MODEL) VIEW_NAME=adp_capture_$* \
+	    VIEW_SDC=$(DENSE_VIEWS)/sdc/capture.sdc VIEW_SPEF=$< $(LAYOUT) flow/views.tcl
+
+$(DENSE_VIEWS)/adp_shift.sdc: $(DENSE_VIEW_INPUTS)
+	mkdir -p $(DENSE_VIEWS)
+	@$(RUN) $(DENSE_VIEWS)/adp_shift.log $(DENSE_VIEW_ENV) VIEW_MODE=shift VIEW_TCL_VARS="$(SHIFT_TCL_VARS)" \
+	    $(LAYOUT) flow/views.tcl
+
+$(DENSE_VIEWS)/adp_capture.sdc: $(DENSE_VIEW_INPUTS)
+	mkdir -p $(DENSE_VIEWS)
+	@$(RUN) $(DENSE_VIEWS)/adp_capture_sdc.log $(DENSE_VIEW_ENV) VIEW_MODE=capture $(LAYOUT) flow/views.tcl
+
+$(DENSE_VIEWS)/adp_func.sdc $(DENSE_VIEWS)/adp_raw.lef $(DENSE_VIEWS)/adp.v &: $(DENSE_VIEW_INPUTS)
+	mkdir -p $(DENSE_VIEWS)
+	@$(RUN) $(DENSE_VIEWS)/adp_func.log $(DENSE_VIEW_ENV) VIEW_MODE=func $(LAYOUT) flow/views.tcl
+
+$(DENSE_VIEWS)/adp.lef: $(DENSE_VIEWS)/adp_raw.lef scripts/lef_abstract.py
+	$(PYTHON) scripts/lef_abstract.py $< $@
+
+dense-capture-masks: $(DENSE_VIEWS)/adp_capture_masks.txt
+
+$(DENSE_VIEWS)/adp_capture_masks.txt: $(DENSE_VIEWS)/adp.v scripts/checks/capture_masks.py scripts/checks/netlist.py flow/settings.tcl
+	$(CHECKS)/capture_masks.py --netlist $< --out $@
+
+# Hand-off views of the derivative, committed in views/dense
+dense-handoff: $(ECO_HANDOFF_NAMES:%=views/dense/%)
+
+views/dense/%: $(DENSE_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Sign-off of the derivative, then its own checks
+DENSE_CHECK_TARGETS = $(sort $(shell sed -n 's/^\(dense-check-[A-Za-z0-9_-]*\):.*/\1/p' $(MAKEFILE_LIST)))
+.PHONY: $(DENSE_CHECK_TARGETS)
+
+dense-signoff: $(DENSE_FLOW)/6_final.gds dense-views
+	status=0; failed=; signoff run signoff/adp_dense.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	for target in $(DENSE_CHECK_TARGETS) dense-equiv; do \
+	    $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; done; \
+	$(call FAILED_CHECKS,the derivative); \
+	exit $$status
+
+dense-check-floorplan: $(DENSE_FLOW)/3_3_place.odb
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --settings $(DENSE_SETTINGS) --lef "$(KIT_LEFS)" \
+	    --floorplan $(DENSE_FLOW)/2_3_pdn.def --placed $(DENSE_FLOW)/3_3_place.def
+
+dense-check-clock: $(DENSE_FLOW)/6_final.odb $(DENSE_VIEWS)/adp_ss.spef
+	CLOCK_DEF=$(DENSE_FLOW)/6_final.def CLOCK_SPEF=$(DENSE_VIEWS)/adp_ss.spef FLOW_VARIANT=dense \
+	    openroad -no_init -exit scripts/clock_report.tcl
+
+dense-check-scan: $(DENSE_VIEWS)/adp.v
+	$(CHECKS)/scan_shift.py --simulator '$(CHECK_SIMULATE)' --netlist $< --work $(DENSE_CHECKS_OUT)/scan_shift
+
+dense-check-reset: $(DENSE_VIEWS)/adp.v
+	$(CHECKS)/reset_x.py --simulator '$(CHECK_SIMULATE)' --netlist $< --work $(DENSE_CHECKS_OUT)/reset_x
+
+dense-check-flat: $(DENSE_VIEW_FILES)
+	$(CHECKS)/flat_pair.py --netlist $(DENSE_VIEWS)/adp.v --lef $(DENSE_VIEWS)/adp.lef --work $(DENSE_CHECKS_OUT)/flat_pair \
+	    $(foreach corner,$(VIEW_CORNERS),--corner $(call UPPER,$(corner)) $(DENSE_VIEWS)/adp_$(corner).spef $(DENSE_VIEWS)/adp_$(corner).lib)
+
+dense-check-inside: $(ECO_OUT)/design.json
+	$(CHECKS)/bench_inside.py --simulator '$(CHECK_SIMULATE)' --design $(ECO_OUT)/design.json \
+	    --work $(DENSE_CHECKS_OUT)/bench_inside
+
+dense-check-slvt: $(DENSE_VIEWS)/adp.v
+	$(CHECKS)/slvt_share.py $<
+
+dense-check-pins: $(DENSE_VIEWS)/adp.lef
+	$(CHECKS)/lef_pins.py $<
+
+dense-check-obstruction: $(DENSE_VIEWS)/adp.lef $(DENSE_FLOW)/6_final.gds
+	$(CHECKS)/m7_reserve.py $< --gds $(DENSE_FLOW)/6_final.gds
+
+dense-check-paths: $(DENSE_VIEWS)/adp.v $(DENSE_VIEWS)/adp_ss.spef $(DENSE_VIEWS)/adp_ff.spef constraints/func.sdc \
+                   constraints/shift.sdc constraints/capture.sdc
+	$(CHECKS)/path_classes.py --netlist $(DENSE_VIEWS)/adp.v --spef-ss $(DENSE_VIEWS)/adp_ss.spef \
+	    --spef-ff $(DENSE_VIEWS)/adp_ff.spef --shift-vars "$(SHIFT_TCL_VARS)" --capture-sdc constraints/capture.sdc \
+	    --work $(DENSE_CHECKS_OUT)/path_classes
+
+DENSE_MODEL_PORTS = $(CHECKS)/model_ports.py --netlist $(DENSE_VIEWS)/adp.v $(foreach corner,$(VIEW_CORNERS),--corner \
+                    $(call UPPER,$(corner)) $(DENSE_VIEWS)/adp_$(corner).spef $(DENSE_VIEWS)/adp_$(1)$(corner).lib)
+
+dense-check-models-func: $(DENSE_VIEW_FILES)
+	$(call DENSE_MODEL_PORTS,) --mode func --work $(DENSE_CHECKS_OUT)/model_ports/func --expect 'est_*' 'pred_*' $(APB_PINS)
+
+dense-check-models-shift: $(DENSE_VIEW_FILES)
+	$(call DENSE_MODEL_PORTS,shift_) --mode shift --vars "$(SHIFT_TCL_VARS)" --work $(DENSE_CHECKS_OUT)/model_ports/shift \
+	    --expect 'scan_in*' 'scan_out*' scan_en
+
+dense-check-models-capture: $(DENSE_VIEW_FILES)
+	$(call DENSE_MODEL_PORTS,capture_) --mode capture --work $(DENSE_CHECKS_OUT)/model_ports/capture \
+	    --expect rst_n apb_presetn $(APB_PINS) 'est_*' 'pred_*' 'scan_in*' 'scan_out*'
+
+dense-check-capture: $(DENSE_VIEWS)/adp.v $(DENSE_VIEWS)/adp_capture_masks.txt
+	$(CHECKS)/capture_sim.py --simulator '$(CHECK_SIMULATE)' --netlist $< --masks $(DENSE_VIEWS)/adp_capture_masks.txt \
+	    --work $(DENSE_CHECKS_OUT)/capture_sim
+
+# Equivalence of the derivative's placed netlist, scan stitched, with the patched RTL
+DENSE_EQUIV := $(DENSE_OUT)/equiv
+
+$(DENSE_EQUIV)/in/net.v: $(DENSE_FLOW)/3_3_place.odb
+	mkdir -p $(@D)
+	@$(RUN) $(DENSE_EQUIV)/netlist.log env NETLIST_DB=$(DENSE_FLOW)/3_3_place.odb NETLIST_OUT=$@ $(LAYOUT) flow/netlist.tcl
+
+$(DENSE_EQUIV)/in/ref.v: $(ECO_EQUIV)/in/ref.v
+	mkdir -p $(@D)
+	cp $< $@
+	rm -rf $(@D)/stages && cp -r $(ECO_EQUIV)/in/stages $(@D)/stages
+
+$(DENSE_EQUIV)/job.yaml: $(ECO_EQUIV)/job.yaml
+	mkdir -p $(@D)
+	cp $< $@
+
+dense-equiv: $(DENSE_EQUIV)/in/net.v $(DENSE_EQUIV)/in/ref.v $(DENSE_EQUIV)/job.yaml
+	cd "$$(readlink -f $(DENSE_EQUIV))" && $(EQUIV_CHECK) job.yaml

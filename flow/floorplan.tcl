@@ -136,12 +136,19 @@ place_block $bank1 [expr {$core_x0 + $bank_width + $channel}] $core_y0 MY
 place_block $bank2 [expr {$core_x1 - 2 * $bank_width - $channel}] $core_y0 R0
 place_block $bank3 [expr {$core_x1 - $bank_width}] $core_y0 R0
 
+# The delay line stands east of the middle, or beside G2 where the south band is narrow: two halos from
+# the bank, it leaves no channel of its own
 set delay_line [macros_of fakeregfile_32x46]
-place_block $delay_line [expr {$core_middle + [lindex $fp_row_halo 0]}] $core_y0 R0
+set delay_line_x [expr {$core_middle + [lindex $fp_row_halo 0]}]
+if {$fp_delay_line_place eq "bank"} {
+    set delay_line_x [expr {$core_x1 - 2 * $bank_width - $channel - 2 * [lindex $fp_row_halo 0] \
+                            - [lindex [macro_size $delay_line] 0]}]
+}
+place_block $delay_line $delay_line_x $core_y0 R0
 
 set band_bottom [expr {$core_y0 + $bank_height + [lindex $fp_row_halo 1]}]
 set band_top [expr {$core_y1 - $state_height - [lindex $fp_row_halo 1]}]
-if {$band_top - $band_bottom < 40} { error "the middle band is [expr {$band_top - $band_bottom}] um high" }
+if {$band_top - $band_bottom < $fp_band_min} { error "the middle band is [expr {$band_top - $band_bottom}] um high" }
 
 # Channels
 # A gap under fp_channel_min between two macros, or a macro and the core edge, gets too short a row

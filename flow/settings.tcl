@@ -57,6 +57,8 @@ set fp_width_step 1.728
 set fp_core_margin 1.08
 set fp_row_halo {2.16 1.08}
 set fp_channel_min 14.0
+set fp_band_min 40
+set fp_delay_line_place middle
 set fp_tap_distance 25
 set fp_tap_cell TAPCELL_ASAP7_75t_L
 
@@ -151,3 +153,8 @@ foreach vt $kit_vts {
 
 # Views: Liberty at three corners, each written in a session of its own
 set view_corners {SS TT FF}
+
+# A derivative's settings, over these (FLOW_VARIANT names flow/variant_NAME.tcl)
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source [file join [file dirname [info script]] variant_$::env(FLOW_VARIANT).tcl]
+}

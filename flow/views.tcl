@@ -11,7 +11,10 @@ source flow/lib.tcl
 set out $::env(VIEWS_OUT)
 
 # A view's first line names what made it: the make target and this script, so that the committed
-# hand-off copies (views/) equal a fresh build
+# hand-off copies (views/) equal a fresh build. A derivative's views name their macro too (VIEW_MARK).
+set view_mark "make views (flow/views.tcl)"
+if {[info exists ::env(VIEW_MARK)]} { set view_mark $::env(VIEW_MARK) }
+
 proc mark_generated {path} {
     set handle [open $path]
     set text [read $handle]
@@ -19,7 +22,7 @@ proc mark_generated {path} {
     set first [string first "\n" $text]
     set line [string range $text 0 [expr {$first - 1}]]
     set close [expr {[string match {*\*/} $line] ? " */" : ""}]
-    if {![regsub {generated-by: .*} $line "generated-by: make views (flow/views.tcl)$close" line]} {
+    if {![regsub {generated-by: .*} $line "generated-by: $::view_mark$close" line]} {
         error "$path: no generated-by line to mark"
     }
     set handle [open $path w]

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Holds a floorplan and its placement to the floorplan and scan targets of adp.
 
-usage: check_floorplan.py --settings flow/settings.tcl --lef "LEF..." [--floorplan DEF] [--placed DEF]
+usage: check_floorplan.py --settings flow/settings.tcl [--settings VARIANT.tcl] --lef "LEF..."
+                          [--floorplan DEF] [--placed DEF]
                           [--only GROUP,...]
 
 Groups: outline, utilization, macros, keepouts, pins, chains, layers. Each needs the DEF named in
@@ -459,7 +460,8 @@ class Checker:
 
 def main(argv):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="settings file; a later one overrides an earlier one's names")
     parser.add_argument("--lef", required=True, help="LEF files, technology first, parted by blanks")
     parser.add_argument("--floorplan")
     parser.add_argument("--placed")
@@ -469,7 +471,9 @@ def main(argv):
     unknown = set(groups) - set(GROUPS)
     if unknown:
         parser.error(f"unknown groups {sorted(unknown)}")
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
     masters, layers = read_lef(args.lef.split())
     checker = Checker(settings, masters, layers)
     designs = {}

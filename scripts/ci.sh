@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Every landing: model and check tests, unit tests, the testbench under sign-off for release 1.0 and for
 # the flush ECO (release 1.1), the flow through placement with its gates, equivalence, the early sign-off
-# and the floorplan check.
+# and the floorplan check, for release 1.0 and for the denser derivative.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -79,6 +79,11 @@ step "flow through placement" make place
 step "equivalence of the placed netlist" make equiv
 step "early sign-off on the placed layout" make early
 step "floorplan and scan targets" make check-floorplan
+step "sign-off lock of the derivative" signoff_step dense-lock signoff/adp_dense.toml --only lock
+step "derivative's flow through placement" make dense-place
+step "equivalence of the derivative's placed netlist" make dense-equiv
+step "early sign-off of the derivative's placed layout" make dense-early
+step "floorplan and scan targets of the derivative" make dense-check-floorplan
 wait "$eco_pid"
 eco_status=$?
 step "sign-off lock, design, bench, coverage, mutants of release 1.1" bash -c "cat build/ci/eco-function.out; exit $eco_status"

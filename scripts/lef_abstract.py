@@ -30,8 +30,7 @@ def main(argv):
     start = text.index("  OBS") + obstruction.start(2)
     end = text.index("  OBS") + obstruction.end(2)
     text = text[:start] + strip + text[end:]
-    text = text.replace("generated-by: make views (flow/views.tcl)",
-                        "generated-by: make views (flow/views.tcl, scripts/lef_abstract.py)", 1)
+    text = re.sub(r"(generated-by: [^\n]*?\(flow/views\.tcl)", r"\1, scripts/lef_abstract.py", text, count=1)
     with open(options.out, "w") as handle:
         handle.write(text)
     print(f"{options.out}: M7 obstruction over the whole outline of {die_width:g} x {die_height:g} um")

@@ -139,6 +139,43 @@ class FloorplanCheck(unittest.TestCase):
         result = self.check("macro_my.def")
         self.assertEqual(result.returncode, 0, result.stdout)
 
+    def outline_at(self, share, *settings):
+        """The derivative's die with its eight memories and enough cells for the given share of the core."""
+        die, margin = (138.24, 207.36), 1.08
+        core = (die[0] - 2 * margin) * (die[1] - 2 * margin)
+        memories = [("fakeram_256x128", 16.72 * 84)] * 4 + [("fakeram7_256x256", 33.25 * 84)] * 2 + \
+                   [("fakeram7_256x32", 8.36 * 42), ("fakeregfile_32x46", 6.08 * 16.8)]
+        cell_area = 0.054 * 0.270 * 3
+        cells = round((share * core - sum(area for _, area in memories)) / cell_area)
+        lines = ["VERSION 5.8 ;", "DESIGN adp ;", "UNITS DISTANCE MICRONS 1000 ;",
+                 f"DIEAREA ( 0 0 ) ( {round(die[0] * 1000)} {round(die[1] * 1000)} ) ;",
+                 f"COMPONENTS {len(memories) + cells} ;"]
+        lines += [f"    - memory_{n} {master} ;" for n, (master, _) in enumerate(memories)]
+        lines += [f"    - cell_{n} INVx1_ASAP7_75t_L ;" for n in range(cells)]
+        lines += ["END COMPONENTS", "END DESIGN"]
+        with tempfile.TemporaryDirectory() as folder:
+            path = os.path.join(folder, "floorplan.def")
+            with open(path, "w") as handle:
+                handle.write("\n".join(lines) + "\n")
+            options = [item for setting in settings for item in ("--settings", setting)]
+            return run([sys.executable, "scripts/check_floorplan.py", *options, "--lef", tcl("puts [kit_lefs]"),
+                        "--floorplan", path, "--only", "outline,utilization"])
+
+    def test_derivative_outline_passes_with_its_settings(self):
+        result = self.outline_at(0.695, "flow/settings.tcl", "flow/variant_dense.tcl")
+        self.assertEqual(result.returncode, 0, result.stdout)
+        self.assertIn("utilization: 69.5% of the core", result.stdout)
+
+    def test_derivative_outline_fails_the_released_target(self):
+        result = self.outline_at(0.695, "flow/settings.tcl")
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("FAIL utilization: 69.5% of the core, for a target of 53%", result.stdout)
+
+    def test_derivative_settings_fail_a_sparse_outline(self):
+        result = self.outline_at(0.60, "flow/settings.tcl", "flow/variant_dense.tcl")
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("FAIL utilization: 60.0% of the core, for a target of 70%", result.stdout)
+
 
 class ClockReport(unittest.TestCase):
     def report(self, text):
