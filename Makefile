@@ -516,21 +516,23 @@ eco-check-libs: $(ECO_VIEW_FILES) $(VIEW_FILES) $(MOVED_ARCS)
 
 # Study, not a check: the current layout's models of every mode rebuilt on sign-off's parasitics and compared
 # with the committed ones, for the derate and margins that the integration notes give the top (Timing
-# models). SIGNOFF_SPEF names the SPEF of a sign-off timing run of signoff/adp_eco.toml.
+# models). SIGNOFF_SPEF names the SPEF of a sign-off timing run of signoff/adp_eco.toml; for the derivative's
+# study (make dense-extraction-study), of signoff/adp_dense.toml.
 ECO_SIGNOFF_VIEWS := $(ECO_OUT)/views-signoff-spef
 ECO_STUDY_MODELS := $(foreach mode,func shift capture,$(VIEW_CORNERS:%=$(ECO_SIGNOFF_VIEWS)/adp_$(mode)_%.lib))
 STUDY_MODEL = @test -f "$(SIGNOFF_SPEF)" || { echo "SIGNOFF_SPEF: no such file: '$(SIGNOFF_SPEF)'"; exit 1; }; \
-              mkdir -p $(@D); $(RUN) $(@D)/$(basename $(@F)).log $(MODE_MODEL) VIEWS_OUT=$(@D) VIEW_SPEF=$(SIGNOFF_SPEF)
+              mkdir -p $(@D); $(RUN) $(@D)/$(basename $(@F)).log $(or $(1),$(MODE_MODEL)) VIEWS_OUT=$(@D) \
+              VIEW_SPEF=$(SIGNOFF_SPEF)
 
 $(ECO_SIGNOFF_VIEWS)/adp_func_%.lib: $(ECO_VIEW_INPUTS) $(VIEW_HOOKS) $(ECO_VIEW_SDC)/func.sdc
-	$(STUDY_MODEL) VIEW_NAME=adp_func_$* VIEW_SDC=$(ECO_VIEW_SDC)/func.sdc $(LAYOUT) flow/views.tcl
+	$(call STUDY_MODEL) VIEW_NAME=adp_func_$* VIEW_SDC=$(ECO_VIEW_SDC)/func.sdc $(LAYOUT) flow/views.tcl
 
 $(ECO_SIGNOFF_VIEWS)/adp_shift_%.lib: $(ECO_VIEW_INPUTS) $(VIEW_HOOKS) $(ECO_VIEW_SDC)/func.sdc
-	$(STUDY_MODEL) VIEW_NAME=adp_shift_$* VIEW_SDC=$(ECO_VIEW_SDC)/shift.sdc VIEW_TCL_VARS="$(SHIFT_TCL_VARS)" \
+	$(call STUDY_MODEL) VIEW_NAME=adp_shift_$* VIEW_SDC=$(ECO_VIEW_SDC)/shift.sdc VIEW_TCL_VARS="$(SHIFT_TCL_VARS)" \
 	    $(LAYOUT) flow/views.tcl
 
 $(ECO_SIGNOFF_VIEWS)/adp_capture_%.lib: $(ECO_VIEW_INPUTS) $(VIEW_HOOKS) $(ECO_VIEW_SDC)/func.sdc
-	$(STUDY_MODEL) VIEW_NAME=adp_capture_$* VIEW_SDC=$(ECO_VIEW_SDC)/capture.sdc $(LAYOUT) flow/views.tcl
+	$(call STUDY_MODEL) VIEW_NAME=adp_capture_$* VIEW_SDC=$(ECO_VIEW_SDC)/capture.sdc $(LAYOUT) flow/views.tcl
 
 .PHONY: eco-extraction-study
 eco-extraction-study: $(ECO_VIEW_FILES) $(ECO_STUDY_MODELS)
@@ -660,7 +662,7 @@ $(DENSE_VIEWS)/adp.lef: $(DENSE_VIEWS)/adp_raw.lef scripts/lef_abstract.py
 dense-capture-masks: $(DENSE_VIEWS)/adp_capture_masks.txt
 
 $(DENSE_VIEWS)/adp_capture_masks.txt: $(DENSE_VIEWS)/adp.v scripts/checks/capture_masks.py scripts/checks/netlist.py flow/settings.tcl
-	$(CHECKS)/capture_masks.py --netlist $< --out $@
+	$(CHECKS)/capture_masks.py --netlist $< --out $@ --target 'make dense-capture-masks'
 
 # Hand-off views of the derivative, committed in views/dense
 dense-handoff: $(ECO_HANDOFF_NAMES:%=views/dense/%)
@@ -742,9 +744,10 @@ $(DENSE_EQUIV)/in/net.v: $(DENSE_FLOW)/3_3_place.odb
 	mkdir -p $(@D)
 	@$(RUN) $(DENSE_EQUIV)/netlist.log env NETLIST_DB=$(DENSE_FLOW)/3_3_place.odb NETLIST_OUT=$@ $(LAYOUT) flow/netlist.tcl
 
+# The reference with the files that its step writes beside it
 $(DENSE_EQUIV)/in/ref.v: $(ECO_EQUIV)/in/ref.v
 	mkdir -p $(@D)
-	cp $< $@
+	cp $<* $(@D)/
 	rm -rf $(@D)/stages && cp -r $(ECO_EQUIV)/in/stages $(@D)/stages
 
 $(DENSE_EQUIV)/job.yaml: $(ECO_EQUIV)/job.yaml
@@ -753,3 +756,26 @@ $(DENSE_EQUIV)/job.yaml: $(ECO_EQUIV)/job.yaml
 
 dense-equiv: $(DENSE_EQUIV)/in/net.v $(DENSE_EQUIV)/in/ref.v $(DENSE_EQUIV)/job.yaml
 	cd "$$(readlink -f $(DENSE_EQUIV))" && $(EQUIV_CHECK) job.yaml
+
+# The derivative's models on sign-off's parasitics, as the current layout's (eco-extraction-study)
+DENSE_SIGNOFF_VIEWS := $(DENSE_OUT)/views-signoff-spef
+DENSE_STUDY_MODELS := $(foreach mode,func shift capture,$(VIEW_CORNERS:%=$(DENSE_SIGNOFF_VIEWS)/adp_$(mode)_%.lib))
+
+$(DENSE_SIGNOFF_VIEWS)/adp_func_%.lib: $(DENSE_VIEW_INPUTS) $(VIEW_HOOKS) $(DENSE_VIEWS)/sdc/func.sdc
+	$(call STUDY_MODEL,$(DENSE_MODEL)) VIEW_NAME=adp_func_$* VIEW_SDC=$(DENSE_VIEWS)/sdc/func.sdc $(LAYOUT) flow/views.tcl
+
+$(DENSE_SIGNOFF_VIEWS)/adp_shift_%.lib: $(DENSE_VIEW_INPUTS) $(VIEW_HOOKS) $(DENSE_VIEWS)/sdc/func.sdc
+	$(call STUDY_MODEL,$(DENSE_MODEL)) VIEW_NAME=adp_shift_$* VIEW_SDC=$(DENSE_VIEWS)/sdc/shift.sdc \
+	    VIEW_TCL_VARS="$(SHIFT_TCL_VARS)" $(LAYOUT) flow/views.tcl
+
+$(DENSE_SIGNOFF_VIEWS)/adp_capture_%.lib: $(DENSE_VIEW_INPUTS) $(VIEW_HOOKS) $(DENSE_VIEWS)/sdc/func.sdc
+	$(call STUDY_MODEL,$(DENSE_MODEL)) VIEW_NAME=adp_capture_$* VIEW_SDC=$(DENSE_VIEWS)/sdc/capture.sdc $(LAYOUT) flow/views.tcl
+
+.PHONY: dense-extraction-study
+dense-extraction-study: $(DENSE_VIEW_FILES) $(DENSE_STUDY_MODELS)
+	$(PYTHON) scripts/model_ratios.py --driver $(SPEC_DRIVER) --load-ff $(SPEC_LOAD_FF) \
+	    --out $(DENSE_SIGNOFF_VIEWS)/model_ratios.txt \
+	    $(foreach corner,$(VIEW_CORNERS),--driver-lib $(call UPPER,$(corner)) $(call KIT_DRIVER_LIBS,$(call UPPER,$(corner))) \
+	    --pair func $(call UPPER,$(corner)) $(DENSE_VIEWS)/adp_$(corner).lib $(DENSE_SIGNOFF_VIEWS)/adp_func_$(corner).lib \
+	    $(foreach mode,shift capture,--pair $(mode) $(call UPPER,$(corner)) $(DENSE_VIEWS)/adp_$(mode)_$(corner).lib \
+	    $(DENSE_SIGNOFF_VIEWS)/adp_$(mode)_$(corner).lib))

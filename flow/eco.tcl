@@ -28,6 +28,14 @@ proc net_signatures {} {
 
 set before [net_signatures]
 global_route -start_incremental
+# Cells resized by name (eco_resize)
+# The router's timer leaves a net that tie cells hold constant untimed, so its repair never sees the slew
+# that sign-off reads on it
+foreach {name master} $eco_resize {
+    if {[$block findInst $name] eq "NULL"} { error "eco_resize: no instance $name" }
+    replace_cell $name $master
+    puts "ECO: $name resized to $master"
+}
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_utilization
 detailed_placement

@@ -127,7 +127,9 @@ place_block $state1 [expr {$core_x1 - $state_width}] [expr {$core_y1 - $state_he
 
 set index [macros_of fakeram7_256x32]
 lassign [macro_size $index] index_width index_height
-place_block $index [expr {$core_middle - $channel / 2 - $index_width}] [expr {$core_y1 - $index_height}] MY
+# It keeps a tapped channel's width from S0, which a narrow core would take from it
+set index_x [expr {max($core_middle - $channel / 2 - $index_width, $core_x0 + $state_width + $channel)}]
+place_block $index $index_x [expr {$core_y1 - $index_height}] MY
 
 lassign [macros_of fakeram_256x128] bank0 bank1 bank2 bank3
 lassign [macro_size $bank0] bank_width bank_height

@@ -10,7 +10,7 @@ foreach {layer adjustment} $grt_adjustments {
 
 # The router writes a congestion report only where there is congestion
 file delete -force $out/5_1_grt_congestion.rpt $out/5_1_grt_congestion_incremental.rpt
-global_route -congestion_report_file $out/5_1_grt_congestion.rpt
+global_route -verbose -congestion_report_file $out/5_1_grt_congestion.rpt
 report_stage 5_1_grt_before_repair global_routing
 
 # Repair on the global routes, then the moved cells' nets routed again

@@ -143,6 +143,7 @@ set route_top_layer M7
 # Routed repair and the ECO
 set eco_setup_margin 0.0
 set eco_hold_margin 5
+set eco_resize {}
 
 # Fill
 set fill_cells {}

@@ -20,3 +20,8 @@ set gp_density 0.62
 # Repair
 # Utilization counts the memories, which take 42% of this core
 set repair_max_utilization 85
+
+# Routed repair and the ECO
+# A twiddle of FFT stage 3 that tie cells hold constant drives 26 pins; sign-off read 325 ps of slew on them
+# at SS, over the 320 ps limit, so its gate drives twice as strongly
+set eco_resize {u_engine.u_fft.stages[3].u_stage.constant.u_twiddle._225_ AO331x2_ASAP7_75t_R}

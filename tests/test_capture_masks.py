@@ -8,9 +8,9 @@ SCRIPT = ROOT / "scripts" / "checks" / "capture_masks.py"
 CASES = ROOT / "tests" / "cases"
 
 
-def masks(netlist, out):
-    return subprocess.run([sys.executable, str(SCRIPT), "--netlist", str(netlist), "--out", str(out)], cwd=ROOT,
-                          capture_output=True, text=True, timeout=300)
+def masks(netlist, out, *options):
+    return subprocess.run([sys.executable, str(SCRIPT), "--netlist", str(netlist), "--out", str(out), *options],
+                          cwd=ROOT, capture_output=True, text=True, timeout=300)
 
 
 def listed(path):
@@ -28,6 +28,13 @@ def test_lists_data_gated_and_port_points(tmp_path):
     assert "u_mem.u_macro: 4 capture points" in result.stdout
     assert "SI pins reached 1, SE pins reached 1" in result.stdout
     assert "1 memory macros, 5 scan flops" in result.stdout
+
+
+def test_header_names_the_derivative_target(tmp_path):
+    out = tmp_path / "masks.txt"
+    result = masks(CASES / "capture_masks_adp.v", out, "--target", "make dense-capture-masks")
+    assert result.returncode == 0, result.stderr
+    assert out.read_text().splitlines()[1] == "# generated-by: make dense-capture-masks (scripts/checks/capture_masks.py)"
 
 
 def test_fails_when_reads_reach_only_scan_pins(tmp_path):

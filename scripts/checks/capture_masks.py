@@ -14,7 +14,7 @@ import time
 from netlist import OUTPUT_PINS, Netlist, NetlistError
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-MAKE_TARGET = "make eco-capture-masks (scripts/checks/capture_masks.py)"
+MAKE_TARGET = "make eco-capture-masks"
 CONSTANT = re.compile(r"\d*'[bhd][0-9a-fA-FxXzZ]+")
 
 # Kinds of the kit's cells, by name
@@ -181,6 +181,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--target", default=MAKE_TARGET, help="make target named in the list's header")
     args = parser.parse_args()
     started = time.monotonic()
     try:
@@ -211,7 +212,7 @@ def main():
     lines = sorted(design.names[index] for index in by_data | by_gate) + sorted(f"port {port}" for port in ports)
     header = [f"# Capture points of adp that can depend on SRAM read data in capture mode (scan_mode 1, scan_en 0), "
               f"from {args.netlist}",
-              f"# generated-by: {MAKE_TARGET}",
+              f"# generated-by: {args.target} (scripts/checks/capture_masks.py)",
               "# Conservative structural trace with no constant propagation of scan_mode or scan_en: a path passes "
               "every gate input, a register counts at any input but SI and SE, a clock gate at ENA or CLK"]
     with open(args.out, "w") as handle:
