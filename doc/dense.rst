@@ -63,13 +63,15 @@ G0, G1 (256x128)             x 1.08 and 36.16, y 1.10     MY                    
 G2, G3 (256x128)             x 85.36 and 120.44, y 1.10   R0                       engine, drain
 delay line (32x46)           x 74.96, y 1.10              R0                       FFT stage 0
 S0, S1 (256x256)             x 1.08 and 103.91, y 122.26  MY, R0                   predictor (history)
-index (256x32)               x 51.58, y 164.26            MY                       selector, predictor
+index (256x32)               x 52.69, y 164.26            MY                       selector, predictor
 ===========================  ===========================  =======================  =========================
 
 Channels and halos:
 
 - Each memory has a halo of 2.16 um east and west and 1.08 um north and south, in which no row is cut.
 - The channels between G0 and G1 and between G2 and G3 are 18.36 um wide, which leaves 14 um of tapped rows.
+  The index memory keeps the same width from S0 (x = 52.69 um), where the centred place of release 1.0 would
+  leave 12.9 um of rows.
 - The south band's middle, between G1 and G2, is 32.5 um wide (53.4 um before). The delay line therefore no
   longer stands at the centre, where it would leave an 8 um channel to G2 that must be blocked, but two halos west
   of G2, so that the only blocked gap (4.32 um) lies under the halos anyway. Its pins face west, into the engine.
@@ -90,23 +92,26 @@ Density budget
 The rows, taps included, give 14,316 um^2 (23,438 um^2 before). The budget below places the units' areas from the
 routed layout of release 1.2.1 (run 31's layout, placed cells without taps and fill) in the band that serves them.
 The engine, at 3,523 um^2 the largest unit, does not fit the south band alone, so about a quarter of it goes into
-the middle band beside the selector, as half of it did in release 1.0.
+the middle band beside the selector, as half of it did in release 1.0. The units' cells come to 7,546 um^2. The
+layout holds 731 um^2 more at the top level (hold, repair, clock and port buffers), 8,277 um^2 in all, and the last
+column spreads those over the bands as release 1.2.1 placed them.
 
-===========  =============  ===================================================  ============  ==========
-band         rows (um^2)    units (um^2, release 1.2.1)                          cells (um^2)  share
-===========  =============  ===================================================  ============  ==========
-south        4,595          engine 2,700, grid 246                               2,946         64%
-middle       4,721          engine 823, selector 800, reconstruction 383,        2,581         55%
-                            drain 241, chains and tap 334
-north        5,000          predictor 1,516, selector 407, configuration and     2,019         40%
-                            APB 94, reset synchronizers 2
-total        14,316                                                              7,546         53%
-===========  =============  ===================================================  ============  ==========
+===========  ===========  ===============================================  ===========  =====  ===============
+band         rows (um^2)  units (um^2, release 1.2.1)                      units        share  with the buffers
+===========  ===========  ===============================================  ===========  =====  ===============
+south        4,595        engine 2,700, grid 246                           2,946        64%    68%
+middle       4,721        engine 823, selector 800, reconstruction 383,    2,581        55%    60%
+                          drain 241, chains and tap 334
+north        5,000        predictor 1,516, selector 407, configuration     2,019        40%    46%
+                          and APB 94, reset synchronizers 2
+total        14,316                                                        7,546        53%    58%
+===========  ===========  ===============================================  ===========  =====  ===============
 
-Release 1.0 placed 32% of its rows. Global placement keeps the density target of 0.62, which lies above every
-band's share but the south band's: the engine therefore spreads north into the middle band, which is the plan.
-Timing repair and the clock tree added no more than 1% of area in release 1.0, where every path met timing. Repair
-may take the core to 85% (75% before, which the 70% start would leave no room under).
+Release 1.0 used 35% of its rows in the end. Global placement keeps the density target of 0.62, which lies above
+every band's share but the south band's: the engine therefore spreads north into the middle band, which is the
+plan. From the scan netlist to routing, release 1.0's cells grew by 9.4% (7,566 to 8,274 um^2), most of it hold
+buffers. Repair may take the core to 85% (75% before, which the 70% start would leave little room under); the
+budget's 58% of the rows is about 72% of the core.
 
 Power grid
 ----------
@@ -116,13 +121,17 @@ straps of the least width on our own tracks 1.344 um apart, and an M8 and M9 mes
 M9. Each memory has its own M5 straps at 1.08 um. The M7 straps keep to our own tracks because the width is a
 whole number of three tracks, and 720 reserved tracks are blocked.
 
-Release 1.0 dropped 1.61% on VDD and 1.38% on VSS (sign-off, run 31), both at the delay line, which draws 1 mW
-through a 6.08 um wide macro. The memories' power per macro is the specification's (4 mW per 256x256, 2.5 mW per
+Release 1.2.1's layout dropped 1.61% on VDD and 1.38% on VSS (sign-off, run 31), and release 1.0 1.56% and 1.34%
+(run 15), both at the delay line, which draws 1 mW through a 6.08 um wide macro. The memories' power per macro is the specification's (4 mW per 256x256, 2.5 mW per
 256x128, 1 mW per other macro) and their own straps are unchanged, so the drop at each memory stays about as before.
-The cells draw about 19.5 mW (66.2 mW in all, less 46.7 mW in the memories, at TT in run 31) in 24% less area, so
-the rows' current density rises by about a third. The delay line now stands 4.3 um from G2, whose 2.5 mW shares its
-M5 and M6 straps. We expect about 2% at the delay line and under 1.5% in the rows, against the 3% limit. The
-figures rest on the memories' assumed power, so they are estimates.
+The cells draw about 19.5 mW (66.2 mW in all, less 46.7 mW in the memories, at TT in run 31) in rows of 14,316
+um^2 instead of 23,438 um^2, so the rows' current density rises 1.64 times, and with unchanged strap pitches the
+drop along rails and straps in the rows rises about as much. The delay line now stands 4.3 um from G2, whose 2.5 mW
+shares its M5 and M6 straps. We expect about 2% at the delay line, against the 3% limit. Sign-off reports only the
+worst point, so the drop in the rows is not known from release 1.0 and the figures rest on the memories' assumed
+power: they are estimates. The drop is shared with the top (Foshan-ADP integration notes, IR drop): whatever the
+derivative takes above release 1.2.1's 1.61% and 1.38% comes from the top's share, and the integration notes give
+the derivative's measured figure.
 
 Clock plan
 ----------
@@ -139,16 +148,18 @@ figure                                           release 1.2.1 (run 31)  derivat
 west and east chain-port registers, spread       11 ps                   about 15 ps           30 ps
 ===============================================  =====================  ====================  ==========
 
-The farthest register lies about 205 um of wire from the pin (275 um before), so insertion falls. The chain-port
+The farthest registers, in the south channels, lie about 248 um of wire from the pin (275 um before), so insertion
+falls a little. The chain-port
 registers stand at both edges of the middle band, 136 um apart and symmetric about the root, as before. The
 skew may rise because more registers share each leaf in the denser rows.
 
 Scan and capture
 ----------------
 
-Scan is release 1.0's: seven chains on ``clk`` in stripes of the die by x (19.4 um each), one on ``apb_pclk``,
-ordered in bands of 10.8 um, with lockup latches where a chain changes clock net. The capture mode and its masks
-are those of release 1.2, and the capture simulation runs on the derivative's netlist.
+Scan is release 1.0's: seven chains on ``clk`` in stripes of the die by x, each with the same count of registers,
+one on ``apb_pclk``, ordered in bands of 10.8 um, with lockup latches where a chain changes clock net. The capture
+mode is release 1.2's. Its masks are made again from the derivative's netlist, and the capture simulation runs on
+it.
 
 Risks
 -----
@@ -159,13 +170,16 @@ Chains across the width
 
 Congestion at the memories' pins
   Every memory pin is on M4 on its long side, and the channel and middle widths are fixed by the halos and 14 um
-  rows. The south band's middle, 32.5 um wide, takes G1's and G2's pins and the delay line's.
+  rows. The south band's middle, 32.5 um wide, takes G1's and G2's pins and the delay line's. G2's lowest 62
+  read-data pins face the back of the delay line across 4.32 um without rows, so their nets must climb to M5 in
+  the gap and cross the delay line on M6; moving the delay line would only put other pins of G2 there.
 
 Drop near the memories
   The delay line now stands beside G2. Sign-off's drop check judges it.
 
 Hold at the chain ports
-  The input budget (0 ps minimum) is unchanged, and the hold buffers in front of the west registers pay for it.
+  The input budget is unchanged: the constraints set -5 ps of minimum input delay, and sign-off checks 0 ps. The
+  hold buffers in front of the west registers pay for it.
 
 Each risk is judged by the figure that measures it: congestion at global route, timing by path class at SS and FF
 (``make dense-check-paths``), the drop in sign-off, and the chains by flat timing of two abutted copies

@@ -496,3 +496,90 @@ most 0.08 ps at TT, as the notes say), a chain-port arc raised by 0.02 ps (fails
 missing, empty or stale (each fails), the generator without a driver or without APB pins, or with an APB arc
 missing (each fails), and the ``rebuilt`` entries of both sign-off configurations. Not tried by the review: the
 sign-off command, a full build in a shallow clone, and the timing of a top or of the derate.
+
+Release 1.3 denser derivative
+-----------------------------
+
+Before the first placement of the derivative, its plan (Foshan-ADP denser derivative) and the requirements were
+read by a reviewer with no part in the plan, against the built floorplan and power grid, release 1.2.1's routed
+layout and its sign-off reports. Only read-only scripts were run on the DEF and LEF files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or why none
+     - Covered by
+   * - D1
+     - The density budget counted only the cells inside the units, 7,546 um^2. Release 1.2.1's routed layout holds
+       8,277 um^2 of placed cells: hold, repair, clock and port buffers add 731 um^2 at the top level (262 um^2
+       of them 3,185 hold buffers), and release 1.0 grew 9.4% from the scan netlist to routing, not 1%. The rows are then 58%
+       used, the south band 68%.
+     - medium
+     - The budget gives the bands' shares with the added cells spread as in release 1.2.1, and the growth is
+       stated as measured. The density target stays at 0.62, and the south band is judged at global route.
+     - Run 32: no overflow at global route, 21.4% of the routing resource used.
+   * - D2
+     - G2's read-data pins (62 of them below y = 19 um) face the back of the delay line across a 4.32 um gap with
+       no rows, so those nets must leave M4 in the gap and cross the delay line on M5 or M6. Between G1 and the
+       delay line the rows narrow to 17.8 um and take G1's read data and the delay line's 152 pins.
+     - medium
+     - Listed under Risks. Moving the delay line only changes which pins face it, since any 16.8 um of G2's
+       edge carries about 58 pins. The window is judged at global route.
+     - Run 32: no overflow in the window (72.8 to 87.5, 1.1 to 19.0) um; the tightest spot of the die lies over G1.
+   * - D3
+     - The rows' current density was said to rise by a third, the ratio of the die areas. The cells stand in rows,
+       which shrink from 23,438 to 14,316 um^2, so it rises 1.64 times. The drop quoted for release 1.0 was run
+       31's, which is release 1.2.1's layout.
+     - medium
+     - The plan gives the 1.64 and both runs' figures, and marks the drop in the rows as an estimate.
+     - The derivative's sign-off drop check.
+   * - D4
+     - The statement of work shares the drop limit between the levels. The integration notes leave the top
+       1.44% of VDD and 1.66% of VSS; a derivative that drops 2% leaves the top at most 1.0%.
+     - medium
+     - The integration notes give the derivative's measured drop and the share it leaves the top, beside release
+       1.2.1's.
+     - The derivative's sign-off drop check; integration notes, Denser derivative.
+   * - D5
+     - The index memory stood 17.25 um from S0, which left 12.9 um of rows between their halos, under the 14 um
+       that every other channel keeps.
+     - low
+     - The floorplan keeps a tapped channel's width between S0 and the index memory, which moves it 1.11 um east
+       to x = 52.69 um. Release 1.0's floorplan is unchanged by the rule.
+     - ``make dense-check-floorplan``; release 1.0's views rebuild byte for byte.
+   * - D6
+     - The integration notes describe only release 1.0's outline. The derivative moves the chain pins 15.50 um
+       (M4) and 15.49 um (M6) lower, sets the north pins at 0.384 um, and changes the row's length, the M9 pins
+       and the gap at each seam. A row cannot mix both macros, since their chain pins do not meet.
+     - medium
+     - The integration notes gain a section on the derivative, with figures from its LEF and DEF.
+     - ``make dense-check-pins dense-check-obstruction dense-check-flat``.
+   * - D7
+     - The plan gave the chain ports' minimum input delay as 0 ps. The constraints set -5 ps, and sign-off checks
+       0 ps.
+     - low
+     - Corrected.
+     - ``make dense-check-paths dense-check-flat``.
+   * - D8
+     - The plan put the farthest register 205 um of wire from the clock pin, which is the die's height. South
+       registers stand at least 248 um away.
+     - low
+     - Corrected. The expected insertion stays well under 350 ps.
+     - ``make dense-check-clock``.
+   * - D9
+     - The plan said the scan stripes are 19.4 um wide and the capture masks release 1.2's. The stitcher splits
+       the registers into seven equal counts by x, and the masks are made again from the derivative's netlist.
+     - low
+     - Corrected.
+     - ``make dense-check-scan dense-check-capture``.
+
+Worked through with no finding: the outline's derivation (within 0.5% of the next width step), every macro's
+place and orientation against the plan, the rows by band, the 170 chain pins on their tracks and twins, the
+nets that cross the middle band in release 1.2.1 against its tracks (about 28% of the horizontal ones), the north
+pins on M5 tracks clear of S0's halo, the 720 reserved M7 tracks on one grid along eight copies and every M7 strap
+on the block's own tracks, the M8 and M9 meshes 1.27 um inside the side edges (3.84 um apart at a seam), room for
+each memory's clock buffer, the chain budgets against the period, the repair cap and the configuration's modes.

@@ -962,3 +962,117 @@ The shift mode's constraints up to release 1.1 held ``scan_en`` high by case ana
 From release 1.2 it is timed as above. Release 1.1's SDC views equal release 1.0's, which are kept in
 ``views/release-1.0``.
 
+
+Denser derivative (release 1.3)
+-------------------------------
+
+Release 1.3 is the same function in a smaller outline (Foshan-ADP denser derivative): the patched RTL of release
+1.1, laid out anew from 70% starting utilization. Clock, ports, modes, budgets and the specification's limits are
+unchanged, and so are the pins' layers, widths, pitch along the chains and the tracks they stand on. Its views are
+in ``views/dense``, and their first line names the derivative and its outline. A row holds copies of one macro
+only: the chain pins of release 1.2.1 and release 1.3 stand at different heights and do not meet.
+
+Outline and row
+~~~~~~~~~~~~~~~
+
+The outline is 138.240 x 207.360 um (28,665.5 um^2, against 158.976 x 238.410 um). Copy k has its origin at
+(x0 + 138.240 k, y0), and the row of eight is 1,105.920 um long (1,271.808 um before) and 207.360 um high. Copies
+are placed R0, side by side with no gap, as before.
+
+Pins
+~~~~
+
+The offsets are from the copy's origin, in the derivative's LEF (``views/dense/adp.lef``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 7 33 18
+
+   * - Pins, in order of increasing offset
+     - Edge
+     - Layer
+     - Centres (um)
+     - Pitch, width (um)
+   * - ``est_in_*`` (west), ``est_out_*`` (east), data 0 to 63, side 0 to 19, valid
+     - west, east
+     - M4
+     - y = 87.372 to 119.628
+     - 0.384, 0.024
+   * - ``pred_in_*`` (west), ``pred_out_*`` (east), in the same order
+     - west, east
+     - M6
+     - y = 87.376 to 119.632
+     - 0.384, 0.032
+   * - ``apb_pslverr``, ``apb_pready``, ``apb_prdata[31]`` to ``[0]``
+     - north
+     - M5
+     - x = 38.796 to 51.468
+     - 0.384, 0.024
+   * - ``apb_pwdata[31]`` to ``[0]``
+     - north
+     - M5
+     - x = 51.852 to 63.756
+     - 0.384, 0.024
+   * - ``apb_paddr[7]`` to ``[0]``, ``apb_pwrite``, ``apb_penable``, ``apb_psel``, ``apb_presetn``
+     - north
+     - M5
+     - x = 64.140 to 68.364
+     - 0.384, 0.024
+   * - ``apb_pclk``, ``clk``, ``rst_n``
+     - north
+     - M5
+     - x = 68.748, 69.132, 69.516
+     - 0.384, 0.024
+   * - ``scan_en``, ``scan_mode``, ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
+     - north
+     - M5
+     - x = 69.900 to 76.428
+     - 0.384, 0.024
+
+Estimate pin n is centred at y = 87.372 + 0.384 n and prediction pin n at y = 87.376 + 0.384 n, 15.504 um and
+15.488 um lower than in release 1.2.1. The north pins stand at 0.384 um (eight M5 tracks) instead of 0.48 um, so
+that the APB pins lie between the two state memories, and ``clk`` is at the centre of the north edge. The pins stay
+on the block's M4, M5 and M6 tracks, and on the chip's under the conditions of Pins above.
+
+Reserved M7 tracks
+~~~~~~~~~~~~~~~~~~
+
+The width is 720 periods of 0.192 um (80 x 1.728 um), so the reserved tracks lie at x = 0.016 + 0.192 m um with
+m = 0 to 719 in each copy, 5,760 over the row, and the pattern runs on unbroken from copy to copy. The conditions on
+x0 are those of Layers and the reserved M7 tracks above. The LEF draws obstruction over the whole outline on M1 to
+M9, and the layout holds no M7 within 0.048 um of a reserved track (``make dense-check-obstruction``).
+
+Power
+~~~~~
+
+The supply pins are 26 vertical M9 stripes, 1.6 um wide, from y = 1.071 to 206.289 um: ``VSS`` at 2.28 + 10.8 j to
+3.88 + 10.8 j um and ``VDD`` at 5.48 + 10.8 j to 7.08 + 10.8 j um, j = 0 to 12. At each seam the last ``VDD``
+stripe of copy k (135.08 to 136.68 um) and the first ``VSS`` stripe of copy k + 1 stand 3.84 um apart. The grid
+below is release 1.0's, and the top joins the stripes as described under Power.
+
+IR drop and timing
+~~~~~~~~~~~~~~~~~~
+
+The derivative's own drop is 1.60% of VDD and 1.35% of VSS, at the delay line (run 33), against release 1.2.1's
+1.61% and 1.38%. The top's share of the 3% (IR drop, above) therefore stands, but the row now draws its 528 mW over
+1,105.92 um instead of 1,271.81 um, about 15% more current per um of row, which the top's own grid must carry.
+
+The derivative's models agree with flat timing of its routed netlist within 0.69 ps in every mode and at every
+corner (run 33). They rest on the router's extraction, as release 1.2.1's do, and the study of that gap was run
+again on them against sign-off's parasitics (``make dense-extraction-study``, run 33). The derate of 0.91 early and
+1.06 late and the margins of 4 ps of setup and 5 ps of hold at a copy's chain and APB inputs still cover it (the
+largest gaps are 3.74 ps on setup and 2.93 ps on hold). In the test modes the gaps are larger than release 1.2.1's:
+the top allows 5 ps more setup and 8 ps more hold at the scan inputs (3.81 and 7.17 ps), and 7 ps more hold at
+``rst_n`` and ``apb_presetn`` in capture (6.49 ps).
+
+What a top built for release 1.2.1 must change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The row's placement: origins 138.240 um apart, the row 165.888 um shorter and 31.05 um lower.
+- The chain's head and receiver at the row's ends, which meet the west and east chain pins 15.5 um lower.
+- The north connections: APB, clock, reset and test pins at the new x offsets and 0.384 um pitch.
+- The bus tracks over the row (720 reserved tracks a copy) and the straps over the 26 M9 stripes of each copy.
+- The current that the top's grid carries along the row (IR drop and timing, above).
+- The hold margins at the scan inputs and, in capture, at the resets (IR drop and timing, above).
+- Every timing view: the derivative's Liberty models at SS, TT and FF for the functional, shift and capture modes,
+  its SDC files and its capture masks. The budgets and the chain's three cycles of latency are unchanged.
