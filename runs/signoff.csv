@@ -13,6 +13,20 @@ adp,setup_slack_ns,0.020331
 adp,synth_cells,51231
 adp,timed_endpoints,36840
 adp,wire_length_um,404662
+adp_dense,bench_user_cycles,8248
+adp_dense,cell_area_um2,8135.17
+adp_dense,core_area_um2,27923.6
+adp_dense,die_area_um2,28665.4
+adp_dense,excepted_endpoints,19364
+adp_dense,exceptions,18
+adp_dense,hold_slack_ns,0.006683
+adp_dense,max_delays_ns,28.941
+adp_dense,period_ns,0.941
+adp_dense,power_mw,66.027
+adp_dense,setup_slack_ns,0.024882
+adp_dense,synth_cells,51251
+adp_dense,timed_endpoints,63740
+adp_dense,wire_length_um,381487
 adp_eco,bench_user_cycles,8248
 adp_eco,cell_area_um2,8277.21
 adp_eco,core_area_um2,37047.8
