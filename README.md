@@ -13,6 +13,68 @@ The specification is [doc/plan.rst](doc/plan.rst), what is seen at the ports and
 history flush of release 1.1 in [doc/flush.rst](doc/flush.rst) and the design review in
 [doc/design_review.rst](doc/design_review.rst).
 
+## Release 1.3
+
+Release 1.3 is a denser derivative of the macro for the same row: the function of release 1.1 (the RTL of release
+1.0 with the history flush), with the same clock, ports, modes and limits, laid out anew from the floorplan on in
+an outline drawn from 70% starting utilization. It is 138.240 x 207.360 um (28,665 um^2), 24% less area per copy
+than release 1.2.1's 158.976 x 238.410 um, and the row of eight is 1,105.92 um long. The plan, its floorplan and
+budgets are in [doc/dense.rst](doc/dense.rst), its review in the design review (D1 to D9), what the top must change
+in the integration notes (Denser derivative), and the views in views/dense. Release 1.0 and the current layout
+(releases 1.1 to 1.2.1) stay as released and are built and signed off beside it.
+
+![Routed layout of the derivative, release 1.3 (run 33)](doc/layout-dense.png)
+
+The derivative signs off: `signoff run signoff/adp_dense.toml` gave `SIGNOFF PASS adp_dense: 29 passed` with the
+functional, shift and capture modes, and every own check of the derivative passed (run 33). Its first layout missed
+one slew limit at sign-off, on a net that tie cells hold constant and that the router's timer therefore never
+timed; an ECO in the flow's ECO stage resized its gate (run 32). Release 1.3 is not yet declared: the declaration
+waits for a clean-checkout `make signoff SIGNOFF_FLAGS=--release` that signs off all three configurations with the
+lock judged.
+
+Release 1.3 against the specification's targets, beside release 1.2.1's figures. The derivative's come from run 33
+(sign-off and own checks on the routed layout built from committed files), release 1.2.1's from its release run 31. Figures that rest on the
+SRAMs' typical-only models are estimates, as sign-off notes.
+
+| target | limit | release 1.2.1 (run 31) | release 1.3 (run 33) | from |
+|---|---|---|---|---|
+| die area | <= 37,902 / <= 28,700 um^2 | 37,901 um^2 | 28,665 um^2 | sign-off goals |
+| starting utilization | 53% / 70% | 52.3% | 69.2% of the core on the scan netlist | make check-floorplan, dense-check-floorplan |
+| final utilization | | 54.2% | 71.3% | sign-off placement |
+| setup at SS, func / shift / capture | slack >= 0 | +20.3 / +3,530 / +3,530 ps | +24.9 / +3,648 / +3,648 ps | sign-off slack |
+| hold at FF, func / shift / capture | slack >= 0 | +10.1 / +8.3 / +10.1 ps | +9.7 / +7.6 / +9.7 ps | sign-off slack |
+| hold, least over SS, TT and FF | slack >= 0 | +8.3 ps (shift, FF) | +6.7 ps (shift, TT) | sign-off slack |
+| thinnest classes, setup at SS | slack >= 0 | FFT +14.2, predictor +22.5, selector +25.7, sorter +39.2 ps | FFT +19.2, selector +29.3, predictor +29.4, sorter +33.7 ps | make eco-check-paths, dense-check-paths |
+| chain ports, setup at SS / hold at FF | slack >= 0 | +156.9 / +19.8 ps | +151.1 / +26.1 ps | path classes |
+| clock insertion, memories included | <= 350 ps | 296.3 ps | 281.5 ps | make eco-check-clock, dense-check-clock |
+| clock skew, registers / with memory pins | <= 80 ps | 21.2 / 37.3 ps | 18.0 / 31.8 ps | clock report |
+| chain-port registers | within 30 ps | 11.4 ps | 14.7 ps (sign-off port skew 11.7 ps at SS) | clock report, sign-off clocks |
+| SLVT share | <= 35% of cells | 5.6% (release 1.0, run 15) | 4.9% | check-slvt |
+| static IR drop, VDD / VSS | <= 3% per rail | 1.61% / 1.38% | 1.60% / 1.35% | sign-off ir |
+| power at TT, workload | (estimate) | 66.2 mW | 66.0 mW | sign-off power |
+| wire length | | 405,015 um | 381,487 um | sign-off routing |
+| cells | about 50,000 | 51,251 synthesized, 58,547 placed | 51,251 synthesized, 56,954 placed | sign-off size, placement |
+| DRC, LVS | clean | clean | clean | sign-off drc, lvs |
+| user period | <= 8,300 cycles | 8,248 | 8,248 | sign-off bench |
+| two abutted copies, flat against models | within 10 ps, met | widest gap 3.3 ps | widest gap 5.7 ps, worst slack +108 ps (FF hold) | make dense-check-flat |
+| each mode's models against flat timing | within 10 ps | 0.89 / 0.72 / 0.96 ps | 0.69 / 0.33 / 0.69 ps (func, shift, capture; SS worst) | make dense-check-models-* |
+| models against sign-off's parasitics | derate and margins given | 0.91 / 1.06, 4 / 5 ps | 0.91 / 1.06, 4 / 5 ps; scan inputs 5 / 8 ps, resets in capture 7 ps of hold | make dense-extraction-study |
+| west and east pins, M7 reserve | matched, obstruction | 170 pairs, 828 tracks | 170 pairs, 720 tracks | make dense-check-pins, -obstruction |
+| scan, reset, capture, inside | pass | pass | pass (8 chains; 850 X captures, all listed) | make dense-check-* |
+| equivalence, placed netlist to the patched RTL | every point proven | 1,458 of 1,458 (routed, make eco-equiv) | 1,458 of 1,458, none undecided | make dense-equiv |
+
+    signoff run signoff/adp_dense.toml -j 8 --record
+    SIGNOFF PASS adp_dense: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    pass goals die_area_um2: 28665 (at most 28700)
+    pass slack setup/func/SS: 0.024882 ns (at least 0), u_engine.u_fft.stages[3].u_stage.constant.v_im[1]$_DFF_P_/QN
+         to u_engine.u_fft.stages[3].u_stage.constant.p_im[29]$_DFF_P_/D
+    pass slack hold/shift/TT: 0.006683 ns (at least 0), scan_en to u_cfg.u_apb_side.status[23]$_SDFFE_PP0P_/SE
+    pass ir drop/VDD: 1.6043 % (at most 3), 11.2 mV at u_engine.u_fft.u_stage0.u_line.u_macro (78, 9.648)
+    pass rebuilt: 14 of 14 items passed (views/dense)
+
+The run records 32 and 33 give the stages against release 1.0's, the congestion report, the clock figures, the
+slew miss and its ECO, and timing by path class.
+
 ## Release 1.2.1
 
 Release 1.2.1 corrects the functional models, on release 1.1's layout, which stays as it is. The router's timer
@@ -318,6 +380,10 @@ clean-checkout release run 031 passed sign-off for both configurations, with the
 own check (Release 1.2.1, above). Releases 1.0, 1.1 and 1.2.1 are signed off in full; release 1.2 is not. The
 pending list is empty, and signoff/pending no longer exists.
 
+Release 1.3, the denser derivative, signs off on its layout built from committed files (`SIGNOFF PASS adp_dense: 29
+passed`, run 33), with every own check and its equivalence step. It is not yet declared: that waits for a
+clean-checkout release run of all three configurations (Release 1.3, above).
+
 Sign-off notes that stand: the DRC deck ran on 77 of the die's 384 windows, as the command draws them (three
 further draws on release 1.0's layout passed too, 169 windows in all, run 018, and the same three seeds passed
 on the current layout, run 029); asap7 has
@@ -361,6 +427,14 @@ Open and listed:
 - Release 1.2: the thinnest hold of the block is now `scan_en` into `u_cfg.u_apb_side.hold[28]/SE` in shift,
   +8.3 ps at FF, since release 1.2 times `scan_en`.
 - The seams between abutted copies' layouts are checked only by the top's DRC of the row.
+- Release 1.3: the thinnest hold of the derivative is `scan_en` into `u_cfg.u_apb_side.status[23]/SE` in shift,
+  +6.7 ps at TT and +7.6 ps at FF (run 33). Its scan inputs in the test modes read up to 7.17 ps less hold in the
+  router's models than on sign-off's parasitics, so the top allows 8 ps of hold margin there (integration notes,
+  Denser derivative).
+- Release 1.3: the constant twiddle net that missed slew at sign-off was found by sign-off alone, because the
+  router's timer does not time constant nets; its gate is resized by name in the ECO stage (run 32). The 32 dead
+  gates of release 1.0's twiddle table are in the derivative too.
+- Release 1.3: the plan's drop in the rows is an estimate, since sign-off reports the worst point only.
 
 ## Building and testing
 
@@ -371,8 +445,9 @@ The test command, which CI runs on every landing through `.ci/run`:
 It runs the model and check tests, the unit tests, the patched copy of release 1.1 (`make eco-source`) and its
 model tests, `signoff run signoff/adp.toml --only lock,design,bench,coverage,mutants` and the same on
 signoff/adp_eco.toml beside it, the flow through placement with its gates, the equivalence check of the placed
-netlist against the RTL, `signoff run --early` on the placed layout and the floorplan check, and ends with a line
-`N passed, N failed`. The ECO's own layout is not built in CI; `make signoff` builds and signs it off. The test
+netlist against the RTL, `signoff run --early` on the placed layout and the floorplan check, then the same for the
+denser derivative (its lock, its flow through placement, equivalence, early sign-off and floorplan check), and ends
+with a line `N passed, N failed`. The ECO's own layout is not built in CI; `make signoff` builds and signs it off. The test
 files run side by side, one pytest each, and a dry run of CI on commit 3885793 took 15 minutes beside a release run, within the
 20-minute aim.
 
@@ -392,7 +467,14 @@ The ECO's targets: `make eco-source` (the patched copy in build/eco/src), `make 
 again from an edited copy), `make eco-synth`, `make eco-layout`, `make eco-views`, `make eco-equiv`, and the own
 checks `make eco-check-scan eco-check-reset eco-check-flat eco-check-clock eco-check-inside eco-check-slvt
 eco-check-pins eco-check-obstruction eco-check-paths eco-check-libs eco-check-models-func eco-check-models-shift
-eco-check-models-capture eco-check-capture` (eco/README.rst, scripts/checks/README.rst). `make eco-capture-masks` writes the
+eco-check-models-capture eco-check-capture` (eco/README.rst, scripts/checks/README.rst).
+
+The derivative's targets (release 1.3, build/dense): `make dense-floorplan dense-place dense-cts dense-grt
+dense-route dense-final dense-gds dense-views dense-picture dense-handoff dense-early dense-equiv
+dense-capture-masks dense-signoff`, the own checks `make dense-check-*` (floorplan, clock, scan, reset, flat,
+inside, slvt, pins, obstruction, paths, models-func, models-shift, models-capture, capture) and `make
+dense-extraction-study SIGNOFF_SPEF=FILE`. `make signoff` runs release 1.0, the current layout and the derivative
+in turn. `make eco-capture-masks` writes the
 capture masks (part of `make eco-views`). `make eco-extraction-study SIGNOFF_SPEF=FILE` writes every model of the
 current layout again on the SPEF of a sign-off timing run and compares them with the committed ones, which gives
 the derate and margins of the integration notes (run 30); it is no check and no part of `make signoff`.
@@ -413,11 +495,11 @@ and versions of the synthesis, layout, equivalence and simulation tools are in [
 | tb/ | the top-level testbench, its vector generator and vectors |
 | tests/ | model tests, unit tests, tests of the project's checks, and their cases |
 | constraints/ | SDC for the `func`, `shift` and `capture` modes |
-| flow/ | one Tcl script per layout stage, and the flush ECO's three |
+| flow/ | one Tcl script per layout stage, the flush ECO's three, and the derivative's settings (variant_dense.tcl) |
 | tools/ | tool commands, the synthesis script and versions |
 | scripts/ | the project's own checks, generators and the extraction study |
-| signoff/ | sign-off configurations of release 1.0 (adp.toml) and of the current layout, the flush ECO (adp_eco.toml, with the capture mode from release 1.2), their shared settings, and the specification's limits |
+| signoff/ | sign-off configurations of release 1.0 (adp.toml), of the current layout, the flush ECO (adp_eco.toml, with the capture mode from release 1.2), and of the denser derivative (adp_dense.toml), their shared settings, and the specification's limits for the macro and the derivative |
 | eco/ | the flush ECO's patch of the RTL, model and testbench, and how make applies it |
-| views/ | the hand-off views of release 1.2.1: LEF abstract, Liberty of each mode at SS, TT and FF, SDC of each mode, capture masks and the table of arcs moved from release 1.1; release 1.0's views in views/release-1.0 and release 1.1's functional models in views/release-1.1 |
+| views/ | the hand-off views of release 1.2.1: LEF abstract, Liberty of each mode at SS, TT and FF, SDC of each mode, capture masks and the table of arcs moved from release 1.1; release 1.0's views in views/release-1.0, release 1.1's functional models in views/release-1.1, and the derivative's views in views/dense |
 | runs/ | the table of runs and a record of each run that decided something |
-| doc/ | specification, interface, integration notes, design review |
+| doc/ | specification, the derivative's plan, interface, integration notes, design review, layout pictures |
