@@ -75,15 +75,35 @@ mkdir -p build/ci
 eco_function > build/ci/eco-function.out 2>&1 &
 eco_pid=$!
 step "sign-off lock, design, bench, coverage, mutants" signoff_step function signoff/adp.toml --only lock,design,bench,coverage,mutants -j 8
+# The derivative's steps run beside release 1.0's, each into a log and a status of its own
+DENSE_STEPS=(
+    "sign-off lock of the derivative|signoff_step dense-lock signoff/adp_dense.toml --only lock"
+    "derivative's flow through placement|make dense-place"
+    "equivalence of the derivative's placed netlist|make dense-equiv"
+    "early sign-off of the derivative's placed layout|make dense-early"
+    "floorplan and scan targets of the derivative|make dense-check-floorplan"
+)
+dense_steps() {
+    local index entry
+    for index in "${!DENSE_STEPS[@]}"; do
+        entry=${DENSE_STEPS[$index]}
+        ${entry#*|} > "build/ci/dense-$index.log" 2>&1
+        echo $? > "build/ci/dense-$index.status"
+    done
+}
+rm -f build/ci/dense-*.status
+dense_steps &
+dense_pid=$!
+
 step "flow through placement" make place
 step "equivalence of the placed netlist" make equiv
 step "early sign-off on the placed layout" make early
 step "floorplan and scan targets" make check-floorplan
-step "sign-off lock of the derivative" signoff_step dense-lock signoff/adp_dense.toml --only lock
-step "derivative's flow through placement" make dense-place
-step "equivalence of the derivative's placed netlist" make dense-equiv
-step "early sign-off of the derivative's placed layout" make dense-early
-step "floorplan and scan targets of the derivative" make dense-check-floorplan
+wait "$dense_pid"
+for index in "${!DENSE_STEPS[@]}"; do
+    entry=${DENSE_STEPS[$index]}
+    step "${entry%%|*}" bash -c "cat build/ci/dense-$index.log; status=\$(cat build/ci/dense-$index.status 2>/dev/null) || exit 1; exit \$status"
+done
 wait "$eco_pid"
 eco_status=$?
 step "sign-off lock, design, bench, coverage, mutants of release 1.1" bash -c "cat build/ci/eco-function.out; exit $eco_status"
