@@ -68,7 +68,7 @@ index (256x32)               x 52.69, y 164.26            MY                    
 
 Channels and halos:
 
-- Each memory has a halo of 2.16 um east and west and 1.08 um north and south, in which no row is cut.
+- Each memory has a halo of 2.16 um east and west and 1.08 um north and south, which holds no cell.
 - The channels between G0 and G1 and between G2 and G3 are 18.36 um wide, which leaves 14 um of tapped rows.
   The index memory keeps the same width from S0 (x = 52.69 um), where the centred place of release 1.0 would
   leave 12.9 um of rows.
