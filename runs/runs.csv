@@ -31,3 +31,4 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 031,release-1.2.1,6_final,13.84,0.00,9.99,0,0,20070,"make signoff SIGNOFF_FLAGS=--release on a clean clone of 3885793 beside the locked files: SIGNOFF PASS for release 1.0 (lock judged) and for the current layout with func, shift and capture (lock judged); every own check passes on both, eco-check-models-func included; make exits 0; release 1.2.1 declared, signed off in full"
 032,dense-layout,6_final,18.83,0.00,10.26,0,0,19903,"release 1.3 derivative: the patched netlist laid out anew in 138.24 x 207.36 um from 70% starting utilization; placed +34.67 ps, no overflow at global route (21.4% used), 0 routing violations; sign-off failed slew on one constant twiddle net of FFT stage 3 (27 pins at 325 ps over 320 ps), which the router's timer leaves untimed"
 033,dense-signoff,6_final,18.83,0.00,10.26,0,0,19903,"release 1.3 derivative with the ECO stage's resize of that net's gate: SIGNOFF PASS adp_dense (func, shift, capture) recorded; every own check of the derivative passes; die 28,665 um^2, setup +24.9 ps, hold +6.7 ps (shift, TT), IR 1.60% / 1.35%"
+034,release-1.3,6_final,18.83,0.00,10.26,0,0,19903,"make signoff SIGNOFF_FLAGS=--release on a clean clone of 455688f beside the locked files: SIGNOFF PASS for release 1.0, the current layout and the derivative (func, shift, capture), the lock judged in all three; every own check and the three equivalence steps pass; make exits 0 after 215 minutes; release 1.3 declared, signed off in full"
