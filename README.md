@@ -25,18 +25,25 @@ in the integration notes (Denser derivative), and the views in views/dense. Rele
 
 ![Routed layout of the derivative, release 1.3 (run 33)](doc/layout-dense.png)
 
-The derivative signs off: `signoff run signoff/adp_dense.toml` gave `SIGNOFF PASS adp_dense: 29 passed` with the
-functional, shift and capture modes, and every own check of the derivative passed (run 33). Its first layout missed
-one slew limit at sign-off, on a net that tie cells hold constant and that the router's timer therefore never
-timed; an ECO in the flow's ECO stage resized its gate (run 32). Release 1.3 is not yet declared: the declaration
-waits for a clean-checkout `make signoff SIGNOFF_FLAGS=--release` that signs off all three configurations with the
-lock judged.
+Release 1.3 is commit 455688f and is signed off in full. Its release run (run 34) was `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of that commit with an empty build folder, beside the locked files so
+that sign-off's lock check judged all three configurations. It gave `SIGNOFF PASS adp: 30 passed` for release 1.0,
+`SIGNOFF PASS adp_eco: 31 passed` for the current layout and `SIGNOFF PASS adp_dense: 30 passed; not applicable:
+frozen, antenna, levels, faults` for the derivative with the functional, shift and capture modes, all under the
+release bars with the lock passed. Every own check, the three equivalence steps and the tests passed, no own row
+stands in signoff/pending, and `make` exited 0 after 215 minutes. Later commits change only documents, run
+records and the way CI runs its steps.
+
+The derivative's first layout missed one slew limit at sign-off, on a net that tie cells hold constant and that the
+router's timer therefore never timed; an ECO in the flow's ECO stage resizes its gate (run 32). Run 33 then signed
+it off from committed files, and run 34 repeated it from a clean checkout with the same figures.
 
 Release 1.3 against the specification's targets, beside release 1.2.1's figures. The derivative's come from run 33
-(sign-off and own checks on the routed layout built from committed files), release 1.2.1's from its release run 31. Figures that rest on the
+(sign-off and own checks on the routed layout built from committed files) and are equal in the release run 34;
+release 1.2.1's come from its release run 31. Figures that rest on the
 SRAMs' typical-only models are estimates, as sign-off notes.
 
-| target | limit | release 1.2.1 (run 31) | release 1.3 (run 33) | from |
+| target | limit | release 1.2.1 (run 31) | release 1.3 (runs 33, 34) | from |
 |---|---|---|---|---|
 | die area | <= 37,902 / <= 28,700 um^2 | 37,901 um^2 | 28,665 um^2 | sign-off goals |
 | starting utilization | 53% / 70% | 52.3% | 69.2% of the core on the scan netlist | make check-floorplan, dense-check-floorplan |
@@ -63,8 +70,11 @@ SRAMs' typical-only models are estimates, as sign-off notes.
 | scan, reset, capture, inside | pass | pass | pass (8 chains; 850 X captures, all listed) | make dense-check-* |
 | equivalence, placed netlist to the patched RTL | every point proven | 1,458 of 1,458 (routed, make eco-equiv) | 1,458 of 1,458, none undecided | make dense-equiv |
 
-    signoff run signoff/adp_dense.toml -j 8 --record
-    SIGNOFF PASS adp_dense: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    signoff run signoff/adp_dense.toml -j 8 --release
+    PASS  lock         3 of 3 items passed, 6 s
+    PASS  rebuilt      14 of 14 items passed, 13 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS adp_dense: 30 passed; not applicable: frozen, antenna, levels, faults
     pass goals die_area_um2: 28665 (at most 28700)
     pass slack setup/func/SS: 0.024882 ns (at least 0), u_engine.u_fft.stages[3].u_stage.constant.v_im[1]$_DFF_P_/QN
          to u_engine.u_fft.stages[3].u_stage.constant.p_im[29]$_DFF_P_/D
@@ -73,7 +83,7 @@ SRAMs' typical-only models are estimates, as sign-off notes.
     pass rebuilt: 14 of 14 items passed (views/dense)
 
 The run records 32 and 33 give the stages against release 1.0's, the congestion report, the clock figures, the
-slew miss and its ECO, and timing by path class.
+slew miss and its ECO, and timing by path class, and run 34's the release run.
 
 ## Release 1.2.1
 
@@ -380,9 +390,9 @@ clean-checkout release run 031 passed sign-off for both configurations, with the
 own check (Release 1.2.1, above). Releases 1.0, 1.1 and 1.2.1 are signed off in full; release 1.2 is not. The
 pending list is empty, and signoff/pending no longer exists.
 
-Release 1.3, the denser derivative, signs off on its layout built from committed files (`SIGNOFF PASS adp_dense: 29
-passed`, run 33), with every own check and its equivalence step. It is not yet declared: that waits for a
-clean-checkout release run of all three configurations (Release 1.3, above).
+Release 1.3, the denser derivative, is declared at commit 455688f: its clean-checkout release run 34 passed
+sign-off for all three configurations, with the lock judged in each, and every own check (Release 1.3, above).
+Releases 1.0, 1.1, 1.2.1 and 1.3 are signed off in full; release 1.2 is not.
 
 Sign-off notes that stand: the DRC deck ran on 77 of the die's 384 windows, as the command draws them (three
 further draws on release 1.0's layout passed too, 169 windows in all, run 018, and the same three seeds passed
@@ -448,8 +458,8 @@ signoff/adp_eco.toml beside it, the flow through placement with its gates, the e
 netlist against the RTL, `signoff run --early` on the placed layout and the floorplan check, then the same for the
 denser derivative (its lock, its flow through placement, equivalence, early sign-off and floorplan check), and ends
 with a line `N passed, N failed`. The ECO's own layout is not built in CI; `make signoff` builds and signs it off. The test
-files run side by side, one pytest each, and a dry run of CI on commit 3885793 took 15 minutes beside a release run, within the
-20-minute aim.
+files run side by side, one pytest each, and the derivative's steps run beside release 1.0's. A dry run of CI on a
+clean clone of commit 0a63ecc passed 16 of 16 in 17 minutes beside a release run, within the 20-minute aim.
 
 Other targets: `make synth`, `make place`, `make cts` (the clock stage), `make route`, `make final`, `make gds`,
 `make views` (into build/views), `make handoff` (copies the committed views into views/), `make picture`,
@@ -461,7 +471,10 @@ check-obstruction check-paths`.
 full (functional and shift modes, as released), then every own check, the equivalence step and the checks' tests;
 then it does the same for the current layout, the flush ECO (`make eco-signoff`: the ECO's layout and views,
 `signoff run signoff/adp_eco.toml` with the functional, shift and capture modes, the `eco-check-*` targets, `make
-eco-equiv` and the patched model's tests). It fails if any part fails, names at its end each own check that failed and whether signoff/pending lists it, and takes about two hours on 8 cores (123 minutes in run 31, beside a dry run of CI). `make signoff SIGNOFF_FLAGS=--release` applies sign-off's release bars, under which nothing may be open.
+eco-equiv` and the patched model's tests). Last it does the same for the denser derivative (`make dense-signoff`: its layout and views, `signoff run
+signoff/adp_dense.toml`, the `dense-check-*` targets and `make dense-equiv`). It fails if any part fails, names at
+its end each own check that failed and whether signoff/pending lists it, and takes about three hours on 8 cores
+(215 minutes in run 34, beside a dry run of CI). `make signoff SIGNOFF_FLAGS=--release` applies sign-off's release bars, under which nothing may be open.
 
 The ECO's targets: `make eco-source` (the patched copy in build/eco/src), `make eco-patch` (the patch written
 again from an edited copy), `make eco-synth`, `make eco-layout`, `make eco-views`, `make eco-equiv`, and the own
