@@ -5,7 +5,7 @@ set out $::env(FLOW_OUT)
 set_thread_count $::env(SYNTH_THREADS)
 read_liberty [kit_libs $kit_corner]
 read_lef [kit_lefs]
-set_dont_use $dont_use
+set_dont_use [concat $dont_use $synth_dont_use]
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # Registers pair by name with the RTL and keep their polarity, for the checks that follow
@@ -14,7 +14,11 @@ set_register_policy keep
 set_keep_registers
 
 # Cells keep the path of their unit in the flat netlist, for the count by unit
-set_keep_hierarchy -all -across
+if {$synth_keep_min_size eq ""} {
+    set_keep_hierarchy -all -across
+} else {
+    set_keep_hierarchy -all -across -min_size $synth_keep_min_size
+}
 
 # The reset synchronizers keep their ports, so that the test bypass stays a mux at their output: merged
 # into the logic behind it, the raw reset reached the registers' synchronous resets with scan_mode low
@@ -23,7 +27,8 @@ set_keep_hierarchy -ports adp_reset_sync
 read_rtl -top $::env(DESIGN_TOP) {*}$::env(DESIGN_FILES)
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
-synthesize -stages $out/1_synth_stages
+set effort [expr {$synth_effort eq "" ? {} : [list -effort $synth_effort]}]
+synthesize {*}$effort -stages $out/1_synth_stages
 report_results > $out/1_synth_results.txt
 report_cell_usage > $out/1_synth_cells.txt
 report_checks -path_count 5 > $out/1_synth_paths.txt
