@@ -3,7 +3,8 @@ set sdc_dir [file dirname [info script]]
 source /opt/signoff/sdc.tcl
 
 # Clocks
-set clk_period 941
+# The faster speed grade gives its own period as clk_period_ps
+set clk_period [expr {[info exists ::clk_period_ps] ? $::clk_period_ps : 941}]
 set pclk_period 5000
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name apb_pclk -period $pclk_period [get_ports apb_pclk]

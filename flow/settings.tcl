@@ -46,6 +46,13 @@ foreach vt [lrange $kit_vts 1 end] {
     lappend dont_use DFF*_ASAP7_75t_$tag DHL*_ASAP7_75t_$tag DLL*_ASAP7_75t_$tag
 }
 
+# Synthesis
+# Each is empty for the released macro, so synthesis runs with its defaults: the effort, the least size of a
+# module that keeps its border (empty: every module), and cells barred in synthesis alone
+set synth_effort {}
+set synth_keep_min_size {}
+set synth_dont_use {}
+
 # Floorplan
 # The outline is fixed at RTL freeze (Foshan-ADP plan and specification, RTL freeze and outline): it came
 # from 53% utilization of the scan netlist's cells, taps and macros at an aspect of 1.5, with the width
