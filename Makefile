@@ -185,6 +185,7 @@ signoff: $(FLOW_OUT)/6_final.gds views
 	    $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; done; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory dense-signoff || status=1; \
+	$(MAKE) --no-print-directory fast-signoff || status=1; \
 	$(call FAILED_CHECKS,release 1.0); \
 	exit $$status
 
@@ -555,227 +556,256 @@ clean:
 ci:
 	bash scripts/ci.sh
 
-# Release 1.3, the denser derivative: the patched RTL's netlist (the one that release 1.1's ECO takes) laid
-# out anew from the floorplan on, in the outline and with the settings of flow/variant_dense.tcl, in
-# build/dense. Releases 1.0 and 1.1 stay as they are.
-DENSE_OUT := build/dense
-DENSE_FLOW := $(DENSE_OUT)/flow
-DENSE_VIEWS := $(DENSE_OUT)/views
-DENSE_CHECKS_OUT := $(DENSE_OUT)/checks
-DENSE_NETLIST := $(ECO_FLOW)/1_synth.v
-DENSE_SETTINGS := flow/variant_dense.tcl
-DENSE_COMMON = $(FLOW_COMMON) $(DENSE_SETTINGS)
-DENSE_ENV := env FLOW_OUT=$(DENSE_FLOW) FLOW_VARIANT=dense FLOW_NETLIST=$(DENSE_NETLIST)
+# Variants laid out anew from the floorplan on, each with the settings of flow/variant_NAME.tcl that differ
+# from the released macro's, in build/NAME, with the targets NAME-*. Releases 1.0 and 1.1 stay as they are.
+# - dense, release 1.3: the patched RTL's netlist (the one that release 1.1's ECO takes) in a smaller outline
+# - fast, release 1.4: the patched RTL synthesized anew at the speed grade's period, in the released outline
+VARIANTS := dense fast
+dense_NETLIST := $(ECO_FLOW)/1_synth.v
+dense_MARK := make dense-views (flow/views.tcl), denser derivative of release 1.3, 138.24 x 207.36 um
+fast_NETLIST := build/fast/flow/1_synth.v
+VARIANT_CHECKS := floorplan clock scan reset flat inside slvt pins obstruction paths models-func models-shift \
+                  models-capture capture
+fast_EXTRA_CHECKS := fast-check-lef
+fast_MARK := make fast-views (flow/views.tcl), faster speed grade of release 1.4, 833 ps, 158.976 x 238.41 um
 
-.PHONY: dense-floorplan dense-place dense-cts dense-grt dense-route dense-final dense-gds dense-picture \
-        dense-views dense-handoff dense-signoff dense-early dense-equiv dense-capture-masks
+# The speed grade's own synthesis of the patched RTL
+fast-synth: $(fast_NETLIST)
 
-define dense_stage
-$(DENSE_FLOW)/$(1).stamp: FORCE | $(2)
-	@mkdir -p $(DENSE_FLOW)
-	@$$(STAMP) $$@ $(2) flow/$(3).tcl $$(DENSE_COMMON)
+build/fast/flow/1_synth.stamp: FORCE | $(ECO_OUT)/design.json
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(ECO_OUT)/design.json $(ECO_FILES) tools/synth.tcl $(FLOW_COMMON) flow/variant_fast.tcl --value "$(DESIGN_TOP)"
 
-$(DENSE_FLOW)/$(1).odb: $(DENSE_FLOW)/$(1).stamp
-	@$$(RUN) $(DENSE_FLOW)/$(1).log $(DENSE_ENV) $$(LAYOUT) flow/$(3).tcl
+build/fast/flow/1_synth.v: build/fast/flow/1_synth.stamp
+	@$(RUN) $(@D)/1_synth.log env FLOW_OUT=$(@D) FLOW_VARIANT=fast DESIGN_FILES="$(ECO_FILES)" $(SYNTHESIZE)
+	$(PYTHON) scripts/unit_cells.py $@ --slvt-max 35 | tee $(@D)/1_synth_units.txt
+
+# A layout stage of variant $(1): $(2) is the stage, $(3) the database it starts from, $(4) the script
+define variant_stage
+build/$(1)/flow/$(2).stamp: FORCE | $(3)
+	@mkdir -p build/$(1)/flow
+	@$$(STAMP) $$@ $(3) flow/$(4).tcl $$($(1)_COMMON)
+
+build/$(1)/flow/$(2).odb: build/$(1)/flow/$(2).stamp
+	@$$(RUN) build/$(1)/flow/$(2).log $$($(1)_ENV) $$(LAYOUT) flow/$(4).tcl
 endef
 
-$(eval $(call dense_stage,2_1_floorplan,$(DENSE_NETLIST),floorplan))
-$(eval $(call dense_stage,2_2_scan_swap,$(DENSE_FLOW)/2_1_floorplan.odb,scan_swap))
-$(eval $(call dense_stage,2_3_pdn,$(DENSE_FLOW)/2_2_scan_swap.odb,pdn))
-$(eval $(call dense_stage,3_1_place_gp,$(DENSE_FLOW)/2_3_pdn.odb,place))
-$(eval $(call dense_stage,3_2_scan_stitch,$(DENSE_FLOW)/3_1_place_gp.odb,scan_stitch))
-$(eval $(call dense_stage,3_3_place,$(DENSE_FLOW)/3_2_scan_stitch.odb,repair))
-$(eval $(call dense_stage,4_cts,$(DENSE_FLOW)/3_3_place.odb,cts))
-$(eval $(call dense_stage,5_1_grt,$(DENSE_FLOW)/4_cts.odb,global_route))
-$(eval $(call dense_stage,5_2_route,$(DENSE_FLOW)/5_1_grt.odb,route))
-$(eval $(call dense_stage,5_3_eco,$(DENSE_FLOW)/5_2_route.odb,eco))
-$(eval $(call dense_stage,6_final,$(DENSE_FLOW)/5_3_eco.odb,finish))
+# Everything else of variant $(1): layout, GDS, picture, views, hand-off, sign-off, checks and equivalence
+define variant_rules
+$(1)_OUT := build/$(1)
+$(1)_FLOW := build/$(1)/flow
+$(1)_VIEWS := build/$(1)/views
+$(1)_CHECKS_OUT := build/$(1)/checks
+$(1)_SETTINGS := flow/variant_$(1).tcl
+$(1)_COMMON = $$(FLOW_COMMON) flow/variant_$(1).tcl
+$(1)_ENV := env FLOW_OUT=build/$(1)/flow FLOW_VARIANT=$(1) FLOW_NETLIST=$$($(1)_NETLIST)
 
-dense-floorplan: $(DENSE_FLOW)/2_3_pdn.odb
-dense-place: $(DENSE_FLOW)/3_3_place.checked
-dense-cts: $(DENSE_FLOW)/4_cts.odb
-dense-grt: $(DENSE_FLOW)/5_1_grt.odb
-dense-route: $(DENSE_FLOW)/5_2_route.odb
-dense-final: $(DENSE_FLOW)/6_final.odb
-dense-gds: $(DENSE_FLOW)/6_final.gds
+.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-picture $(1)-views \
+        $(1)-handoff $(1)-signoff $(1)-early $(1)-equiv $(1)-capture-masks $(1)-extraction-study
 
-$(DENSE_FLOW)/3_3_place.checked: $(DENSE_FLOW)/3_3_place.odb flow/check_placed.tcl constraints/shift.sdc $(DENSE_COMMON)
-	@$(RUN) $(DENSE_FLOW)/3_3_place_check.log $(DENSE_ENV) $(LAYOUT) flow/check_placed.tcl
-	touch $@
-$(DENSE_FLOW)/4_cts.stamp: | $(DENSE_FLOW)/3_3_place.checked
+$$(eval $$(call variant_stage,$(1),2_1_floorplan,$$($(1)_NETLIST),floorplan))
+$$(eval $$(call variant_stage,$(1),2_2_scan_swap,build/$(1)/flow/2_1_floorplan.odb,scan_swap))
+$$(eval $$(call variant_stage,$(1),2_3_pdn,build/$(1)/flow/2_2_scan_swap.odb,pdn))
+$$(eval $$(call variant_stage,$(1),3_1_place_gp,build/$(1)/flow/2_3_pdn.odb,place))
+$$(eval $$(call variant_stage,$(1),3_2_scan_stitch,build/$(1)/flow/3_1_place_gp.odb,scan_stitch))
+$$(eval $$(call variant_stage,$(1),3_3_place,build/$(1)/flow/3_2_scan_stitch.odb,repair))
+$$(eval $$(call variant_stage,$(1),4_cts,build/$(1)/flow/3_3_place.odb,cts))
+$$(eval $$(call variant_stage,$(1),5_1_grt,build/$(1)/flow/4_cts.odb,global_route))
+$$(eval $$(call variant_stage,$(1),5_2_route,build/$(1)/flow/5_1_grt.odb,route))
+$$(eval $$(call variant_stage,$(1),5_3_eco,build/$(1)/flow/5_2_route.odb,eco))
+$$(eval $$(call variant_stage,$(1),6_final,build/$(1)/flow/5_3_eco.odb,finish))
 
-$(DENSE_FLOW)/6_final.gds: $(DENSE_FLOW)/6_final.odb scripts/def2gds.py
-	@$(RUN) $(DENSE_FLOW)/6_final_gds.log $(PYTHON) scripts/def2gds.py --def $(DENSE_FLOW)/6_final.def \
-	    --tech $(KIT_LAYOUT_TECH) --lef $(KIT_LEFS) --cells $(KIT_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@
+$(1)-floorplan: build/$(1)/flow/2_3_pdn.odb
+$(1)-place: build/$(1)/flow/3_3_place.checked
+$(1)-cts: build/$(1)/flow/4_cts.odb
+$(1)-grt: build/$(1)/flow/5_1_grt.odb
+$(1)-route: build/$(1)/flow/5_2_route.odb
+$(1)-final: build/$(1)/flow/6_final.odb
+$(1)-gds: build/$(1)/flow/6_final.gds
 
-dense-picture: doc/layout-dense.png
+build/$(1)/flow/3_3_place.checked: build/$(1)/flow/3_3_place.odb flow/check_placed.tcl constraints/shift.sdc $$($(1)_COMMON)
+	@$$(RUN) build/$(1)/flow/3_3_place_check.log $$($(1)_ENV) $$(LAYOUT) flow/check_placed.tcl
+	touch $$@
+build/$(1)/flow/4_cts.stamp: | build/$(1)/flow/3_3_place.checked
 
-doc/layout-dense.png: $(DENSE_FLOW)/6_final.odb scripts/layout_image.tcl
-	@$(RUN) $(DENSE_FLOW)/layout_image.log env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(DENSE_FLOW)/6_final.def \
-	    IMAGE_PNG=$@ IMAGE_WIDTH=300 openroad -threads 1 -no_init -exit scripts/layout_image.tcl
-	@size=$$(stat -c %s $@); [ $$size -lt 204800 ] || { echo "$@: $$size bytes, over 200 KB"; rm -f $@; exit 1; }
+build/$(1)/flow/6_final.gds: build/$(1)/flow/6_final.odb scripts/def2gds.py
+	@$$(RUN) build/$(1)/flow/6_final_gds.log $$(PYTHON) scripts/def2gds.py --def build/$(1)/flow/6_final.def \
+	    --tech $$(KIT_LAYOUT_TECH) --lef $$(KIT_LEFS) --cells $$(KIT_GDS) --allow-empty '$$(GDS_ALLOW_EMPTY)' --out $$@
 
-dense-early: $(DENSE_FLOW)/3_3_place.odb
-	signoff run signoff/adp_dense.toml --early $(DENSE_FLOW)/3_3_place.def
+$(1)-picture: doc/layout-$(1).png
 
-# The derivative's views, made as the current layout's are: every model times the inputs of a gate that
-# share a net one by one, and each corner's models of the three modes read one SPEF
-DENSE_MARK := make dense-views (flow/views.tcl), denser derivative of release 1.3, 138.24 x 207.36 um
-DENSE_VIEW_FILES := $(subst $(ECO_VIEWS)/,$(DENSE_VIEWS)/,$(ECO_VIEW_FILES))
-DENSE_VIEW_INPUTS := $(DENSE_FLOW)/6_final.odb flow/views.tcl $(DENSE_COMMON) constraints/shift.sdc constraints/capture.sdc
-DENSE_VIEW_ENV = env FLOW_OUT=$(DENSE_FLOW) FLOW_VARIANT=dense VIEWS_OUT=$(DENSE_VIEWS) VIEW_MARK='$(DENSE_MARK)'
-DENSE_MODEL = $(DENSE_VIEW_ENV) VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_INPUTS_ALONE=1 VIEW_HOOKS=$(VIEW_HOOKS)
+doc/layout-$(1).png: build/$(1)/flow/6_final.odb scripts/layout_image.tcl
+	@$$(RUN) build/$(1)/flow/layout_image.log env QT_QPA_PLATFORM=offscreen IMAGE_DEF=build/$(1)/flow/6_final.def \
+	    IMAGE_PNG=$$@ IMAGE_WIDTH=300 openroad -threads 1 -no_init -exit scripts/layout_image.tcl
+	@size=$$$$(stat -c %s $$@); [ $$$$size -lt 204800 ] || { echo "$$@: $$$$size bytes, over 200 KB"; rm -f $$@; exit 1; }
 
-dense-views: $(DENSE_VIEW_FILES) $(DENSE_FLOW)/6_final.gds
+$(1)-early: build/$(1)/flow/3_3_place.odb
+	signoff run signoff/adp_$(1).toml --early build/$(1)/flow/3_3_place.def
 
-$(DENSE_VIEWS)/sdc/func.sdc: constraints/func.sdc constraints/common.sdc constraints/shift.sdc constraints/capture.sdc
-	mkdir -p $(@D)
-	for file in $^; do sed -e '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+# Views, made as the current layout's are: every model times the inputs of a gate that share a net one by
+# one, and each corner's models of the three modes read one SPEF
+$(1)_VIEW_FILES := $$(subst $$(ECO_VIEWS)/,build/$(1)/views/,$$(ECO_VIEW_FILES))
+$(1)_VIEW_INPUTS := build/$(1)/flow/6_final.odb flow/views.tcl $$($(1)_COMMON) constraints/shift.sdc constraints/capture.sdc
+$(1)_VIEW_ENV = env FLOW_OUT=build/$(1)/flow FLOW_VARIANT=$(1) VIEWS_OUT=build/$(1)/views VIEW_MARK='$$($(1)_MARK)'
+$(1)_MODEL = $$($(1)_VIEW_ENV) VIEW_CORNER=$$$$(echo $$* | tr a-z A-Z) VIEW_INPUTS_ALONE=1 VIEW_HOOKS=$$(VIEW_HOOKS)
 
-$(DENSE_VIEWS)/adp_%.lib $(DENSE_VIEWS)/adp_%.spef &: $(DENSE_VIEW_INPUTS) $(VIEW_HOOKS) $(DENSE_VIEWS)/sdc/func.sdc
-	@$(RUN) $(DENSE_VIEWS)/adp_$*.log $(DENSE_MODEL) VIEW_SDC=$(DENSE_VIEWS)/sdc/func.sdc $(LAYOUT) flow/views.tcl
+$(1)-views: $$($(1)_VIEW_FILES) build/$(1)/flow/6_final.gds
 
-$(DENSE_VIEWS)/adp_shift_%.lib: $(DENSE_VIEWS)/adp_%.spef $(DENSE_VIEW_INPUTS) $(VIEW_HOOKS) $(DENSE_VIEWS)/sdc/func.sdc
-	@$(RUN) $(DENSE_VIEWS)/adp_shift_$*.log $(DENSE_MODEL) VIEW_NAME=adp_shift_$* VIEW_SDC=$(DENSE_VIEWS)/sdc/shift.sdc \
-	    VIEW_SPEF=$< VIEW_TCL_VARS="$(SHIFT_TCL_VARS)" $(LAYOUT) flow/views.tcl
+build/$(1)/views/sdc/func.sdc: constraints/func.sdc constraints/common.sdc constraints/shift.sdc constraints/capture.sdc
+	mkdir -p $$(@D)
+	for file in $$^; do sed -e '/set_driving_cell/d' $$$$file > $$(@D)/$$$$(basename $$$$file); done
 
-$(DENSE_VIEWS)/adp_capture_%.lib: $(DENSE_VIEWS)/adp_%.spef $(DENSE_VIEW_INPUTS) $(VIEW_HOOKS) $(DENSE_VIEWS)/sdc/func.sdc
-	@$(RUN) $(DENSE_VIEWS)/adp_capture_$*.log $(DENSE_MODEL) VIEW_NAME=adp_capture_$* \
-	    VIEW_SDC=$(DENSE_VIEWS)/sdc/capture.sdc VIEW_SPEF=$< $(LAYOUT) flow/views.tcl
+build/$(1)/views/adp_%.lib build/$(1)/views/adp_%.spef &: $$($(1)_VIEW_INPUTS) $$(VIEW_HOOKS) build/$(1)/views/sdc/func.sdc
+	@$$(RUN) build/$(1)/views/adp_$$*.log $$($(1)_MODEL) VIEW_SDC=build/$(1)/views/sdc/func.sdc $$(LAYOUT) flow/views.tcl
 
-$(DENSE_VIEWS)/adp_shift.sdc: $(DENSE_VIEW_INPUTS)
-	mkdir -p $(DENSE_VIEWS)
-	@$(RUN) $(DENSE_VIEWS)/adp_shift.log $(DENSE_VIEW_ENV) VIEW_MODE=shift VIEW_TCL_VARS="$(SHIFT_TCL_VARS)" \
-	    $(LAYOUT) flow/views.tcl
+build/$(1)/views/adp_shift_%.lib: build/$(1)/views/adp_%.spef $$($(1)_VIEW_INPUTS) $$(VIEW_HOOKS) build/$(1)/views/sdc/func.sdc
+	@$$(RUN) build/$(1)/views/adp_shift_$$*.log $$($(1)_MODEL) VIEW_NAME=adp_shift_$$* \
+	    VIEW_SDC=build/$(1)/views/sdc/shift.sdc VIEW_SPEF=$$< VIEW_TCL_VARS="$$(SHIFT_TCL_VARS)" $$(LAYOUT) flow/views.tcl
 
-$(DENSE_VIEWS)/adp_capture.sdc: $(DENSE_VIEW_INPUTS)
-	mkdir -p $(DENSE_VIEWS)
-	@$(RUN) $(DENSE_VIEWS)/adp_capture_sdc.log $(DENSE_VIEW_ENV) VIEW_MODE=capture $(LAYOUT) flow/views.tcl
+build/$(1)/views/adp_capture_%.lib: build/$(1)/views/adp_%.spef $$($(1)_VIEW_INPUTS) $$(VIEW_HOOKS) build/$(1)/views/sdc/func.sdc
+	@$$(RUN) build/$(1)/views/adp_capture_$$*.log $$($(1)_MODEL) VIEW_NAME=adp_capture_$$* \
+	    VIEW_SDC=build/$(1)/views/sdc/capture.sdc VIEW_SPEF=$$< $$(LAYOUT) flow/views.tcl
 
-$(DENSE_VIEWS)/adp_func.sdc $(DENSE_VIEWS)/adp_raw.lef $(DENSE_VIEWS)/adp.v &: $(DENSE_VIEW_INPUTS)
-	mkdir -p $(DENSE_VIEWS)
-	@$(RUN) $(DENSE_VIEWS)/adp_func.log $(DENSE_VIEW_ENV) VIEW_MODE=func $(LAYOUT) flow/views.tcl
+build/$(1)/views/adp_shift.sdc: $$($(1)_VIEW_INPUTS)
+	mkdir -p build/$(1)/views
+	@$$(RUN) build/$(1)/views/adp_shift.log $$($(1)_VIEW_ENV) VIEW_MODE=shift VIEW_TCL_VARS="$$(SHIFT_TCL_VARS)" \
+	    $$(LAYOUT) flow/views.tcl
 
-$(DENSE_VIEWS)/adp.lef: $(DENSE_VIEWS)/adp_raw.lef scripts/lef_abstract.py
-	$(PYTHON) scripts/lef_abstract.py $< $@
+build/$(1)/views/adp_capture.sdc: $$($(1)_VIEW_INPUTS)
+	mkdir -p build/$(1)/views
+	@$$(RUN) build/$(1)/views/adp_capture_sdc.log $$($(1)_VIEW_ENV) VIEW_MODE=capture $$(LAYOUT) flow/views.tcl
 
-dense-capture-masks: $(DENSE_VIEWS)/adp_capture_masks.txt
+build/$(1)/views/adp_func.sdc build/$(1)/views/adp_raw.lef build/$(1)/views/adp.v &: $$($(1)_VIEW_INPUTS)
+	mkdir -p build/$(1)/views
+	@$$(RUN) build/$(1)/views/adp_func.log $$($(1)_VIEW_ENV) VIEW_MODE=func $$(LAYOUT) flow/views.tcl
 
-$(DENSE_VIEWS)/adp_capture_masks.txt: $(DENSE_VIEWS)/adp.v scripts/checks/capture_masks.py scripts/checks/netlist.py flow/settings.tcl
-	$(CHECKS)/capture_masks.py --netlist $< --out $@ --target 'make dense-capture-masks'
+build/$(1)/views/adp.lef: build/$(1)/views/adp_raw.lef scripts/lef_abstract.py
+	$$(PYTHON) scripts/lef_abstract.py $$< $$@
 
-# Hand-off views of the derivative, committed in views/dense
-dense-handoff: $(ECO_HANDOFF_NAMES:%=views/dense/%)
+$(1)-capture-masks: build/$(1)/views/adp_capture_masks.txt
 
-views/dense/%: $(DENSE_VIEWS)/%
-	@mkdir -p $(@D)
-	cp $< $@
+build/$(1)/views/adp_capture_masks.txt: build/$(1)/views/adp.v scripts/checks/capture_masks.py scripts/checks/netlist.py flow/settings.tcl
+	$$(CHECKS)/capture_masks.py --netlist $$< --out $$@ --target 'make $(1)-capture-masks'
 
-# Sign-off of the derivative, then its own checks
-DENSE_CHECK_TARGETS = $(sort $(shell sed -n 's/^\(dense-check-[A-Za-z0-9_-]*\):.*/\1/p' $(MAKEFILE_LIST)))
-.PHONY: $(DENSE_CHECK_TARGETS)
+# Hand-off views, committed in views/NAME
+$(1)-handoff: $$(ECO_HANDOFF_NAMES:%=views/$(1)/%)
 
-dense-signoff: $(DENSE_FLOW)/6_final.gds dense-views
-	status=0; failed=; signoff run signoff/adp_dense.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	for target in $(DENSE_CHECK_TARGETS) dense-equiv; do \
-	    $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; done; \
-	$(call FAILED_CHECKS,the derivative); \
-	exit $$status
+views/$(1)/%: build/$(1)/views/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-dense-check-floorplan: $(DENSE_FLOW)/3_3_place.odb
-	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --settings $(DENSE_SETTINGS) --lef "$(KIT_LEFS)" \
-	    --floorplan $(DENSE_FLOW)/2_3_pdn.def --placed $(DENSE_FLOW)/3_3_place.def
+# Sign-off, then the variant's own checks and equivalence
+$(1)_CHECK_TARGETS = $$(VARIANT_CHECKS:%=$(1)-check-%) $$($(1)_EXTRA_CHECKS)
+.PHONY: $$($(1)_CHECK_TARGETS)
 
-dense-check-clock: $(DENSE_FLOW)/6_final.odb $(DENSE_VIEWS)/adp_ss.spef
-	CLOCK_DEF=$(DENSE_FLOW)/6_final.def CLOCK_SPEF=$(DENSE_VIEWS)/adp_ss.spef FLOW_VARIANT=dense \
+$(1)-signoff: build/$(1)/flow/6_final.gds $(1)-views
+	status=0; failed=; signoff run signoff/adp_$(1).toml -j $$(SIGNOFF_CORES) $$(SIGNOFF_FLAGS) || status=1; \
+	for target in $$($(1)_CHECK_TARGETS) $(1)-equiv; do \
+	    $$(MAKE) --no-print-directory $$$$target || { status=1; failed="$$$$failed $$$$target"; }; done; \
+	$$(call FAILED_CHECKS,variant $(1)); \
+	exit $$$$status
+
+# The own checks of the current layout, on the variant. FLOW_VARIANT gives the checks that read the flow's
+# settings the variant's clock.
+$(1)-check-floorplan: build/$(1)/flow/3_3_place.odb
+	$$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --settings flow/variant_$(1).tcl --lef "$$(KIT_LEFS)" \
+	    --floorplan build/$(1)/flow/2_3_pdn.def --placed build/$(1)/flow/3_3_place.def
+
+$(1)-check-clock: build/$(1)/flow/6_final.odb build/$(1)/views/adp_ss.spef
+	CLOCK_DEF=build/$(1)/flow/6_final.def CLOCK_SPEF=build/$(1)/views/adp_ss.spef FLOW_VARIANT=$(1) \
 	    openroad -no_init -exit scripts/clock_report.tcl
 
-dense-check-scan: $(DENSE_VIEWS)/adp.v
-	$(CHECKS)/scan_shift.py --simulator '$(CHECK_SIMULATE)' --netlist $< --work $(DENSE_CHECKS_OUT)/scan_shift
+$(1)-check-scan: build/$(1)/views/adp.v
+	$$(CHECKS)/scan_shift.py --simulator '$$(CHECK_SIMULATE)' --netlist $$< --work build/$(1)/checks/scan_shift
 
-dense-check-reset: $(DENSE_VIEWS)/adp.v
-	$(CHECKS)/reset_x.py --simulator '$(CHECK_SIMULATE)' --netlist $< --work $(DENSE_CHECKS_OUT)/reset_x
+$(1)-check-reset: build/$(1)/views/adp.v
+	$$(CHECKS)/reset_x.py --simulator '$$(CHECK_SIMULATE)' --netlist $$< --work build/$(1)/checks/reset_x
 
-dense-check-flat: $(DENSE_VIEW_FILES)
-	$(CHECKS)/flat_pair.py --netlist $(DENSE_VIEWS)/adp.v --lef $(DENSE_VIEWS)/adp.lef --work $(DENSE_CHECKS_OUT)/flat_pair \
-	    $(foreach corner,$(VIEW_CORNERS),--corner $(call UPPER,$(corner)) $(DENSE_VIEWS)/adp_$(corner).spef $(DENSE_VIEWS)/adp_$(corner).lib)
+$(1)-check-flat: $$($(1)_VIEW_FILES)
+	FLOW_VARIANT=$(1) $$(CHECKS)/flat_pair.py --netlist build/$(1)/views/adp.v --lef build/$(1)/views/adp.lef \
+	    --work build/$(1)/checks/flat_pair $$(foreach corner,$$(VIEW_CORNERS),--corner $$(call UPPER,$$(corner)) \
+	    build/$(1)/views/adp_$$(corner).spef build/$(1)/views/adp_$$(corner).lib)
 
-dense-check-inside: $(ECO_OUT)/design.json
-	$(CHECKS)/bench_inside.py --simulator '$(CHECK_SIMULATE)' --design $(ECO_OUT)/design.json \
-	    --work $(DENSE_CHECKS_OUT)/bench_inside
+$(1)-check-inside: $$(ECO_OUT)/design.json
+	$$(CHECKS)/bench_inside.py --simulator '$$(CHECK_SIMULATE)' --design $$(ECO_OUT)/design.json \
+	    --work build/$(1)/checks/bench_inside
 
-dense-check-slvt: $(DENSE_VIEWS)/adp.v
-	$(CHECKS)/slvt_share.py $<
+$(1)-check-slvt: build/$(1)/views/adp.v
+	$$(CHECKS)/slvt_share.py $$<
 
-dense-check-pins: $(DENSE_VIEWS)/adp.lef
-	$(CHECKS)/lef_pins.py $<
+$(1)-check-pins: build/$(1)/views/adp.lef
+	$$(CHECKS)/lef_pins.py $$<
 
-dense-check-obstruction: $(DENSE_VIEWS)/adp.lef $(DENSE_FLOW)/6_final.gds
-	$(CHECKS)/m7_reserve.py $< --gds $(DENSE_FLOW)/6_final.gds
+$(1)-check-obstruction: build/$(1)/views/adp.lef build/$(1)/flow/6_final.gds
+	$$(CHECKS)/m7_reserve.py $$< --gds build/$(1)/flow/6_final.gds
 
-dense-check-paths: $(DENSE_VIEWS)/adp.v $(DENSE_VIEWS)/adp_ss.spef $(DENSE_VIEWS)/adp_ff.spef constraints/func.sdc \
-                   constraints/shift.sdc constraints/capture.sdc
-	$(CHECKS)/path_classes.py --netlist $(DENSE_VIEWS)/adp.v --spef-ss $(DENSE_VIEWS)/adp_ss.spef \
-	    --spef-ff $(DENSE_VIEWS)/adp_ff.spef --shift-vars "$(SHIFT_TCL_VARS)" --capture-sdc constraints/capture.sdc \
-	    --work $(DENSE_CHECKS_OUT)/path_classes
+$(1)-check-paths: build/$(1)/views/adp.v build/$(1)/views/adp_ss.spef build/$(1)/views/adp_ff.spef constraints/func.sdc \
+                  constraints/shift.sdc constraints/capture.sdc $$($(1)_SETTINGS)
+	FLOW_VARIANT=$(1) $$(CHECKS)/path_classes.py --netlist build/$(1)/views/adp.v --spef-ss build/$(1)/views/adp_ss.spef \
+	    --spef-ff build/$(1)/views/adp_ff.spef --shift-vars "$$(SHIFT_TCL_VARS)" --capture-sdc constraints/capture.sdc \
+	    --work build/$(1)/checks/path_classes
 
-DENSE_MODEL_PORTS = $(CHECKS)/model_ports.py --netlist $(DENSE_VIEWS)/adp.v $(foreach corner,$(VIEW_CORNERS),--corner \
-                    $(call UPPER,$(corner)) $(DENSE_VIEWS)/adp_$(corner).spef $(DENSE_VIEWS)/adp_$(1)$(corner).lib)
+$(1)_MODEL_PORTS = FLOW_VARIANT=$(1) $$(CHECKS)/model_ports.py --netlist build/$(1)/views/adp.v \
+                   $$(foreach corner,$$(VIEW_CORNERS),--corner $$(call UPPER,$$(corner)) \
+                   build/$(1)/views/adp_$$(corner).spef build/$(1)/views/adp_$$(1)$$(corner).lib)
 
-dense-check-models-func: $(DENSE_VIEW_FILES)
-	$(call DENSE_MODEL_PORTS,) --mode func --work $(DENSE_CHECKS_OUT)/model_ports/func --expect 'est_*' 'pred_*' $(APB_PINS)
+$(1)-check-models-func: $$($(1)_VIEW_FILES)
+	$$(call $(1)_MODEL_PORTS,) --mode func --work build/$(1)/checks/model_ports/func --expect 'est_*' 'pred_*' $$(APB_PINS)
 
-dense-check-models-shift: $(DENSE_VIEW_FILES)
-	$(call DENSE_MODEL_PORTS,shift_) --mode shift --vars "$(SHIFT_TCL_VARS)" --work $(DENSE_CHECKS_OUT)/model_ports/shift \
+$(1)-check-models-shift: $$($(1)_VIEW_FILES)
+	$$(call $(1)_MODEL_PORTS,shift_) --mode shift --vars "$$(SHIFT_TCL_VARS)" --work build/$(1)/checks/model_ports/shift \
 	    --expect 'scan_in*' 'scan_out*' scan_en
 
-dense-check-models-capture: $(DENSE_VIEW_FILES)
-	$(call DENSE_MODEL_PORTS,capture_) --mode capture --work $(DENSE_CHECKS_OUT)/model_ports/capture \
-	    --expect rst_n apb_presetn $(APB_PINS) 'est_*' 'pred_*' 'scan_in*' 'scan_out*'
+$(1)-check-models-capture: $$($(1)_VIEW_FILES)
+	$$(call $(1)_MODEL_PORTS,capture_) --mode capture --work build/$(1)/checks/model_ports/capture \
+	    --expect rst_n apb_presetn $$(APB_PINS) 'est_*' 'pred_*' 'scan_in*' 'scan_out*'
 
-dense-check-capture: $(DENSE_VIEWS)/adp.v $(DENSE_VIEWS)/adp_capture_masks.txt
-	$(CHECKS)/capture_sim.py --simulator '$(CHECK_SIMULATE)' --netlist $< --masks $(DENSE_VIEWS)/adp_capture_masks.txt \
-	    --work $(DENSE_CHECKS_OUT)/capture_sim
+$(1)-check-capture: build/$(1)/views/adp.v build/$(1)/views/adp_capture_masks.txt
+	$$(CHECKS)/capture_sim.py --simulator '$$(CHECK_SIMULATE)' --netlist $$< --masks build/$(1)/views/adp_capture_masks.txt \
+	    --work build/$(1)/checks/capture_sim
 
-# Equivalence of the derivative's placed netlist, scan stitched, with the patched RTL
-DENSE_EQUIV := $(DENSE_OUT)/equiv
+# Equivalence of the placed netlist, scan stitched, with the patched RTL: the RTL's reference and the job are
+# the current layout's, the hints those of the variant's synthesis
+build/$(1)/equiv/in/net.v: build/$(1)/flow/3_3_place.odb
+	mkdir -p $$(@D)
+	@$$(RUN) build/$(1)/equiv/netlist.log env NETLIST_DB=build/$(1)/flow/3_3_place.odb NETLIST_OUT=$$@ $$(LAYOUT) flow/netlist.tcl
 
-$(DENSE_EQUIV)/in/net.v: $(DENSE_FLOW)/3_3_place.odb
-	mkdir -p $(@D)
-	@$(RUN) $(DENSE_EQUIV)/netlist.log env NETLIST_DB=$(DENSE_FLOW)/3_3_place.odb NETLIST_OUT=$@ $(LAYOUT) flow/netlist.tcl
+build/$(1)/equiv/in/ref.v: $$(ECO_EQUIV)/in/ref.v $$($(1)_NETLIST)
+	mkdir -p $$(@D)
+	cp $$<* $$(@D)/
+	rm -rf $$(@D)/stages && cp -r $$(dir $$($(1)_NETLIST))1_synth_stages $$(@D)/stages
 
-# The reference with the files that its step writes beside it
-$(DENSE_EQUIV)/in/ref.v: $(ECO_EQUIV)/in/ref.v
-	mkdir -p $(@D)
-	cp $<* $(@D)/
-	rm -rf $(@D)/stages && cp -r $(ECO_EQUIV)/in/stages $(@D)/stages
+build/$(1)/equiv/job.yaml: $$(ECO_EQUIV)/job.yaml
+	mkdir -p $$(@D)
+	cp $$< $$@
 
-$(DENSE_EQUIV)/job.yaml: $(ECO_EQUIV)/job.yaml
-	mkdir -p $(@D)
-	cp $< $@
+$(1)-equiv: build/$(1)/equiv/in/net.v build/$(1)/equiv/in/ref.v build/$(1)/equiv/job.yaml
+	cd "$$$$(readlink -f build/$(1)/equiv)" && $$(EQUIV_CHECK) job.yaml
 
-dense-equiv: $(DENSE_EQUIV)/in/net.v $(DENSE_EQUIV)/in/ref.v $(DENSE_EQUIV)/job.yaml
-	cd "$$(readlink -f $(DENSE_EQUIV))" && $(EQUIV_CHECK) job.yaml
+# Study, not a check: the models on sign-off's parasitics, as the current layout's (eco-extraction-study)
+$(1)_STUDY_MODELS := $$(foreach mode,func shift capture,$$(VIEW_CORNERS:%=build/$(1)/views-signoff-spef/adp_$$(mode)_%.lib))
 
-# The derivative's models on sign-off's parasitics, as the current layout's (eco-extraction-study)
-DENSE_SIGNOFF_VIEWS := $(DENSE_OUT)/views-signoff-spef
-DENSE_STUDY_MODELS := $(foreach mode,func shift capture,$(VIEW_CORNERS:%=$(DENSE_SIGNOFF_VIEWS)/adp_$(mode)_%.lib))
+build/$(1)/views-signoff-spef/adp_func_%.lib: $$($(1)_VIEW_INPUTS) $$(VIEW_HOOKS) build/$(1)/views/sdc/func.sdc
+	$$(call STUDY_MODEL,$$($(1)_MODEL)) VIEW_NAME=adp_func_$$* VIEW_SDC=build/$(1)/views/sdc/func.sdc $$(LAYOUT) flow/views.tcl
 
-$(DENSE_SIGNOFF_VIEWS)/adp_func_%.lib: $(DENSE_VIEW_INPUTS) $(VIEW_HOOKS) $(DENSE_VIEWS)/sdc/func.sdc
-	$(call STUDY_MODEL,$(DENSE_MODEL)) VIEW_NAME=adp_func_$* VIEW_SDC=$(DENSE_VIEWS)/sdc/func.sdc $(LAYOUT) flow/views.tcl
+build/$(1)/views-signoff-spef/adp_shift_%.lib: $$($(1)_VIEW_INPUTS) $$(VIEW_HOOKS) build/$(1)/views/sdc/func.sdc
+	$$(call STUDY_MODEL,$$($(1)_MODEL)) VIEW_NAME=adp_shift_$$* VIEW_SDC=build/$(1)/views/sdc/shift.sdc \
+	    VIEW_TCL_VARS="$$(SHIFT_TCL_VARS)" $$(LAYOUT) flow/views.tcl
 
-$(DENSE_SIGNOFF_VIEWS)/adp_shift_%.lib: $(DENSE_VIEW_INPUTS) $(VIEW_HOOKS) $(DENSE_VIEWS)/sdc/func.sdc
-	$(call STUDY_MODEL,$(DENSE_MODEL)) VIEW_NAME=adp_shift_$* VIEW_SDC=$(DENSE_VIEWS)/sdc/shift.sdc \
-	    VIEW_TCL_VARS="$(SHIFT_TCL_VARS)" $(LAYOUT) flow/views.tcl
+build/$(1)/views-signoff-spef/adp_capture_%.lib: $$($(1)_VIEW_INPUTS) $$(VIEW_HOOKS) build/$(1)/views/sdc/func.sdc
+	$$(call STUDY_MODEL,$$($(1)_MODEL)) VIEW_NAME=adp_capture_$$* VIEW_SDC=build/$(1)/views/sdc/capture.sdc $$(LAYOUT) flow/views.tcl
 
-$(DENSE_SIGNOFF_VIEWS)/adp_capture_%.lib: $(DENSE_VIEW_INPUTS) $(VIEW_HOOKS) $(DENSE_VIEWS)/sdc/func.sdc
-	$(call STUDY_MODEL,$(DENSE_MODEL)) VIEW_NAME=adp_capture_$* VIEW_SDC=$(DENSE_VIEWS)/sdc/capture.sdc $(LAYOUT) flow/views.tcl
+$(1)-extraction-study: $$($(1)_VIEW_FILES) $$($(1)_STUDY_MODELS)
+	$$(PYTHON) scripts/model_ratios.py --driver $$(SPEC_DRIVER) --load-ff $$(SPEC_LOAD_FF) \
+	    --out build/$(1)/views-signoff-spef/model_ratios.txt \
+	    $$(foreach corner,$$(VIEW_CORNERS),--driver-lib $$(call UPPER,$$(corner)) $$(call KIT_DRIVER_LIBS,$$(call UPPER,$$(corner))) \
+	    --pair func $$(call UPPER,$$(corner)) build/$(1)/views/adp_$$(corner).lib build/$(1)/views-signoff-spef/adp_func_$$(corner).lib \
+	    $$(foreach mode,shift capture,--pair $$(mode) $$(call UPPER,$$(corner)) build/$(1)/views/adp_$$(mode)_$$(corner).lib \
+	    build/$(1)/views-signoff-spef/adp_$$(mode)_$$(corner).lib))
+endef
 
-.PHONY: dense-extraction-study
-dense-extraction-study: $(DENSE_VIEW_FILES) $(DENSE_STUDY_MODELS)
-	$(PYTHON) scripts/model_ratios.py --driver $(SPEC_DRIVER) --load-ff $(SPEC_LOAD_FF) \
-	    --out $(DENSE_SIGNOFF_VIEWS)/model_ratios.txt \
-	    $(foreach corner,$(VIEW_CORNERS),--driver-lib $(call UPPER,$(corner)) $(call KIT_DRIVER_LIBS,$(call UPPER,$(corner))) \
-	    --pair func $(call UPPER,$(corner)) $(DENSE_VIEWS)/adp_$(corner).lib $(DENSE_SIGNOFF_VIEWS)/adp_func_$(corner).lib \
-	    $(foreach mode,shift capture,--pair $(mode) $(call UPPER,$(corner)) $(DENSE_VIEWS)/adp_$(mode)_$(corner).lib \
-	    $(DENSE_SIGNOFF_VIEWS)/adp_$(mode)_$(corner).lib))
+$(foreach variant,$(VARIANTS),$(eval $(call variant_rules,$(variant))))
+
+# The speed grade's LEF abstract is release 1.2.1's in outline, pins and M7 obstruction
+fast-check-lef: $(fast_VIEWS)/adp.lef views/adp.lef
+	$(CHECKS)/lef_same.py views/adp.lef $<
