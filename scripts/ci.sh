@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Every landing: model and check tests, unit tests, the testbench under sign-off for release 1.0 and for
 # the flush ECO (release 1.1), the flow through placement with its gates, equivalence, the early sign-off
-# and the floorplan check, for release 1.0 and for the denser derivative.
+# and the floorplan check, for release 1.0, the denser derivative and the faster speed grade.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -75,7 +75,8 @@ mkdir -p build/ci
 eco_function > build/ci/eco-function.out 2>&1 &
 eco_pid=$!
 step "sign-off lock, design, bench, coverage, mutants" signoff_step function signoff/adp.toml --only lock,design,bench,coverage,mutants -j 8
-# The derivative's steps run beside release 1.0's, each into a log and a status of its own
+# The variants' steps run beside release 1.0's, each variant in a chain of its own, each step into a log and a
+# status of its own
 DENSE_STEPS=(
     "sign-off lock of the derivative|signoff_step dense-lock signoff/adp_dense.toml --only lock"
     "derivative's flow through placement|make dense-place"
@@ -83,27 +84,46 @@ DENSE_STEPS=(
     "early sign-off of the derivative's placed layout|make dense-early"
     "floorplan and scan targets of the derivative|make dense-check-floorplan"
 )
-dense_steps() {
-    local index entry
-    for index in "${!DENSE_STEPS[@]}"; do
-        entry=${DENSE_STEPS[$index]}
-        ${entry#*|} > "build/ci/dense-$index.log" 2>&1
-        echo $? > "build/ci/dense-$index.status"
+FAST_STEPS=(
+    "sign-off lock of the speed grade|signoff_step fast-lock signoff/adp_fast.toml --only lock"
+    "speed grade's synthesis and flow through placement|make fast-place"
+    "equivalence of the speed grade's placed netlist|make fast-equiv"
+    "early sign-off of the speed grade's placed layout|make fast-early"
+    "floorplan and scan targets of the speed grade|make fast-check-floorplan"
+)
+variant_steps() {
+    local name=$1 index entry
+    local -n steps=${name^^}_STEPS
+    for index in "${!steps[@]}"; do
+        entry=${steps[$index]}
+        ${entry#*|} > "build/ci/$name-$index.log" 2>&1
+        echo $? > "build/ci/$name-$index.status"
     done
 }
-rm -f build/ci/dense-*.status
-dense_steps &
+variant_results() {
+    local name=$1 index entry
+    local -n steps=${name^^}_STEPS
+    for index in "${!steps[@]}"; do
+        entry=${steps[$index]}
+        step "${entry%%|*}" bash -c "cat build/ci/$name-$index.log; status=\$(cat build/ci/$name-$index.status 2>/dev/null) || exit 1; exit \$status"
+    done
+}
+# Both variants' equivalence steps take the patched RTL's reference: build it once, before them
+step "reference of the patched RTL for equivalence" make build/eco/equiv/in/ref.v build/eco/equiv/job.yaml
+rm -f build/ci/dense-*.status build/ci/fast-*.status
+variant_steps dense &
 dense_pid=$!
+variant_steps fast &
+fast_pid=$!
 
 step "flow through placement" make place
 step "equivalence of the placed netlist" make equiv
 step "early sign-off on the placed layout" make early
 step "floorplan and scan targets" make check-floorplan
 wait "$dense_pid"
-for index in "${!DENSE_STEPS[@]}"; do
-    entry=${DENSE_STEPS[$index]}
-    step "${entry%%|*}" bash -c "cat build/ci/dense-$index.log; status=\$(cat build/ci/dense-$index.status 2>/dev/null) || exit 1; exit \$status"
-done
+variant_results dense
+wait "$fast_pid"
+variant_results fast
 wait "$eco_pid"
 eco_status=$?
 step "sign-off lock, design, bench, coverage, mutants of release 1.1" bash -c "cat build/ci/eco-function.out; exit $eco_status"
