@@ -1,4 +1,5 @@
 """LEF and settings readers for the abstract checks. Lengths are whole database units."""
+import decimal
 import os
 import re
 import subprocess
@@ -25,57 +26,102 @@ def statements(path):
     return found
 
 
-def read_macro(path, name):
-    """Size, pins with direction and shapes, and obstructions of one macro."""
+def database_units(word, units, path):
+    """A length in database units; strict readers take no value off the database grid."""
+    try:
+        value = decimal.Decimal(word) * units
+    except decimal.InvalidOperation:
+        raise LefError(f"{path}: {word!r} is no number")
+    if not value.is_finite() or value != value.to_integral_value():
+        raise LefError(f"{path}: {word} um is off the database grid of 1/{units} um")
+    return int(value)
+
+
+def read_macro(path, name, strict=False):
+    """Size, pins with direction and shapes, and obstructions of one macro.
+
+    A strict read also takes CLASS, SYMMETRY, SITE, FOREIGN and each pin's USE, and fails on a length off
+    the database grid, a RECT that is not four numbers, a repeated pin, an END that names the wrong pin and
+    a macro without its END.
+    """
     units = 1000
     macro = None
     scope = []
     layer = None
+    closed = False
+
+    def length(word):
+        return database_units(word, units, path) if strict else round(float(word) * units)
+
     for words in statements(path):
         key = words[0]
         if key == "DATABASE" and words[1:2] == ["MICRONS"]:
             units = int(float(words[2]))
+            if strict and (units <= 0 or float(words[2]) != units):
+                raise LefError(f"{path}: database units {words[2]}")
         elif key == "MACRO" and words[1] == name:
-            macro = {"size": None, "origin": (0, 0), "pins": {}, "obs": []}
+            macro = {"size": None, "origin": (0, 0), "pins": {}, "obs": [],
+                     "class": None, "symmetry": None, "sites": [], "foreigns": []}
             scope = ["MACRO"]
         elif macro is None or not scope:
             continue
         elif key == "END":
             if scope[-1] == "MACRO" and words[1:2] == [name]:
+                closed = True
                 break
+            if strict and words[1:] != ([pin_name] if scope[-1] == "PIN" else []):
+                raise LefError(f"{path}: {' '.join(words)!r} closes {scope[-1]}"
+                               + (f" {pin_name}" if scope[-1] == "PIN" else ""))
             scope.pop()
             layer = None
         elif key == "SIZE":
-            macro["size"] = (round(float(words[1]) * units), round(float(words[3]) * units))
+            if strict and (len(words) != 4 or words[2] != "BY"):
+                raise LefError(f"{path}: unread statement {' '.join(words)!r}")
+            macro["size"] = (length(words[1]), length(words[3]))
         elif key == "ORIGIN":
-            macro["origin"] = (round(float(words[1]) * units), round(float(words[2]) * units))
+            if strict and len(words) != 3:
+                raise LefError(f"{path}: unread statement {' '.join(words)!r}")
+            macro["origin"] = (length(words[1]), length(words[2]))
         elif key == "PIN":
-            pin = macro["pins"].setdefault(words[1], {"direction": None, "shapes": []})
+            pin_name = words[1]
+            if strict and pin_name in macro["pins"]:
+                raise LefError(f"{path}: pin {pin_name} given twice")
+            pin = macro["pins"].setdefault(pin_name, {"direction": None, "use": None, "shapes": []})
             scope.append("PIN")
         elif key == "DIRECTION" and scope[-1] == "PIN":
-            pin["direction"] = words[1]
+            pin["direction"] = " ".join(words[1:])
         elif key in ("PORT", "OBS"):
             scope.append(key)
         elif scope[-1] in ("PORT", "OBS"):
             if key == "LAYER":
                 layer = words[1]
             elif key == "RECT":
-                numbers = [round(float(word) * units) for word in words[1:] if word != "MASK"][-4:]
-                x0, y0, x1, y1 = numbers
+                corners = words[3:] if words[1:2] == ["MASK"] else words[1:]
+                if strict and (len(corners) != 4 or layer is None):
+                    raise LefError(f"{path}: unread geometry {' '.join(words)!r} in {scope[-1]}")
+                x0, y0, x1, y1 = [length(word) for word in corners][-4:]
                 ox, oy = macro["origin"]
                 shape = (layer, min(x0, x1) + ox, min(y0, y1) + oy, max(x0, x1) + ox, max(y0, y1) + oy)
                 (pin["shapes"] if scope[-1] == "PORT" else macro["obs"]).append(shape)
             elif key not in GEOMETRY_SKIP:
                 raise LefError(f"{path}: unread geometry {' '.join(words)!r} in {scope[-1]}")
-        elif scope[-1] == "MACRO" and key in ("FOREIGN", "CLASS", "SYMMETRY", "SITE", "PROPERTY"):
+        elif scope[-1] == "MACRO" and key in ("CLASS", "SYMMETRY"):
+            macro[key.lower()] = " ".join(sorted(words[1:]) if key == "SYMMETRY" else words[1:])
+        elif scope[-1] == "MACRO" and key in ("FOREIGN", "SITE"):
+            macro[key.lower() + "s"].append(" ".join(words[1:]))
+        elif scope[-1] == "MACRO" and key == "PROPERTY":
             continue
-        elif scope[-1] == "PIN" and key in ("USE", "SHAPE", "ANTENNADIFFAREA", "ANTENNAGATEAREA",
+        elif scope[-1] == "PIN" and key == "USE":
+            pin["use"] = " ".join(words[1:])
+        elif scope[-1] == "PIN" and key in ("SHAPE", "ANTENNADIFFAREA", "ANTENNAGATEAREA",
                                            "ANTENNAPARTIALMETALAREA", "ANTENNAMODEL", "PROPERTY"):
             continue
         else:
             raise LefError(f"{path}: unread statement {' '.join(words)!r}")
     if macro is None or macro["size"] is None:
         raise LefError(f"{path}: no macro {name} with a size")
+    if strict and not closed:
+        raise LefError(f"{path}: macro {name} has no END {name}")
     return macro, units
 
 
