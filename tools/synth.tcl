@@ -14,10 +14,10 @@ set_register_policy keep
 set_keep_registers
 
 # Cells keep the path of their unit in the flat netlist, for the count by unit
-if {$synth_keep_min_size eq ""} {
-    set_keep_hierarchy -all -across
-} else {
-    set_keep_hierarchy -all -across -min_size $synth_keep_min_size
+set_keep_hierarchy -all -across
+# Cell names that flatten the levels after their last separator, in every instance of those modules
+if {[llength $synth_flattened_names]} {
+    set_keep_hierarchy -as_named $synth_flattened_names
 }
 
 # The reset synchronizers keep their ports, so that the test bypass stays a mux at their output: merged
