@@ -47,10 +47,11 @@ foreach vt [lrange $kit_vts 1 end] {
 }
 
 # Synthesis
-# Each is empty for the released macro, so synthesis runs with its defaults: the effort, the least size of a
-# module that keeps its border (empty: every module), and cells barred in synthesis alone
+# Each is empty for the released macro, so synthesis runs with its defaults: the effort, cell names whose
+# last level is flattened into the one above it (a/b.c flattens b's module, in all its instances), and cells
+# barred in synthesis alone
 set synth_effort {}
-set synth_keep_min_size {}
+set synth_flattened_names {}
 set synth_dont_use {}
 
 # Floorplan

@@ -5,8 +5,9 @@
 set clk_period_ps 833
 
 # Synthesis
-# High effort for the missed clock. Modules under 1,000 two-input gates lose their borders, so that the twiddle
-# table of FFT stage 3 folds its constant index. SLVT is left to repair.
+# High effort for the missed clock. SLVT is left to repair.
 set synth_effort high
-set synth_keep_min_size 1000
+# The twiddle table is flattened into every FFT stage. Kept as a module, it was built once for its four places,
+# so stage 3's constant index did not fold and left a full table held by tie cells.
+set synth_flattened_names {u_engine/u_fft/stages[3].u_stage/constant.u_twiddle.table}
 set synth_dont_use {*_ASAP7_75t_SL}
