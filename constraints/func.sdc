@@ -37,7 +37,8 @@ source $sdc_dir/common.sdc
 set chain_in [get_ports {est_in_* pred_in_*}]
 set chain_out [get_ports {est_out_* pred_out_*}]
 set_input_delay {*}[at_mean_arrival clk] -max 330 $chain_in
-set_input_delay {*}[at_mean_arrival clk] -min -5 $chain_in
+set chain_in_min -5
+set_input_delay {*}[at_mean_arrival clk] -min $chain_in_min $chain_in
 set_output_delay {*}[at_mean_arrival clk] -max 330 $chain_out
 set_output_delay {*}[at_mean_arrival clk] -min 0 $chain_out
 
@@ -66,4 +67,15 @@ if {[info exists ::sdc_test_free] && $::sdc_test_free} {
     set_input_delay {*}[at_mean_arrival clk] -min 0 $scan_clk_in
     set_input_delay {*}[at_mean_arrival apb_pclk] -max [expr {$pclk_period / 2}] [get_ports {scan_in[7]}]
     set_input_delay {*}[at_mean_arrival apb_pclk] -min 0 [get_ports {scan_in[7]}]
+
+    # The speed grade's flow pads hold at the chain and scan inputs by flow_input_hold_margin more. Sign-off
+    # picks its own register nearest the mean clock arrival, in a session a corner, and at FF that register's
+    # early arrival sat 18 ps before the one the flow had picked.
+    if {[info exists ::flow_input_hold_margin] && $::flow_input_hold_margin > 0} {
+        set margin $::flow_input_hold_margin
+        set scan_clk_data [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+        set_input_delay {*}[at_mean_arrival clk] -min [expr {$chain_in_min - $margin}] $chain_in
+        set_input_delay {*}[at_mean_arrival clk] -min [expr {-$margin}] $scan_clk_data
+        set_input_delay {*}[at_mean_arrival apb_pclk] -min [expr {-$margin}] [get_ports {scan_in[7]}]
+    }
 }

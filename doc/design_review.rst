@@ -623,8 +623,9 @@ clock at 941 and 833 ps. FF hold, the capture mode and power were not timed or a
        was drawn). A netlist 15% larger starts near 55.4% in the fixed outline, so the check would fail.
      - medium
      - The outline is fixed for the speed grade, so its start is what its netlist gives. ``flow/variant_fast.tcl``
-       states that figure after the first synthesis, with the reason, and the check judges against it.
-     - ``make fast-check-floorplan``.
+       would state that figure with its reason. The first synthesis was smaller than release 1.2.1's and started
+       at 51.9%, inside the window, so the target stays 53%.
+     - ``make fast-check-floorplan`` (run 35: 51.9%).
    * - F4
      - The plan named only stage 3 for the FFT class. At 833 ps all four multipliers fail on release 1.2.1's
        layout: stage 0 by up to 90 ps at 70 endpoints, stages 1 and 2 by up to 80 ps at 70 and 66, stage 3 by 94

@@ -123,8 +123,10 @@ spare at 833 ps. That figure is an estimate, since the memories have a typical v
 10% at SS). Utilization rises with the cells that synthesis adds: release 1.2.1 started at 52.3% of the core
 (scan netlist, taps and macros) and ended at 54.2%. A netlist 15% larger in cell area would start near 55.4%, and
 repair may take the core to 75%. The outline is fixed, so the starting utilization is what the speed grade's
-netlist gives in it. The floorplan check judges the start against the figure that ``flow/variant_fast.tcl`` states
-after the first synthesis, not against the 53% from which release 1.0's outline was drawn.
+netlist gives in it. If it had passed the floorplan check's window around 53% (50.0 to 53.5%),
+``flow/variant_fast.tcl`` would have stated the figure with its reason. The first synthesis came out smaller than
+release 1.2.1's netlist (50,111 cells, 18,261 um^2 against 51,259 and 18,383 um^2), and started at 51.9%, so the
+target stays 53%.
 
 Power and drop
 --------------

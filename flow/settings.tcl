@@ -127,6 +127,8 @@ set check_macro_orientations {R0 MY}
 set repair_setup_margin 0.0
 set repair_hold_margin 10
 set repair_max_utilization 75
+# Extra hold margin at the chain and scan inputs, read by constraints/func.sdc in the flow alone
+set flow_input_hold_margin 0
 
 # Clock tree
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
