@@ -806,6 +806,6 @@ endef
 
 $(foreach variant,$(VARIANTS),$(eval $(call variant_rules,$(variant))))
 
-# The speed grade's LEF abstract is release 1.2.1's in outline, pins and M7 obstruction
-fast-check-lef: $(fast_VIEWS)/adp.lef views/adp.lef
+# The speed grade's LEF abstract is release 1.2.1's, as committed, in outline, pins and M7 obstruction
+fast-check-lef: $(fast_VIEWS)/adp.lef
 	$(CHECKS)/lef_same.py views/adp.lef $<
