@@ -562,12 +562,23 @@ ci:
 # - fast, release 1.4: the patched RTL synthesized anew at the speed grade's period, in the released outline
 VARIANTS := dense fast
 dense_NETLIST := $(ECO_FLOW)/1_synth.v
+dense_DESIGN := $(ECO_OUT)/design.json
 dense_MARK := make dense-views (flow/views.tcl), denser derivative of release 1.3, 138.24 x 207.36 um
 fast_NETLIST := build/fast/flow/1_synth.v
+fast_DESIGN := build/fast/design.json
 VARIANT_CHECKS := floorplan clock scan reset flat inside slvt pins obstruction paths models-func models-shift \
                   models-capture capture
 fast_EXTRA_CHECKS := fast-check-lef
 fast_MARK := make fast-views (flow/views.tcl), faster speed grade of release 1.4, 833 ps, 158.976 x 238.41 um
+
+# The speed grade's design description: the patched copy's, with clk at the speed grade's period, at which the
+# bench and the workload for power run
+FAST_PERIOD_NS := $(shell sed -n 's/^set clk_period_ps \([0-9]*\)$$/\1/p' flow/variant_fast.tcl | awk '{print $$1 / 1000}')
+
+build/fast/design.json: $(ECO_OUT)/design.json scripts/eco_design.py flow/variant_fast.tcl
+	@test -n "$(FAST_PERIOD_NS)" || { echo "flow/variant_fast.tcl: no clk_period_ps"; exit 1; }
+	mkdir -p $(@D)
+	$(PYTHON) scripts/eco_design.py $(ECO_SRC) --clock clk=$(FAST_PERIOD_NS) > $@
 
 # The speed grade's own synthesis of the patched RTL
 fast-synth: $(fast_NETLIST)
@@ -639,7 +650,7 @@ doc/layout-$(1).png: build/$(1)/flow/6_final.odb scripts/layout_image.tcl
 	    IMAGE_PNG=$$@ IMAGE_WIDTH=300 openroad -threads 1 -no_init -exit scripts/layout_image.tcl
 	@size=$$$$(stat -c %s $$@); [ $$$$size -lt 204800 ] || { echo "$$@: $$$$size bytes, over 200 KB"; rm -f $$@; exit 1; }
 
-$(1)-early: build/$(1)/flow/3_3_place.odb
+$(1)-early: build/$(1)/flow/3_3_place.odb $$($(1)_DESIGN)
 	signoff run signoff/adp_$(1).toml --early build/$(1)/flow/3_3_place.def
 
 # Views, made as the current layout's are: every model times the inputs of a gate that share a net one by
@@ -698,7 +709,7 @@ views/$(1)/%: build/$(1)/views/%
 $(1)_CHECK_TARGETS = $$(VARIANT_CHECKS:%=$(1)-check-%) $$($(1)_EXTRA_CHECKS)
 .PHONY: $$($(1)_CHECK_TARGETS)
 
-$(1)-signoff: build/$(1)/flow/6_final.gds $(1)-views
+$(1)-signoff: build/$(1)/flow/6_final.gds $(1)-views $$($(1)_DESIGN)
 	status=0; failed=; signoff run signoff/adp_$(1).toml -j $$(SIGNOFF_CORES) $$(SIGNOFF_FLAGS) || status=1; \
 	for target in $$($(1)_CHECK_TARGETS) $(1)-equiv; do \
 	    $$(MAKE) --no-print-directory $$$$target || { status=1; failed="$$$$failed $$$$target"; }; done; \
@@ -726,8 +737,8 @@ $(1)-check-flat: $$($(1)_VIEW_FILES)
 	    --work build/$(1)/checks/flat_pair $$(foreach corner,$$(VIEW_CORNERS),--corner $$(call UPPER,$$(corner)) \
 	    build/$(1)/views/adp_$$(corner).spef build/$(1)/views/adp_$$(corner).lib)
 
-$(1)-check-inside: $$(ECO_OUT)/design.json
-	$$(CHECKS)/bench_inside.py --simulator '$$(CHECK_SIMULATE)' --design $$(ECO_OUT)/design.json \
+$(1)-check-inside: $$($(1)_DESIGN)
+	$$(CHECKS)/bench_inside.py --simulator '$$(CHECK_SIMULATE)' --design $$($(1)_DESIGN) \
 	    --work build/$(1)/checks/bench_inside
 
 $(1)-check-slvt: build/$(1)/views/adp.v

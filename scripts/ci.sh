@@ -85,6 +85,7 @@ DENSE_STEPS=(
     "floorplan and scan targets of the derivative|make dense-check-floorplan"
 )
 FAST_STEPS=(
+    "speed grade's design description|make build/fast/design.json"
     "sign-off lock of the speed grade|signoff_step fast-lock signoff/adp_fast.toml --only lock"
     "speed grade's synthesis and flow through placement|make fast-place"
     "equivalence of the speed grade's placed netlist|make fast-equiv"

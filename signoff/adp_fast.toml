@@ -1,7 +1,7 @@
 # Foshan-ADP hard macro, release 1.4: sign-off configuration of the faster speed grade, the patched RTL
 # synthesized and laid out anew at 833 ps in the released outline
 include = ["signoff/adp_fast.limits.toml", "signoff/adp.common.toml"]
-design = "build/eco/design.json"
+design = "build/fast/design.json"
 
 [[mode]]
 name = "func"
