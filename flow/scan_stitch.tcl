@@ -89,18 +89,24 @@ for {set chain 0} {$chain < $scan_clk_chains} {incr chain} {
 }
 dict set chains $scan_pclk_chain [dict get $flops apb_pclk]
 
+# A group of a chain must not end on a synchronizer's first stage: at the chain's end it would drive scan_out,
+# and before a lockup latch the latch's data input, so that the stage fed more than its second stage
+proc end_on_register {ordered first_stages chain} {
+    for {set at [expr {[llength $ordered] - 1}]} {$at >= 0} {incr at -1} {
+        if {![dict exists $first_stages [[lindex $ordered $at] getName]]} break
+    }
+    if {$at < 0} { error "chain $chain has a clock net with only first stages of synchronizers" }
+    concat [lreplace $ordered $at $at] [list [lindex $ordered $at]]
+}
+
 # Group each chain by clock net, so that lockups fall only between groups
 dict for {chain insts} $chains {
     set groups {}
     foreach inst $insts { dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst }
     set ordered {}
-    foreach name [lsort [dict keys $groups]] { lappend ordered {*}[u_order [dict get $groups $name] $scan_band] }
-    # The chain must not end on a synchronizer's first stage
-    for {set at [expr {[llength $ordered] - 1}]} {$at >= 0} {incr at -1} {
-        if {![dict exists $first_stages [[lindex $ordered $at] getName]]} break
+    foreach name [lsort [dict keys $groups]] {
+        lappend ordered {*}[end_on_register [u_order [dict get $groups $name] $scan_band] $first_stages $chain]
     }
-    if {$at < 0} { error "chain $chain holds only first stages of synchronizers" }
-    set ordered [concat [lreplace $ordered $at $at] [list [lindex $ordered $at]]]
     dict set chains $chain $ordered
 }
 

@@ -406,6 +406,11 @@ class Checker:
             clocks = collections.Counter(clock_root(pin_nets.get((inst, "CLK"))) for inst in flops)
             if flops and first_stage(flops[-1], clocks):
                 self.fail("chains", f"chain {chain} ends on {flops[-1]}, the first stage of a synchronizer")
+            for before, latch in zip(elements, elements[1:]):
+                if instances[latch]["master"].startswith("DLL") and instances[before]["master"].startswith("SDF") \
+                        and first_stage(before, clocks):
+                    self.fail("chains", f"chain {chain} feeds lockup latch {latch} from {before}, the first stage "
+                                        f"of a synchronizer")
             print(f"chains: {chain} has {len(flops)} flops and {len(elements) - len(flops)} lockups on "
                   f"{', '.join(f'{name} ({count})' for name, count in clocks.items())}")
             if set(clocks) != {clock}:

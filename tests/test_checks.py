@@ -135,6 +135,14 @@ class FloorplanCheck(unittest.TestCase):
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertIn("chain 0 ends on sync_first, the first stage of a synchronizer", result.stdout)
 
+    def test_synchronizer_feeding_a_lockup_latch_fails(self):
+        result = run([sys.executable, "scripts/check_floorplan.py", "--settings", "flow/settings.tcl",
+                      "--lef", tcl("puts [kit_lefs]"), "--placed", os.path.join(CASES, "sync_feeds_lockup.def"),
+                      "--only", "chains"])
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("chain 0 feeds lockup latch lockup from sync_first, the first stage of a synchronizer",
+                      result.stdout)
+
     def test_macro_mirrored_passes(self):
         result = self.check("macro_my.def")
         self.assertEqual(result.returncode, 0, result.stdout)
