@@ -1076,3 +1076,57 @@ What a top built for release 1.2.1 must change
 - The hold margins at the scan inputs and, in capture, at the resets (IR drop and timing, above).
 - Every timing view: the derivative's Liberty models at SS, TT and FF for the functional, shift and capture modes,
   its SDC files and its capture masks. The budgets and the chain's three cycles of latency are unchanged.
+
+Faster speed grade (release 1.4)
+--------------------------------
+
+Release 1.4 is the same function closed at 1.2 GHz (Foshan-ADP faster speed grade): the patched RTL of release
+1.1, synthesized anew at 833 ps and laid out in release 1.2.1's floorplan. Its views are in ``views/fast``, and
+their first line names the speed grade, its period and its outline. The speed grade is a drop-in for release
+1.2.1 in the row: its copies abut as release 1.2.1's do.
+
+What stays
+~~~~~~~~~~
+
+The outline (158.976 x 238.410 um), the pins with their names, places, layers and widths, the chain and north
+pin offsets, the M7 reserve, the M9 supply stripes, the row's pitch and the seams are release 1.2.1's. The LEF
+abstract equals release 1.2.1's in everything but its first line, and ``make fast-check-lef`` compares the
+outline, every pin shape and the M7 obstruction with the committed release LEF. The chain latency of three cycles,
+the port budgets of the specification (330 ps at the chain ports, 2.2 ns at the APB, 3 ns in the test modes) and
+the modes are unchanged.
+
+Clock
+~~~~~
+
+``clk`` runs at 833 ps. ``apb_pclk`` stays at 5 ns, and the test modes at 100 MHz. From ``make fast-check-clock``
+on the routed layout with its SS parasitics (run 37):
+
+=====================================================  ===================  ===================  ========
+figure                                                 release 1.2.1        speed grade          limit
+=====================================================  ===================  ===================  ========
+``clk`` insertion (late), memories included            296.3 ps             284.1 ps             350 ps
+``clk`` skew, registers and memory clock pins          37.3 ps              37.8 ps              80 ps
+west and east chain-port registers, spread             11.4 ps              20.7 ps              30 ps
+``apb_pclk`` insertion (late)                          121.2 ps             115.6 ps             350 ps
+=====================================================  ===================  ===================  ========
+
+The top balances its tree to the speed grade's latency as it did to release 1.2.1's, from the models' clock
+arcs.
+
+What a top built for release 1.2.1 must change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The clock: ``clk`` at 833 ps, with the same uncertainty.
+- Every timing view: the speed grade's Liberty models at SS, TT and FF for the functional, shift and capture modes,
+  its SDC files and its capture masks (``views/fast``).
+- Power and drop: one copy draws 74.1 mW at TT on the sign-off workload (run 37, an estimate, since the memories'
+  power is what their views and the specification state), so the row draws about 592 mW instead of 528 mW. The
+  copy's own drop is 1.81% on the worse rail, which leaves the top 1.19% of the 3%. A top grid built to release
+  1.2.1's share (1.44% and 1.66% at 528 mW) must be made stronger to hold 1.19% at 1.12 times the current.
+- Derate and margins: the study of the models against sign-off's parasitics has not been run at 833 ps yet
+  (``make fast-extraction-study``). Until it has, the top takes release 1.3's figures (0.91 early, 1.06 late, 4 ps
+  of setup and 5 ps of hold at a copy's chain and APB inputs, 8 ps of hold at the scan inputs and 7 ps at the
+  resets in capture) as an estimate.
+
+What stays: the outline, pins, layers, tracks, M7 reserve, LEF, row pitch, seams and the chain's three cycles of
+latency.

@@ -32,3 +32,6 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 032,dense-layout,6_final,18.83,0.00,10.26,0,0,19903,"release 1.3 derivative: the patched netlist laid out anew in 138.24 x 207.36 um from 70% starting utilization; placed +34.67 ps, no overflow at global route (21.4% used), 0 routing violations; sign-off failed slew on one constant twiddle net of FFT stage 3 (27 pins at 325 ps over 320 ps), which the router's timer leaves untimed"
 033,dense-signoff,6_final,18.83,0.00,10.26,0,0,19903,"release 1.3 derivative with the ECO stage's resize of that net's gate: SIGNOFF PASS adp_dense (func, shift, capture) recorded; every own check of the derivative passes; die 28,665 um^2, setup +24.9 ps, hold +6.7 ps (shift, TT), IR 1.60% / 1.35%"
 034,release-1.3,6_final,18.83,0.00,10.26,0,0,19903,"make signoff SIGNOFF_FLAGS=--release on a clean clone of 455688f beside the locked files: SIGNOFF PASS for release 1.0, the current layout and the derivative (func, shift, capture), the lock judged in all three; every own check and the three equivalence steps pass; make exits 0 after 215 minutes; release 1.3 declared, signed off in full"
+035,fast-first-layout,6_final,4.21,0.00,9.29,0,0,19944,"release 1.4 speed grade: the patched RTL synthesized at 833 ps (50,111 cells, twiddle table flattened so stage 3's constant index folds) in release 1.2.1's floorplan; clk group +4.21 ps in the flow; sign-off setup +16.6 ps but hold missed at the chain and scan inputs at FF (-9.1 ps), from another reference register for the mean clock arrival"
+036,fast-input-hold,6_final,19.07,0.00,10.34,0,0,19924,"speed grade with 20 ps more flow hold margin at the chain and scan inputs: sign-off slack passes (setup +31.5 ps, hold +9.9 ps); full sign-off failed crossings (a synchronizer's first stage fed a lockup latch) and power (bench at 941 ps)"
+037,fast-signoff,6_final,4.70,0.00,9.33,0,0,19924,"speed grade with the stitching fix and its own design description at 833 ps: sign-off 28 passed, failed only rebuilt (views copied after the check ran); setup +13.9 ps, hold +9.7 ps, 74.1 mW, drop 1.81%, SLVT 7.8%; every own check passes"

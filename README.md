@@ -13,6 +13,39 @@ The specification is [doc/plan.rst](doc/plan.rst), what is seen at the ports and
 history flush of release 1.1 in [doc/flush.rst](doc/flush.rst) and the design review in
 [doc/design_review.rst](doc/design_review.rst).
 
+## Release 1.4 (in progress)
+
+Release 1.4 is a faster speed grade of the macro: the function of release 1.1, synthesized anew at 1.2 GHz (833 ps)
+and laid out in release 1.2.1's outline and floorplan, with the same pins, layers, tracks and M7 reserve, so that a
+top built for release 1.2.1 swaps the timing views and the clock and strengthens its supply grid. 32 users take
+about 221 us instead of 250 us. The plan is [doc/fast.rst](doc/fast.rst), its review the design review's F1 to F8,
+what the top must change the integration notes (Faster speed grade), and the views are in views/fast. Releases
+1.0 to 1.3 stay as released; their views rebuilt byte for byte after every change of the shared flow.
+
+![Routed layout of the speed grade (run 37)](doc/layout-fast.png)
+
+Release 1.4 is not declared. Its layout (run 37) passed every sign-off check but one and every own check. The
+check that failed, rebuilt, compared the committed views of run 36 with run 37's before they were copied in, and
+the views committed now are run 37's. Still open: a sign-off run from committed files, the extraction study at
+833 ps, and the clean-checkout release run of all four configurations. Synthesis at 833 ps closed every class
+without an RTL change, and FFT stage 3's constant twiddle now folds in synthesis, so the ECO stage resizes no
+gate by name.
+
+| target | limit | release 1.2.1 (run 31) | release 1.4 (run 37) | from |
+|---|---|---|---|---|
+| clock | 941 / 833 ps | 941 ps | 833 ps | sign-off slack |
+| setup at SS / hold, least over the corners | slack >= 0 | +20.3 / +8.3 ps | +13.9 / +9.7 ps | sign-off slack |
+| thinnest classes, setup at SS | slack >= 0 | FFT +14.2, predictor +22.5, selector +25.7, sorter +39.2 ps | FFT +10.1, predictor +5.4, selector +33.8, sorter +46.6 ps | make fast-check-paths |
+| clock insertion / skew / chain-port registers | 350 / 80 / 30 ps | 296.3 / 37.3 / 11.4 ps | 284.1 / 37.8 / 20.7 ps | make fast-check-clock |
+| SLVT share | <= 35% of cells | 5.6% | 7.8% (LVT 18,635, RVT 32,996, SLVT 4,388) | make fast-check-slvt |
+| power at TT, workload / leakage | <= 80 mW (speed grade's budget) | 66.2 mW | 74.1 / 1.13 mW (estimate) | sign-off power |
+| static IR drop, worse rail | <= 3% | 1.61% | 1.81% (estimate) | sign-off ir |
+| die area | <= 37,902 um^2 | 37,901 um^2 | 37,901 um^2 | sign-off goals |
+| cells, synthesized | about 50,000 | 51,251 | 50,103 | sign-off size |
+| LEF against release 1.2.1's | equal | | equal but for its first line | make fast-check-lef |
+| equivalence, placed netlist to the patched RTL | every point proven | 1,458 of 1,458 | exit 0, equivalent | make fast-equiv |
+| user period | <= 8,300 cycles | 8,248 | 8,248 | sign-off bench |
+
 ## Release 1.3
 
 Release 1.3 is a denser derivative of the macro for the same row: the function of release 1.1 (the RTL of release
@@ -369,6 +402,9 @@ runs 16 and 17 in runs/, and timing by path class in run 16's:
 
 ## Status
 
+Release 1.4, the faster speed grade, is in progress and not signed off (Release 1.4, above). Releases 1.0, 1.1,
+1.2.1 and 1.3 are signed off in full and release 1.2 is not, as below.
+
 RTL freeze is declared: the frozen RTL is that of commit 971a784, unchanged through run 17, and the outline is
 fixed at 158.976 x 238.410 um, derived as the Foshan-ADP plan and specification shows (RTL freeze and outline),
 and locked as a goal of the limits. After freeze an RTL change needs a reason from a report, a review or a
@@ -459,7 +495,7 @@ netlist against the RTL, `signoff run --early` on the placed layout and the floo
 denser derivative (its lock, its flow through placement, equivalence, early sign-off and floorplan check), and ends
 with a line `N passed, N failed`. The ECO's own layout is not built in CI; `make signoff` builds and signs it off. The test
 files run side by side, one pytest each, and the derivative's steps run beside release 1.0's. A dry run of CI on a
-clean clone of commit 0a63ecc passed 16 of 16 in 17 minutes beside a release run, within the 20-minute aim.
+clean clone of commit 0a63ecc passed 16 of 16 in 17 minutes beside a release run, within the 20-minute aim. From release 1.4 the speed grade's design description, lock, synthesis and placement, equivalence, early sign-off and floorplan check run in a chain of their own beside those; CI has not yet been dry-run with them, so its time with them is not measured.
 
 Other targets: `make synth`, `make place`, `make cts` (the clock stage), `make route`, `make final`, `make gds`,
 `make views` (into build/views), `make handoff` (copies the committed views into views/), `make picture`,
