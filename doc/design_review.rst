@@ -601,7 +601,7 @@ clock at 941 and 833 ps. FF hold, the capture mode and power were not timed or a
      - Severity
      - Fix, or why none
      - Covered by
-   * - F1
+   * - S1
      - The budget gave each datapath class 730 to 740 ps of logic. It counted the reconvergence credit but not the
        tree's 5% derate: on the FFT's worst path the launch clock arrives 40 ps after the capture clock and the
        credit returns 23.5 ps. From the flops' outputs to the required times the worst paths have 699 (FFT), 710
@@ -610,7 +610,7 @@ clock at 941 and 833 ps. FF hold, the capture mode and power were not timed or a
      - high
      - The budget is taken from the measured required times, class by class.
      - Placement of the first synthesis (run 35) and ``make fast-check-paths``.
-   * - F2
+   * - S2
      - The integration notes leave the top 1.44% (VDD) and 1.66% (VSS) of the 3% drop at release 1.2.1's current.
        At 1.18 times the current a top's grid unchanged drops about 1.70% and 1.96%, and with the block's expected
        1.9% and 1.6% the total passes 3%. The plan said the top swaps only its views and the clock.
@@ -618,7 +618,7 @@ clock at 941 and 833 ps. FF hold, the capture mode and power were not timed or a
      - The plan and the integration notes say that a top taking the speed grade reworks its grid to the share the
        speed grade leaves, and give that share and the current.
      - The speed grade's sign-off drop and the integration notes (Faster speed grade).
-   * - F3
+   * - S3
      - The floorplan check accepts a starting utilization of 50.0 to 53.5% (the 53% from which release 1.0's outline
        was drawn). A netlist 15% larger starts near 55.4% in the fixed outline, so the check would fail.
      - medium
@@ -626,7 +626,7 @@ clock at 941 and 833 ps. FF hold, the capture mode and power were not timed or a
        would state that figure with its reason. The first synthesis was smaller than release 1.2.1's and started
        at 51.9%, inside the window, so the target stays 53%.
      - ``make fast-check-floorplan`` (run 35: 51.9%).
-   * - F4
+   * - S4
      - The plan named only stage 3 for the FFT class. At 833 ps all four multipliers fail on release 1.2.1's
        layout: stage 0 by up to 90 ps at 70 endpoints, stages 1 and 2 by up to 80 ps at 70 and 66, stage 3 by 94
        ps at 44. Folding stage 3's constant table leaves the class at -90 ps.
@@ -634,21 +634,21 @@ clock at 941 and 833 ps. FF hold, the capture mode and power were not timed or a
      - The budget is per multiplier, and an RTL patch, if one is needed, is planned for the general multiplier and
        stage 0's.
      - Run 35 and ``make fast-check-paths``.
-   * - F5
+   * - S5
      - The plan expected 78 mW. Scaling the memories (about 20 mW) and the cells and tree (about 45 mW) by 1.13
        and adding about 0.5 mW for each 1% of added cell area gives 80 to 82 mW, over the budget of 80 mW.
      - medium
      - The estimate is corrected and power is named a risk. Added area is kept low, and a figure over 80 mW is
        listed with its cause.
      - The speed grade's sign-off power.
-   * - F6
+   * - S6
      - The Vt plan barred SLVT in synthesis but called the first fallback "SLVT in synthesis (see the Vt plan)".
        It put a Vt swap at 20 to 30 ps while the worst paths are already LVT, where SLVT is about 20% faster per
        cell, and it gave an SLVT cell ten times an LVT one's leakage where run 34 gives about six.
      - low
      - Corrected.
      - ``make fast-check-slvt`` and the speed grade's sign-off power.
-   * - F7
+   * - S7
      - The plan charged the insertion delay to the chain outputs. Their budgets count from the mean clock arrival,
        so the insertion cancels. On release 1.2.1's layout est_out_data[3] takes 72 ps of clock-to-output and 347
        ps of cells, among them two hold buffers (67 ps) and a slew-repair buffer (107 ps) behind an SLVT inverter
@@ -657,7 +657,7 @@ clock at 941 and 833 ps. FF hold, the capture mode and power were not timed or a
      - Corrected. The chain outputs are budgeted from the register to the pin, 475 ps less the register's offset
        from the mean arrival, and their buffers are read at placement.
      - ``make fast-check-paths fast-check-flat fast-check-clock``.
-   * - F8
+   * - S8
      - The grid read's 253 ps rests on the memories' typical view and was not marked as an estimate.
      - low
      - Marked.

@@ -3,7 +3,7 @@ Run 35: the faster speed grade, first synthesis and layout (release 1.4)
 
 The patched RTL (release 1.1's) was synthesized at 833 ps with the settings of ``flow/variant_fast.tcl`` (high
 effort, SLVT barred in synthesis, the twiddle table flattened into every FFT stage) and laid out in release
-1.2.1's outline and floorplan. The plan had been read before the synthesis (F1 to F8 in the design review). Each
+1.2.1's outline and floorplan. The plan had been read before the synthesis (S1 to S8 in the design review). Each
 stage ran on 8 threads, and the flow from synthesis to the views took about ten minutes.
 
 Synthesis

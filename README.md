@@ -18,7 +18,7 @@ history flush of release 1.1 in [doc/flush.rst](doc/flush.rst) and the design re
 Release 1.4 is a faster speed grade of the macro: the function of release 1.1, synthesized anew at 1.2 GHz (833 ps)
 and laid out in release 1.2.1's outline and floorplan, with the same pins, layers, tracks and M7 reserve, so that a
 top built for release 1.2.1 swaps the timing views and the clock and strengthens its supply grid. 32 users take
-about 221 us instead of 250 us. The plan is [doc/fast.rst](doc/fast.rst), its review the design review's F1 to F8,
+about 221 us instead of 250 us. The plan is [doc/fast.rst](doc/fast.rst), its review the design review's S1 to S8,
 what the top must change the integration notes (Faster speed grade), and the views are in views/fast. Releases
 1.0 to 1.3 stay as released; their views rebuilt byte for byte after every change of the shared flow.
 
