@@ -175,22 +175,58 @@ CHECK_TARGETS = $(sort $(shell sed -n 's/^\(check-[A-Za-z0-9_-]*\):.*/\1/p' $(MA
 SIGNOFF_CORES := 8
 SIGNOFF_FLAGS ?=
 
-# Release 1.0 first, then the flush ECO on its layout (release 1.1)
+# Every configuration, in two lanes side by side, each of them one sign-off run at a time with the thread
+# counts above and in tools/: release 1.0 then the flush ECO on its routed layout (releases 1.1 to 1.2.1), and
+# the denser derivative then the speed grade. The patched RTL's netlist and its equivalence reference, which
+# both lanes read, are built first, alone. Each lane writes its own log in build/signoff-lanes; make signoff
+# prints both when they have ended and fails when either lane failed. Every recipe line that calls make holds
+# nothing else that does work, so that make -n signoff only prints.
+SIGNOFF_LANES := build/signoff-lanes
+SIGNOFF_CONFIGS := adp adp_eco adp_dense adp_fast
+.PHONY: adp-signoff signoff-lane-release signoff-lane-variants $(SIGNOFF_CONFIGS:%=signoff-run-%)
+
+signoff:
+	$(MAKE) --no-print-directory $(ECO_OUT)/equiv/in/ref.v $(ECO_OUT)/equiv/job.yaml
+	mkdir -p $(SIGNOFF_LANES); status=0; failed=; \
+	$(MAKE) --no-print-directory signoff-lane-release > $(SIGNOFF_LANES)/release.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory signoff-lane-variants > $(SIGNOFF_LANES)/variants.log 2>&1 & variants=$$!; \
+	wait $$release || { status=1; failed="$$failed release"; }; \
+	wait $$variants || { status=1; failed="$$failed variants"; }; \
+	for lane in release variants; do echo "== lane $$lane ($(SIGNOFF_LANES)/$$lane.log)"; \
+	    cat $(SIGNOFF_LANES)/$$lane.log; done; \
+	for lane in $$failed; do echo "make signoff: lane $$lane failed"; done; \
+	exit $$status
+
+# Release 1.0, then the flush ECO on its layout
+signoff-lane-release:
+	status=0; \
+	$(MAKE) --no-print-directory adp-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
+
+# The denser derivative, then the speed grade
+signoff-lane-variants:
+	status=0; \
+	$(MAKE) --no-print-directory dense-signoff || status=1; \
+	$(MAKE) --no-print-directory fast-signoff || status=1; \
+	exit $$status
+
+# One configuration's sign-off run
+$(SIGNOFF_CONFIGS:%=signoff-run-%): signoff-run-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
 ECO_CHECK_TARGETS = $(sort $(shell sed -n 's/^\(eco-check-[A-Za-z0-9_-]*\):.*/\1/p' $(MAKEFILE_LIST)))
 .PHONY: $(ECO_CHECK_TARGETS)
 
-signoff: $(FLOW_OUT)/6_final.gds views
-	status=0; failed=; signoff run signoff/adp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+adp-signoff: $(FLOW_OUT)/6_final.gds views
+	status=0; failed=; $(MAKE) --no-print-directory signoff-run-adp || status=1; \
 	for target in $(CHECK_TARGETS) equiv test-checks; do \
 	    $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; done; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory dense-signoff || status=1; \
-	$(MAKE) --no-print-directory fast-signoff || status=1; \
 	$(call FAILED_CHECKS,release 1.0); \
 	exit $$status
 
 eco-signoff: $(ECO_FLOW)/6_final.gds eco-views
-	status=0; failed=; signoff run signoff/adp_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	status=0; failed=; $(MAKE) --no-print-directory signoff-run-adp_eco || status=1; \
 	for target in $(ECO_CHECK_TARGETS) eco-equiv eco-test-model; do \
 	    $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; done; \
 	$(call FAILED_CHECKS,the current layout); \
@@ -710,7 +746,7 @@ $(1)_CHECK_TARGETS = $$(VARIANT_CHECKS:%=$(1)-check-%) $$($(1)_EXTRA_CHECKS)
 .PHONY: $$($(1)_CHECK_TARGETS)
 
 $(1)-signoff: build/$(1)/flow/6_final.gds $(1)-views $$($(1)_DESIGN)
-	status=0; failed=; signoff run signoff/adp_$(1).toml -j $$(SIGNOFF_CORES) $$(SIGNOFF_FLAGS) || status=1; \
+	status=0; failed=; $$(MAKE) --no-print-directory signoff-run-adp_$(1) || status=1; \
 	for target in $$($(1)_CHECK_TARGETS) $(1)-equiv; do \
 	    $$(MAKE) --no-print-directory $$$$target || { status=1; failed="$$$$failed $$$$target"; }; done; \
 	$$(call FAILED_CHECKS,variant $(1)); \
