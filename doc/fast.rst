@@ -21,20 +21,20 @@ takes 30 to 40 ps between the launch and capture clocks, of which the reconverge
 We timed release 1.2.1's routed netlist (run 31's layout, its SS parasitics) with the clock at 833 ps to see what
 each class lacks:
 
-=================  ============  ============  ============  ===========================================
-class              941 ps, 1.2.1 1.3 (run 33)  833 ps, 1.2.1 worst path at 833 ps
-=================  ============  ============  ============  ===========================================
-FFT stages         +14.2 ps      +19.2 ps      -93.8 ps      stage 3 constant multiply: 26 cells, a
-                                                             ripple of 8 MAJx2 (30 ps each), 5 RVT
-predictor          +22.5 ps      +29.4 ps      -85.5 ps      opcode decode (fanout 32) into the MAC's
-                                                             product and sum, 5 RVT
-selector           +25.7 ps      +29.3 ps      -82.3 ps      power square, a ripple of 15 MAJx2
-sorter             +39.2 ps      +33.7 ps      -68.8 ps      key compare: a chain of 10 OA222x2 (39 ps
-                                                             each) into above_q
-engine control     +98.2 ps      +101.4 ps     -9.8 ps       free-row pick into pick_row
-chain ports        +156.9 ps     +151.1 ps     +48.9 ps      out_data register to est_out_data, 330 ps
-grid read          +361.2 ps     +406.8 ps     +253 ps       218 ps access, bank mux, drain buffer
-=================  ============  ============  ============  ===========================================
+=================  ==============  ==============  ==============  ===========================================
+class              941 ps, 1.2.1   1.3 (run 33)    833 ps, 1.2.1   worst path at 833 ps
+=================  ==============  ==============  ==============  ===========================================
+FFT stages         +14.2 ps        +19.2 ps        -93.8 ps        stage 3 constant multiply: 26 cells, a
+                                                                   ripple of 8 MAJx2 (30 ps each), 5 RVT
+predictor          +22.5 ps        +29.4 ps        -85.5 ps        opcode decode (fanout 32) into the MAC's
+                                                                   product and sum, 5 RVT
+selector           +25.7 ps        +29.3 ps        -82.3 ps        power square, a ripple of 15 MAJx2
+sorter             +39.2 ps        +33.7 ps        -68.8 ps        key compare: a chain of 10 OA222x2 (39 ps
+                                                                   each) into above_q
+engine control     +98.2 ps        +101.4 ps       -9.8 ps         free-row pick into pick_row
+chain ports        +156.9 ps       +151.1 ps       +48.9 ps        out_data register to est_out_data, 330 ps
+grid read          +361.2 ps       +406.8 ps       +253 ps         218 ps access, bank mux, drain buffer
+=================  ==============  ==============  ==============  ===========================================
 
 The four datapath classes lack 70 to 94 ps, about a tenth of their 770 to 800 ps of logic. At 833 ps 473
 endpoints fail on that layout, and the FFT class fails in every multiplier, not only in stage 3: stage 0 by up
@@ -165,6 +165,56 @@ sorter, one bin a cycle                -69 ps on release 1.2.1's layout at 17 en
 chain latency of three cycles          unchanged. The chain registers stay at the west pin, in the middle and
                                        at the east pin, and no register is added or moved.
 =====================================  ========================================================================
+
+Reference for the input budgets
+-------------------------------
+
+The chain and scan inputs' budgets count from a register's clock pin (``-reference_pin``), which
+``at_mean_arrival`` in sign-off's SDC helper picks: the register whose clock arrival, midway between early and
+late, lies nearest the mean of all registers' arrivals. With several corners in one session it takes the
+register whose largest distance from the mean, over the corners, is least. The two sessions that read
+``constraints/func.sdc`` pick differently:
+
+- Sign-off reads the SDC in a session for each mode and corner, after its own parasitics are read. At FF it
+  picks the register nearest FF's mean, on sign-off's parasitics.
+- The flow reads the SDC in one session with the slow and the fast corner loaded (``read_kit_libraries``), and
+  in the routed stages before their parasitics: ``open_routed_stage`` sources the SDC, and the stage reads its
+  SPEF after it. The flow's pick therefore rests on arrivals without wire parasitics, and on both corners at
+  once.
+
+Run 35 showed the cost: sign-off's reference at FF arrived at 129.2 ps, the flow's at 146.1 ps, so the flow saw
+hold at the chain inputs 17 ps better than sign-off did. On run 37's layout the picks were read again in
+OpenROAD, from sign-off's layout of run 37 with the router's parasitics of the final stage
+(``build/fast/flow/6_final.spef``). The arrivals below are each register's early
+clock arrival at FF on those parasitics, in a session with both corners loaded and in one with FF alone:
+
+=============================================  ==============================================  ===========  ==========
+who picks it, and how                          register                                        both         FF alone
+=============================================  ==============================================  ===========  ==========
+the flow as it runs: SS and FF, SDC first      ``u_engine.u_fft.stages[1].u_stage``            123.71 ps    not read
+                                               ``.line_im[0][16]``
+SS and FF, SDC after the parasitics            ``u_engine.u_fft.stages[1].u_stage.general``    125.79 ps    131.09 ps
+                                               ``.u_multiply.k1_high[19]``
+FF alone, SDC after the parasitics             ``u_recon.row_mask[9]``                         126.33 ps    131.18 ps
+sign-off at FF, on its own parasitics          ``u_engine.u_fft.stages[1].u_stage``            125.63 ps    131.17 ps
+                                               ``.line_tag[5][11]``
+=============================================  ==============================================  ===========  ==========
+
+The same pins read 5.3 to 5.4 ps earlier in the session with both corners loaded than in the one with FF alone,
+so arrivals are compared within one session. On run 37 the flow's reference arrived 1.9 ps before sign-off's, so
+the flow's hold at the inputs was the stricter one. On run 35 it arrived 17 ps after. The gap follows the
+arrivals that the flow ranks without parasitics, and its sign changes from layout to layout. The 20 ps of
+flow-only margin (``flow_input_hold_margin``) covers run 35's gap.
+
+The flow's constraints can take sign-off's rule but not its register. Read after the parasitics (in the routed
+stages the SPEF, before routing the placement estimate with the wire resistance set first), the flow's pick
+came within 0.2 ps of sign-off's at FF on run 37 (125.79 against 125.63 ps in one session), although the flow
+still ranks over both corners. Sourcing the SDC a second time, after the parasitics, does not serve: the helper
+refuses to replace an input delay that has a reference pin, since OpenSTA can't. Sign-off's register itself is
+known only after sign-off has run on the layout, and changes with it. The change is to read the parasitics
+before ``read_flow_constraints`` in ``open_stage`` and ``open_routed_stage``, and then to take the 20 ps of
+margin out. It is left to a later job. It moves the flow's picks, so it would be scoped to the speed grade,
+while the released layouts must still rebuild byte for byte.
 
 Checks
 ------
