@@ -1,5 +1,5 @@
 Foshan-ADP denser derivative
-===========================
+============================
 
 Release 1.3 is the same block in a smaller outline. The function is release 1.1's (the RTL of release 1.0 with
 the history flush), and so are the clock, the ports, the modes and the specification's limits. The netlist is laid
@@ -140,13 +140,13 @@ The trees are built as in release 1.0 (Foshan-ADP plan and specification, Clock 
 centre of the north edge and drives the root buffer at the centre of the registers. The memories are taken off the
 clock before the tree is built and each gets a BUFx12 beside its clock pins, fed from the net of the nearest leaf.
 
-===============================================  =====================  ====================  ==========
+===============================================  ======================  ====================  ==========
 figure                                           release 1.2.1 (run 31)  derivative, expected  limit
-===============================================  =====================  ====================  ==========
+===============================================  ======================  ====================  ==========
 ``clk`` insertion (late), memories included      296 ps                  about 270 ps          350 ps
 ``clk`` skew, registers                          21 ps                   about 25 ps           80 ps
 west and east chain-port registers, spread       11 ps                   about 15 ps           30 ps
-===============================================  =====================  ====================  ==========
+===============================================  ======================  ====================  ==========
 
 The farthest registers, in the south channels, lie about 248 um of wire from the pin (275 um before), so insertion
 falls a little. The chain-port

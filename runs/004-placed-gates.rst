@@ -16,12 +16,12 @@ nothing joined them to VDD and VSS. The stitch and the clock-tree stage now run 
 before they save, since the grid's connection rules are kept in the database. The memory clock buffers
 of the tree stage had the same gap.
 
-==================  ===================  ===========
-figure              before               after
-==================  ===================  ===========
-supply pins off net 56                   0
-check_placed        21 faults            clean
-WNS at 3_3_place    +7.73 ps             +7.73 ps
-==================  ===================  ===========
+===================  ===================  ===========
+figure               before               after
+===================  ===================  ===========
+supply pins off net  56                   0
+check_placed         21 faults            clean
+WNS at 3_3_place     +7.73 ps             +7.73 ps
+===================  ===================  ===========
 
 ``check_power_grid`` passed both times: it sees only shapes, and an unconnected pin has none of its own.

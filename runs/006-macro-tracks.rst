@@ -17,11 +17,11 @@ The floorplan now moves each macro inward by less than one track until its M4 pi
 in the south band (1.104 um) and down in the north band (153.312 um). The gap left at the core edge holds
 no row. Global routing was unchanged, and detailed routing then finished clean in five iterations.
 
-==================  ===================  ===========
-figure              run 5                run 6
-==================  ===================  ===========
-pins without access 2333                 0
-router violations   (stopped)            0
-WNS after routing   n/a                  +15.90 ps
-hold after routing  n/a                  +7.93 ps
-==================  ===================  ===========
+===================  ===================  ===========
+figure               run 5                run 6
+===================  ===================  ===========
+pins without access  2333                 0
+router violations    (stopped)            0
+WNS after routing    n/a                  +15.90 ps
+hold after routing   n/a                  +7.93 ps
+===================  ===================  ===========

@@ -24,7 +24,7 @@ adjustments            overflow (run)  WNS grt    WNS final
 0.5 0.35 0.2 0.15      2 (run 9)       +6.78 ps
 0.4 0.3 0.15           0 (run 10)      +6.41 ps   +33.79 ps
 0.4 0.3 0.15           7 (run 11)      +10.94 ps  +13.23 ps
-0.3 0.3 0.1 0.15 0.1   1                +18.15 ps
+0.3 0.3 0.1 0.15 0.1   1               +18.15 ps
 0.25 0.25 0.1          0 (run 12)      +10.76 ps  +9.26 ps
 =====================  ==============  =========  ============
 

@@ -16,15 +16,15 @@ Synthesis
    Note: [FLOW-046] the latest path runs from clear_2$_SDFFE_PP0P_/QN to out_imag[34]$_DFFE_PP_/D in module
          adp_predict_mac
 
-===============================  ====================  ====================
-figure                           release 1.2.1, 941 ps speed grade, 833 ps
-===============================  ====================  ====================
-cells                            51,259                50,111
-cell area                        18,383 um^2           18,261 um^2
-LVT / RVT / SLVT                 14,689 / 31,504 /     19,289 / 30,814 / 0
+===============================  =====================  ====================
+figure                           release 1.2.1, 941 ps  speed grade, 833 ps
+===============================  =====================  ====================
+cells                            51,259                 50,111
+cell area                        18,383 um^2            18,261 um^2
+LVT / RVT / SLVT                 14,689 / 31,504 /      19,289 / 30,814 / 0
                                  5,058
-gates with constant inputs only  369                   8
-===============================  ====================  ====================
+gates with constant inputs only  369                    8
+===============================  =====================  ====================
 
 Kept as a module, the twiddle table was built once for its four places, so stage 3's constant index did not fold
 and 257 cells computed a constant from tie cells. A first try that kept only modules over a least size left the
