@@ -1,5 +1,5 @@
 Run 1: first synthesis of the full RTL and the choice of K_MAX
-=============================================================
+==============================================================
 
 The first synthesis of the whole RTL at ``K_MAX`` = 16 (commit 971a784, ``make synth``, slow corner, 8
 threads) gave 48,108 cells and 8,492 registers. The count by top-level instance, from

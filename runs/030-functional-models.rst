@@ -101,7 +101,7 @@ corner), with every slack as in run 28:
    figures: period_ns=0.941 setup_slack_ns=0.020331 hold_slack_ns=0.00828 timed_endpoints=63740 ...
    SIGNOFF PARTIAL adp_eco (not signed off): 8 passed; not run: lock, design, bench, ...
 
- ``make eco-extraction-study`` then wrote all nine models of the current layout again on that SPEF and
+``make eco-extraction-study`` then wrote all nine models of the current layout again on that SPEF and
 compared each with the committed one (``scripts/model_ratios.py``), as run 22 did for the functional models alone.
 Over the chain and APB pins the figures are the same in every mode:
 

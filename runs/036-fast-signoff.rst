@@ -1,5 +1,5 @@
 Runs 36 and 37: the speed grade's second and third layouts, and sign-off (release 1.4)
-=====================================================================================
+======================================================================================
 
 Run 36 is run 35's netlist laid out again with 20 ps more hold margin at the chain and scan inputs in the flow's
 constraints. Run 37 adds the scan stitching fix below. Both were built by ``make fast-views`` from committed files.
