@@ -41,3 +41,17 @@ adp_eco,setup_slack_ns,0.020331
 adp_eco,synth_cells,51251
 adp_eco,timed_endpoints,63740
 adp_eco,wire_length_um,405015
+adp_fast,bench_user_cycles,8248
+adp_fast,cell_area_um2,8061.85
+adp_fast,core_area_um2,37047.8
+adp_fast,die_area_um2,37901.5
+adp_fast,excepted_endpoints,19218
+adp_fast,exceptions,18
+adp_fast,hold_slack_ns,0.00974
+adp_fast,max_delays_ns,28.833
+adp_fast,period_ns,0.833
+adp_fast,power_mw,74.0586
+adp_fast,setup_slack_ns,0.013889
+adp_fast,synth_cells,50103
+adp_fast,timed_endpoints,63658
+adp_fast,wire_length_um,392152
