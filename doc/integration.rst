@@ -1113,6 +1113,32 @@ west and east chain-port registers, spread             11.4 ps              20.7
 The top balances its tree to the speed grade's latency as it did to release 1.2.1's, from the models' clock
 arcs.
 
+Timing models
+~~~~~~~~~~~~~
+
+The speed grade's models rest on the router's extraction, as release 1.2.1's do. The study of that gap was run
+again at 833 ps (``make fast-extraction-study``), on the build of the release run of commit 67c183f (run 38) with
+the SS parasitics of that run's sign-off. Every model of the three modes at SS, TT and FF was rebuilt on sign-off's
+parasitics and compared with the committed one:
+
+========================================  =============  ===========  ================================
+figure                                    release 1.2.1  speed grade  largest gap, speed grade
+========================================  =============  ===========  ================================
+cell derate of the models, early          0.91           0.91         ratio 0.967, ``apb_prdata[0]``
+cell derate of the models, late           1.06           1.07         ratio 1.018, ``est_out_side[6]``
+setup margin at the chain and APB inputs  4 ps           4 ps         3.59 ps, ``pred_in_data[17]``
+hold margin at every input                5 ps           7 ps         6.32 ps, ``apb_paddr[4]``
+setup margin at the scan inputs           5 ps           5 ps         4.65 ps, ``scan_in[6]``
+hold gap at the scan inputs                                           2.17 ps, ``scan_in[5]``
+hold gap at the resets in capture                                     4.48 ps, ``rst_n``
+========================================  =============  ===========  ================================
+
+The top sets these derates on the speed grade's models in place of its own 0.95 and 1.05, and allows the margins
+as more uncertainty on the paths that end at a copy's input pins, in every mode. The 7 ps of hold cover the scan
+inputs and the resets too. Each gap is largest at SS, and the three modes give the same figures on the chain and
+APB pins. The APB hold gap grew from release 1.2.1's 4.6 ps to 6.32 ps, so a top closes the APB inputs' hold with
+2 ps more margin than before.
+
 What a top built for release 1.2.1 must change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1123,10 +1149,8 @@ What a top built for release 1.2.1 must change
   power is what their views and the specification state), so the row draws about 592 mW instead of 528 mW. The
   copy's own drop is 1.81% on the worse rail, which leaves the top 1.19% of the 3%. A top grid built to release
   1.2.1's share (1.44% and 1.66% at 528 mW) must be made stronger to hold 1.19% at 1.12 times the current.
-- Derate and margins: the study of the models against sign-off's parasitics has not been run at 833 ps yet
-  (``make fast-extraction-study``). Until it has, the top takes release 1.3's figures (0.91 early, 1.06 late, 4 ps
-  of setup and 5 ps of hold at a copy's chain and APB inputs, 8 ps of hold at the scan inputs and 7 ps at the
-  resets in capture) as an estimate.
+- Derate and margins: the late derate of the models becomes 1.07 (release 1.2.1: 1.06), and the hold margin at a
+  copy's chain and APB inputs 7 ps (release 1.2.1: 5 ps). Timing models below gives the figures.
 
 What stays: the outline, pins, layers, tracks, M7 reserve, LEF, row pitch, seams and the chain's three cycles of
 latency.
