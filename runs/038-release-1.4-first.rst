@@ -1,5 +1,5 @@
 Run 38: release 1.4 from a clean checkout, first attempt
-=======================================================
+========================================================
 
 The run was ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone with an empty build folder, in a folder
 beside the locked files, so that sign-off's lock check judged all four configurations. From commit 67c183f on,
