@@ -495,7 +495,9 @@ netlist against the RTL, `signoff run --early` on the placed layout and the floo
 denser derivative (its lock, its flow through placement, equivalence, early sign-off and floorplan check), and ends
 with a line `N passed, N failed`. The ECO's own layout is not built in CI; `make signoff` builds and signs it off. The test
 files run side by side, one pytest each, and the derivative's steps run beside release 1.0's. A dry run of CI on a
-clean clone of commit 0a63ecc passed 16 of 16 in 17 minutes beside a release run, within the 20-minute aim. From release 1.4 the speed grade's design description, lock, synthesis and placement, equivalence, early sign-off and floorplan check run in a chain of their own beside those; CI has not yet been dry-run with them, so its time with them is not measured.
+clean clone of commit 0a63ecc passed 16 of 16 in 17 minutes beside a release run, within the 20-minute aim. From release 1.4 the speed grade's design description, lock, synthesis and placement, equivalence, early
+sign-off and floorplan check run in a chain of their own beside those. CI on a clean clone of commit e5c4fb8, the
+first with that chain, passed with an empty HOME in 1,253 s (21 minutes), a minute over the aim.
 
 Other targets: `make synth`, `make place`, `make cts` (the clock stage), `make route`, `make final`, `make gds`,
 `make views` (into build/views), `make handoff` (copies the committed views into views/), `make picture`,
@@ -503,14 +505,18 @@ Other targets: `make synth`, `make place`, `make cts` (the clock stage), `make r
 `make check-floorplan check-clock check-scan check-reset check-flat check-inside check-slvt check-pins
 check-obstruction check-paths`.
 
-`make signoff` rebuilds everything from a clean checkout to GDS and views, runs `signoff run signoff/adp.toml` in
-full (functional and shift modes, as released), then every own check, the equivalence step and the checks' tests;
-then it does the same for the current layout, the flush ECO (`make eco-signoff`: the ECO's layout and views,
-`signoff run signoff/adp_eco.toml` with the functional, shift and capture modes, the `eco-check-*` targets, `make
-eco-equiv` and the patched model's tests). Last it does the same for the denser derivative (`make dense-signoff`: its layout and views, `signoff run
-signoff/adp_dense.toml`, the `dense-check-*` targets and `make dense-equiv`). It fails if any part fails, names at
-its end each own check that failed and whether signoff/pending lists it, and takes about three hours on 8 cores
-(215 minutes in run 34, beside a dry run of CI). `make signoff SIGNOFF_FLAGS=--release` applies sign-off's release bars, under which nothing may be open.
+`make signoff` rebuilds everything from a clean checkout to GDS and views, in two lanes side by side, each with its
+own log in build/signoff-lanes. The first runs `signoff run signoff/adp.toml` in full (functional and shift
+modes, as released), then every own check, the equivalence step and the checks' tests, and then the same for the
+current layout, the flush ECO (`make eco-signoff`: the ECO's layout and views, `signoff run signoff/adp_eco.toml`
+with the functional, shift and capture modes, the `eco-check-*` targets, `make eco-equiv` and the patched model's
+tests). The second does the same for the denser derivative (`make dense-signoff`: its layout and views, `signoff
+run signoff/adp_dense.toml`, the `dense-check-*` targets and `make dense-equiv`) and then for the speed grade
+(`make fast-signoff`, with `make fast-check-lef` and `make fast-equiv`). Each lane runs one sign-off at a time
+with the committed thread counts. `make signoff` prints both logs when the lanes have ended, fails if any part
+fails, names at the end of each lane each own check that failed and whether signoff/pending lists it, and takes
+about three hours on the machine's 15 cores (171 minutes in run 38). `make signoff SIGNOFF_FLAGS=--release`
+applies sign-off's release bars, under which nothing may be open.
 
 The ECO's targets: `make eco-source` (the patched copy in build/eco/src), `make eco-patch` (the patch written
 again from an edited copy), `make eco-synth`, `make eco-layout`, `make eco-views`, `make eco-equiv`, and the own
@@ -522,8 +528,8 @@ The derivative's targets (release 1.3, build/dense): `make dense-floorplan dense
 dense-route dense-final dense-gds dense-views dense-picture dense-handoff dense-early dense-equiv
 dense-capture-masks dense-signoff`, the own checks `make dense-check-*` (floorplan, clock, scan, reset, flat,
 inside, slvt, pins, obstruction, paths, models-func, models-shift, models-capture, capture) and `make
-dense-extraction-study SIGNOFF_SPEF=FILE`. `make signoff` runs release 1.0, the current layout and the derivative
-in turn. `make eco-capture-masks` writes the
+dense-extraction-study SIGNOFF_SPEF=FILE`. The speed grade's targets (release 1.4, build/fast) are the same with
+`fast-` in place of `dense-`, with `make fast-synth` and `make fast-check-lef` besides. `make eco-capture-masks` writes the
 capture masks (part of `make eco-views`). `make eco-extraction-study SIGNOFF_SPEF=FILE` writes every model of the
 current layout again on the SPEF of a sign-off timing run and compares them with the committed ones, which gives
 the derate and margins of the integration notes (run 30); it is no check and no part of `make signoff`.
