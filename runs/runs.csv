@@ -36,3 +36,4 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 036,fast-input-hold,6_final,19.07,0.00,10.34,0,0,19924,"speed grade with 20 ps more flow hold margin at the chain and scan inputs: sign-off slack passes (setup +31.5 ps, hold +9.9 ps); full sign-off failed crossings (a synchronizer's first stage fed a lockup latch) and power (bench at 941 ps)"
 037,fast-signoff,6_final,4.70,0.00,9.33,0,0,19924,"speed grade with the stitching fix and its own design description at 833 ps: sign-off 28 passed, failed only rebuilt (views copied after the check ran); setup +13.9 ps, hold +9.7 ps, 74.1 mW, drop 1.81%, SLVT 7.8%; every own check passes"
 038,release-1.4-first,6_final,4.70,0.00,9.33,0,0,19854,"make signoff SIGNOFF_FLAGS=--release on a clean clone of 67c183f beside the locked files, in two lanes: SIGNOFF PASS for release 1.0, the current layout and the derivative; the speed grade passed 29 checks and failed only record (no rows in runs/signoff.csv); every own check and the four equivalence steps pass; all released views rebuilt byte for byte after the stitching change; make exits 2 after 171 minutes; the speed grade's figures then recorded by sign-off with --record (PASS)"
+039,release-1.4,6_final,4.70,0.00,9.33,0,0,19854,"make signoff SIGNOFF_FLAGS=--release on a clean clone of 9ee3418 beside the locked files, in two lanes: SIGNOFF PASS for release 1.0, the current layout, the derivative and the speed grade (func, shift, capture), the lock judged in all four and the speed grade's record judged; every own check and the four equivalence steps pass; make exits 0 after 172 minutes; release 1.4 declared, signed off in full"

@@ -13,25 +13,32 @@ The specification is [doc/plan.rst](doc/plan.rst), what is seen at the ports and
 history flush of release 1.1 in [doc/flush.rst](doc/flush.rst) and the design review in
 [doc/design_review.rst](doc/design_review.rst).
 
-## Release 1.4 (in progress)
+## Release 1.4
 
 Release 1.4 is a faster speed grade of the macro: the function of release 1.1, synthesized anew at 1.2 GHz (833 ps)
 and laid out in release 1.2.1's outline and floorplan, with the same pins, layers, tracks and M7 reserve, so that a
 top built for release 1.2.1 swaps the timing views and the clock and strengthens its supply grid. 32 users take
 about 221 us instead of 250 us. The plan is [doc/fast.rst](doc/fast.rst), its review the design review's S1 to S8,
 what the top must change the integration notes (Faster speed grade), and the views are in views/fast. Releases
-1.0 to 1.3 stay as released; their views rebuilt byte for byte after every change of the shared flow.
+1.0 to 1.3 stay as released, and their views rebuilt byte for byte in the release run.
 
-![Routed layout of the speed grade (run 37)](doc/layout-fast.png)
+![Routed layout of the speed grade (run 37, rebuilt byte for byte in runs 38 and 39)](doc/layout-fast.png)
 
-Release 1.4 is not declared. Its layout (run 37) passed every sign-off check but one and every own check. The
-check that failed, rebuilt, compared the committed views of run 36 with run 37's before they were copied in, and
-the views committed now are run 37's. Still open: a sign-off run from committed files, the extraction study at
-833 ps, and the clean-checkout release run of all four configurations. Synthesis at 833 ps closed every class
-without an RTL change, and FFT stage 3's constant twiddle now folds in synthesis, so the ECO stage resizes no
-gate by name.
+Release 1.4 is commit 9ee3418 and is signed off in full. Its release run (run 39) was `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of that commit with an empty build folder, beside the locked files, so
+that the lock was judged in all four configurations. It gave SIGNOFF PASS for release 1.0 (adp), the current
+layout (adp_eco), the derivative (adp_dense) and the speed grade (adp_fast, with the functional, shift and
+capture modes). Every own check of the four, the four equivalence steps and the tests passed, no own row stands in
+signoff/pending, and `make` exited 0 after 172 minutes. The speed grade's figures equal run 37's, whose
+layout it rebuilds. Run 38, of commit 67c183f, had failed only the speed grade's record check, since
+runs/signoff.csv held no row for it; the rows were written by sign-off with `--record` and committed. Later
+commits change only documents and run records.
 
-| target | limit | release 1.2.1 (run 31) | release 1.4 (run 37) | from |
+Synthesis at 833 ps closed every class without an RTL change, and FFT stage 3's constant twiddle now folds in
+synthesis, so the ECO stage resizes no gate by name. The top takes a late derate of 1.07 on the speed grade's
+models and 7 ps of hold margin at a copy's inputs (integration notes, Faster speed grade).
+
+| target | limit | release 1.2.1 (run 31) | release 1.4 (run 39) | from |
 |---|---|---|---|---|
 | clock | 941 / 833 ps | 941 ps | 833 ps | sign-off slack |
 | setup at SS / hold, least over the corners | slack >= 0 | +20.3 / +8.3 ps | +13.9 / +9.7 ps | sign-off slack |
@@ -43,8 +50,9 @@ gate by name.
 | die area | <= 37,902 um^2 | 37,901 um^2 | 37,901 um^2 | sign-off goals |
 | cells, synthesized | about 50,000 | 51,251 | 50,103 | sign-off size |
 | LEF against release 1.2.1's | equal | | equal but for its first line | make fast-check-lef |
-| equivalence, placed netlist to the patched RTL | every point proven | 1,458 of 1,458 | exit 0, equivalent | make fast-equiv |
+| equivalence, placed netlist to the patched RTL | every point proven | 1,458 of 1,458 | 1,458 of 1,458 | make fast-equiv |
 | user period | <= 8,300 cycles | 8,248 | 8,248 | sign-off bench |
+| models against sign-off's parasitics, derate / margins | | 0.91, 1.06 / 4, 5 ps | 0.91, 1.07 / 4, 7 ps | make fast-extraction-study (run 38) |
 
 ## Release 1.3
 
@@ -402,8 +410,7 @@ runs 16 and 17 in runs/, and timing by path class in run 16's:
 
 ## Status
 
-Release 1.4, the faster speed grade, is in progress and not signed off (Release 1.4, above). Releases 1.0, 1.1,
-1.2.1 and 1.3 are signed off in full and release 1.2 is not, as below.
+Releases 1.0, 1.1, 1.2.1, 1.3 and 1.4 are signed off in full and release 1.2 is not, as below.
 
 RTL freeze is declared: the frozen RTL is that of commit 971a784, unchanged through run 17, and the outline is
 fixed at 158.976 x 238.410 um, derived as the Foshan-ADP plan and specification shows (RTL freeze and outline),
@@ -429,6 +436,10 @@ pending list is empty, and signoff/pending no longer exists.
 Release 1.3, the denser derivative, is declared at commit 455688f: its clean-checkout release run 34 passed
 sign-off for all three configurations, with the lock judged in each, and every own check (Release 1.3, above).
 Releases 1.0, 1.1, 1.2.1 and 1.3 are signed off in full; release 1.2 is not.
+
+Release 1.4, the faster speed grade, is declared at commit 9ee3418: its clean-checkout release run 39 passed
+sign-off for all four configurations, with the lock judged in each, and every own check (Release 1.4, above).
+Releases 1.0, 1.1, 1.2.1, 1.3 and 1.4 are signed off in full; release 1.2 is not.
 
 Sign-off notes that stand: the DRC deck ran on 77 of the die's 384 windows, as the command draws them (three
 further draws on release 1.0's layout passed too, 169 windows in all, run 018, and the same three seeds passed
@@ -481,6 +492,17 @@ Open and listed:
   router's timer does not time constant nets; its gate is resized by name in the ECO stage (run 32). The 32 dead
   gates of release 1.0's twiddle table are in the derivative too.
 - Release 1.3: the plan's drop in the rows is an estimate, since sign-off reports the worst point only.
+- Release 1.4: the thinnest setup classes of the speed grade are the predictor (+5.4 ps with the router's
+  parasitics, +13.9 ps at sign-off) and the FFT (+10.1 and +18.1 ps). Two layouts of one netlist differed by
+  17.6 ps of setup (runs 36 and 37), so a change of scan order or of a repair's choice can cost more than those
+  figures. What limits each class, and what the next attempt would change, is in the record of runs 36 and 37.
+- Release 1.4: the chain and scan inputs carry 20 ps more hold margin in the flow alone. The flow ranks the
+  registers for the input budgets' reference before reading parasitics and over both corners, while sign-off ranks
+  them on its own parasitics at each corner (17 ps apart on run 35, 1.9 ps on run 37). Reading the parasitics
+  before the constraints is left to a later job (Foshan-ADP faster speed grade, Reference for the input budgets).
+- Release 1.4: the chain-port registers spread by 20.7 ps of the 30 ps allowed (release 1.2.1: 11.4 ps).
+- Release 1.4: power (74.1 mW) and drop (1.81%) are estimates, since the memories' views are typical only. The
+  row draws about 592 mW, so a top's grid built for release 1.2.1 must be made stronger (integration notes).
 
 ## Building and testing
 
