@@ -22,7 +22,8 @@ ECO_OUT := build/eco
 ECO_SRC := $(ECO_OUT)/src
 ECO_FLOW := $(ECO_OUT)/flow
 ECO_VIEWS := $(ECO_OUT)/views
-ECO_PATCH := eco/flush.patch
+# The patches in the order they apply: the flush (release 1.1), then the mends of release 1.5
+ECO_PATCHES := eco/flush.patch eco/mends.patch
 ECO_BASE := $(DESIGN_JSON) $(DESIGN_FILES) $(wildcard rtl/models/* model/*.py tb/*.py tb/*.sv tb/models/*) \
             tests/test_model.py $(wildcard tests/cases/*.json)
 ECO_FILES = $(addprefix $(ECO_SRC)/,$(DESIGN_FILES))
@@ -315,7 +316,7 @@ equiv: $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/job.yaml
 eco-source: $(ECO_OUT)/design.json
 
 $(ECO_OUT)/source.stamp: FORCE
-	@$(STAMP) $@ $(ECO_PATCH) $(ECO_BASE) scripts/eco_design.py
+	@$(STAMP) $@ $(ECO_PATCHES) $(ECO_BASE) scripts/eco_design.py
 
 # The copy, patched, with its vectors made again by the patched generator
 $(ECO_OUT)/design.json: $(ECO_OUT)/source.stamp
@@ -323,14 +324,15 @@ $(ECO_OUT)/design.json: $(ECO_OUT)/source.stamp
 	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl model tb $(DESIGN_JSON) $(ECO_SRC)/
 	cp -r tests/test_model.py tests/cases $(ECO_SRC)/tests/
-	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	for patch in $(ECO_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
 	rm -rf $(ECO_SRC)/tb/vectors
 	@$(RUN) $(ECO_OUT)/vectors.log bash -c 'cd $(ECO_SRC) && $(PYTHON) tb/gen_vectors.py'
 	$(PYTHON) scripts/eco_design.py $(ECO_SRC) > $@
 
-# After editing the copy: the patch written again from it
+# After editing the copy: the last patch written again from it, against the released files with the patches
+# before it applied
 eco-patch:
-	bash scripts/eco_patch.sh $(ECO_SRC) $(ECO_PATCH)
+	bash scripts/eco_patch.sh $(ECO_SRC) $(lastword $(ECO_PATCHES)) $(filter-out $(lastword $(ECO_PATCHES)),$(ECO_PATCHES))
 
 eco-synth: $(ECO_FLOW)/1_synth.v
 

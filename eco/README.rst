@@ -1,13 +1,16 @@
-Flush ECO (release 1.1)
-=======================
+Function ECO (releases 1.1 and 1.5)
+===================================
 
 Release 1.1 adds the CONTROL register with its FLUSH bit (Foshan-ADP history flush) as an ECO on release 1.0's
-routed, filled layout. The RTL, constraints and layout scripts of release 1.0 stay as they are, so that make still
-rebuilds release 1.0 in ``build/flow`` and ``build/views``.
+routed, filled layout. The RTL of release 1.0 stays as it is, and its constraints and layout scripts still rebuild
+release 1.0 byte for byte in ``build/flow`` and ``build/views``.
 
 ``flush.patch`` holds every change of the RTL, the reference model, the testbench and the bench's list of runs.
-``make eco-source`` copies ``rtl/``, ``model/``, ``tb/``, ``design.json`` and the model's tests into
-``build/eco/src``, applies the patch there, makes the bench's vectors again with the patched generator, and writes
+Release 1.5 mends four faults of that function in ``mends.patch``, which applies after it: the rounding of the
+transform's last two stages, a first beat one cycle after the previous user's last, the held status word across
+a core reset, and the assertion of both resets, which now passes their synchronizers. ``make eco-source`` copies
+``rtl/``, ``model/``, ``tb/``, ``design.json`` and the model's tests into ``build/eco/src``, applies both patches
+there in that order, makes the bench's vectors again with the patched generator, and writes
 ``build/eco/design.json`` with its paths from the repository's root. The ECO's sign-off configuration
 (``signoff/adp_eco.toml``) reads that description, so its bench, coverage, mutants and RTL checks run on the
 patched copy.
@@ -37,7 +40,7 @@ patched model's tests. ``make signoff`` runs release 1.0's sign-off and then thi
 ECO's views into ``views/`` and release 1.0's into ``views/release-1.0``.
 
 To change the ECO, edit the files in ``build/eco/src`` and run ``make eco-patch``, which compares the copy with
-the released files and writes ``flush.patch`` again.
+the released files and ``flush.patch`` applied, and writes ``mends.patch`` again.
 
 ``flow/eco_netlist.tcl`` repeats the floorplan stage's scan swap and the stitching's loop, and
 ``flow/eco_function.tcl`` ends as the router's ECO stage does, because release 1.0's scripts stay as they were

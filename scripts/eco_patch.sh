@@ -1,15 +1,20 @@
 #!/usr/bin/env bash
-# Writes the ECO's patch from the edited copy: every difference between the released files and the copy
-# in build/eco/src, vectors and caches aside. usage: eco_patch.sh COPY PATCH
+# Writes an ECO patch from the edited copy: every difference between the released files, with the earlier
+# patches applied, and the copy in build/eco/src, vectors and caches aside.
+# usage: eco_patch.sh COPY PATCH [EARLIER_PATCH ...]
 set -euo pipefail
 copy=$1
 patch=$2
+shift 2
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
 mkdir -p "$work/a/tests" "$work/b/tests"
 cp -r rtl model tb design.json "$work/a/"
 cp tests/test_model.py "$work/a/tests/"
+for earlier in "$@"; do
+    patch -p1 --quiet --no-backup-if-mismatch -d "$work/a" < "$earlier"
+done
 cp -r "$copy"/rtl "$copy"/model "$copy"/tb "$copy"/design.json "$work/b/"
 cp "$copy"/tests/test_model.py "$work/b/tests/"
 rm -rf "$work"/*/tb/vectors
