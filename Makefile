@@ -27,8 +27,10 @@ ECO_PATCHES := eco/flush.patch eco/mends.patch
 ECO_BASE := $(DESIGN_JSON) $(DESIGN_FILES) $(wildcard rtl/models/* model/*.py tb/*.py tb/*.sv tb/models/*) \
             tests/test_model.py $(wildcard tests/cases/*.json)
 ECO_FILES = $(addprefix $(ECO_SRC)/,$(DESIGN_FILES))
-# Largest change allowed on a chain-port arc of the models, in ps: the rebuilt check's tolerance
-ECO_CHAIN_ARC_PS := 0.5
+# Largest change allowed on a chain-port arc of the models against release 1.0's and 1.1's, in ps. The mends of
+# release 1.5 add clock sinks, which move the chain registers' clock arrival by under a picosecond; a top keeps
+# 4 ps of setup and 5 ps of hold margin at a copy's pins (Foshan-ADP integration notes, Timing models).
+ECO_CHAIN_ARC_PS := 1.0
 
 include tools/tools.mk
 include tools/checks.mk
@@ -468,8 +470,11 @@ ECO_CHECKS_OUT := $(ECO_OUT)/checks
 eco-check-scan: $(ECO_VIEWS)/adp.v
 	$(CHECKS)/scan_shift.py --simulator '$(CHECK_SIMULATE)' --netlist $< --work $(ECO_CHECKS_OUT)/scan_shift
 
+# From release 1.5 each reset asserts through its synchronizer (Foshan-ADP interface, Resets)
+RESET_EDGES := --clk-edge 3 --pclk-edge 2
+
 eco-check-reset: $(ECO_VIEWS)/adp.v
-	$(CHECKS)/reset_x.py --simulator '$(CHECK_SIMULATE)' --netlist $< --work $(ECO_CHECKS_OUT)/reset_x
+	$(CHECKS)/reset_x.py --simulator '$(CHECK_SIMULATE)' --netlist $< $(RESET_EDGES) --work $(ECO_CHECKS_OUT)/reset_x
 
 eco-check-flat: $(ECO_VIEW_FILES)
 	$(CHECKS)/flat_pair.py --netlist $(ECO_VIEWS)/adp.v --lef $(ECO_VIEWS)/adp.lef --work $(ECO_CHECKS_OUT)/flat_pair \
@@ -515,18 +520,19 @@ eco-check-models-capture: $(ECO_VIEW_FILES)
 	$(call MODEL_PORTS,capture_) --mode capture --work $(ECO_CHECKS_OUT)/model_ports/capture \
 	    --expect rst_n apb_presetn $(APB_PINS) 'est_*' 'pred_*' 'scan_in*' 'scan_out*'
 
-# The LEF abstract stays as released, byte for byte, and the functional models change only off the chain ports
-# against release 1.0's. Against release 1.1's, which are kept in views/release-1.1 as released (the files of its
-# release commit, by their SHA-256), no chain-port arc moves by more than 0.01 ps, the models' last digit, and no
-# pin's capacitance by more than 0.001 fF. Every other arc that moved goes into a table at the specification's
-# driver and load, read from constraints/common.sdc, which make handoff commits as views/adp_moved_arcs.txt and
-# which must equal the committed one.
+# The LEF abstract stays as released, byte for byte, and no chain-port arc of the functional models moves by more
+# than ECO_CHAIN_ARC_PS against release 1.0's, nor against release 1.1's, which are kept in views/release-1.1 as
+# released (the files of its release commit, by their SHA-256). No pin's capacitance moves by more than 1 fF
+# against release 1.1's, which changes the specification's input driver by well under a picosecond. Every other
+# arc that moved goes into a table at the specification's driver and load, read from constraints/common.sdc,
+# which make handoff commits as views/adp_moved_arcs.txt and which must equal the committed one. An arc off the
+# chain ports that only one release's models hold, such as those of the reset pins, which release 1.5 samples
+# at a D pin, stands in the table as added or removed.
 RELEASE_1_1_VIEWS := views/release-1.1
 RELEASE_1_1_SHA256 := 343d7f972a2f136e196ab579ee0884fb723a0a4d67441695600e8b4006b6c388 adp_ss.lib \
                       1edd1ca742b3dec4540253f530fed8586db94df443158d06aed9df6f41a56baf adp_tt.lib \
                       a95e1eee2720dd13d0e58c6d3f3d0011597469951a2b1c85005e67b72eefa9f5 adp_ff.lib
-RELEASE_1_1_CHAIN_PS := 0.01
-RELEASE_1_1_PIN_FF := 0.001
+RELEASE_1_1_PIN_FF := 1.0
 SPEC_DRIVER := $(shell sed -n 's/^set_driving_cell -lib_cell \([^ ]*\) .*\[all_inputs\]$$/\1/p' constraints/common.sdc)
 SPEC_LOAD_FF := $(shell sed -n 's/^set_load \([0-9.]*\) \[all_outputs\]$$/\1/p' constraints/common.sdc)
 KIT_DRIVER_LIBS = $(filter %INVBUF_LVT_$(1)_nldm_220122.lib.gz,$(shell echo 'source flow/settings.tcl; puts [kit_libs $(1)]' | tclsh))
@@ -538,8 +544,8 @@ $(MOVED_ARCS): $(VIEW_CORNERS:%=$(ECO_VIEWS)/adp_%.lib) $(VIEW_CORNERS:%=$(RELEA
 	@test -n "$(SPEC_DRIVER)" -a -n "$(SPEC_LOAD_FF)" || \
 	    { echo "constraints/common.sdc: no set_driving_cell or set_load on every input or output"; exit 1; }
 	mkdir -p $(@D)
-	$(CHECKS)/lib_compare.py --max-ps $(RELEASE_1_1_CHAIN_PS) --max-ff $(RELEASE_1_1_PIN_FF) --ports 'est_*' 'pred_*' \
-	    --table $@ --old-name 'release 1.1' --driver $(SPEC_DRIVER) --load-ff $(SPEC_LOAD_FF) \
+	$(CHECKS)/lib_compare.py --max-ps $(ECO_CHAIN_ARC_PS) --max-ff $(RELEASE_1_1_PIN_FF) --ports 'est_*' 'pred_*' \
+	    --table $@ --old-name 'release 1.1' --driver $(SPEC_DRIVER) --load-ff $(SPEC_LOAD_FF) --one-side-listed \
 	    $(foreach corner,$(VIEW_CORNERS),--corner $(call UPPER,$(corner)) $(RELEASE_1_1_VIEWS)/adp_$(corner).lib \
 	    $(ECO_VIEWS)/adp_$(corner).lib --driver-lib $(call UPPER,$(corner)) $(call KIT_DRIVER_LIBS,$(call UPPER,$(corner))))
 
@@ -768,7 +774,7 @@ $(1)-check-scan: build/$(1)/views/adp.v
 	$$(CHECKS)/scan_shift.py --simulator '$$(CHECK_SIMULATE)' --netlist $$< --work build/$(1)/checks/scan_shift
 
 $(1)-check-reset: build/$(1)/views/adp.v
-	$$(CHECKS)/reset_x.py --simulator '$$(CHECK_SIMULATE)' --netlist $$< --work build/$(1)/checks/reset_x
+	$$(CHECKS)/reset_x.py --simulator '$$(CHECK_SIMULATE)' --netlist $$< $$(RESET_EDGES) --work build/$(1)/checks/reset_x
 
 $(1)-check-flat: $$($(1)_VIEW_FILES)
 	FLOW_VARIANT=$(1) $$(CHECKS)/flat_pair.py --netlist build/$(1)/views/adp.v --lef build/$(1)/views/adp.lef \

@@ -58,11 +58,10 @@ set_output_delay {*}[at_mean_arrival apb_pclk] -max 3000 $pclk_out
 set_output_delay {*}[at_mean_arrival apb_pclk] -min 0 $pclk_out
 
 # Reset synchronizers
-# Their four flip-flops are set from the pins, but with scan_mode high the bypass takes each reset from its
-# pin and nothing reads them: the path classes check shows that no path leaves them but into each other.
-# Their recovery and removal decide only on which edge they leave the set state, so both checks are
-# disabled in capture. A false path to SETN would serve sign-off but not the models, whose writer drops it.
-set_disable_timing -from CLK -to SETN [get_cells {u_rst_core.stages* u_rst_apb.stages*}]
+# With scan_mode high the bypass takes each reset from its pin and nothing reads their four flip-flops:
+# the path classes check shows that no path leaves them but into each other. The pins are data inputs
+# here, so the flops' setup and hold checks are disabled in capture, which also keeps them out of the models.
+set_disable_timing -from CLK -to D [get_cells {u_rst_core.stages* u_rst_apb.stages*}]
 
 # Crossings between clk and apb_pclk
 # A path from one clock to the other is launched at that clock's last edge, a shift edge or an earlier

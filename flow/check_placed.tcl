@@ -48,7 +48,8 @@ proc read_watched {label script} {
 read_watched "constraints of the flow" read_flow_constraints
 
 # Unconstrained endpoints
-# The resets are asynchronous inputs with a set_max_delay bound and no input delay
+# The resets are asynchronous inputs with a set_max_delay bound and no input delay. Where a synchronizer
+# samples its pin at a D pin, check_setup counts that pin as unconstrained although the bound times it.
 set report_file $::env(FLOW_OUT)/check_placed_setup.txt
 check_setup -verbose > $report_file
 set handle [open $report_file]
@@ -64,6 +65,8 @@ foreach line [split $report \n] {
     if {$kind eq "" || ![regexp {^\s+(\S.*)$} $line -> name]} continue
     dict incr counts $kind -1
     if {[string match {*missing set_input_delay*} $kind] && $name in $check_asynchronous_inputs} continue
+    if {[string match {*unconstrained endpoints*} $kind] && [lindex [split $name .] 0] in $reset_synchronizers
+        && [string match */D $name]} continue
     fault "check_setup: $kind: $name"
 }
 dict for {kind count} $counts {

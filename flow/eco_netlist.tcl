@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential]} continue
     set twin [scan_twin [$master getName]]
-    if {$twin eq ""} continue
+    if {$twin eq "" || [lindex [split [$inst getName] .] 0] in $reset_synchronizers} continue
     set name [$inst getName]
     set nets {}
     foreach iterm [$inst getITerms] {
@@ -51,26 +51,30 @@ proc common_prefix {a b} {
     return $length
 }
 
-# New scan registers and the register that each follows
+# New scan registers and the register that each follows. A new unit's registers follow one of the
+# unit around it.
 set added {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SI] eq "NULL" || [dict exists $on_chain [$inst getName]]} continue
     set name [$inst getName]
     set unit [string range $name 0 [string last . $name]]
     set best ""
-    set best_length -1
-    dict for {other chain} $on_chain {
-        if {![string equal -length [string length $unit] $unit $other]} continue
-        set candidate [$block findInst $other]
-        if {$candidate eq "NULL"} { error "released scan register $other is not in the new netlist" }
-        if {[clock_net $candidate] ne [clock_net $inst]} continue
-        set length [common_prefix $name $other]
-        if {$length > $best_length || ($length == $best_length && [string compare $other $best] < 0)} {
-            set best $other
-            set best_length $length
+    while {$best eq "" && $unit ne ""} {
+        set best_length -1
+        dict for {other chain} $on_chain {
+            if {![string equal -length [string length $unit] $unit $other]} continue
+            set candidate [$block findInst $other]
+            if {$candidate eq "NULL"} { error "released scan register $other is not in the new netlist" }
+            if {[clock_net $candidate] ne [clock_net $inst]} continue
+            set length [common_prefix $name $other]
+            if {$length > $best_length || ($length == $best_length && [string compare $other $best] < 0)} {
+                set best $other
+                set best_length $length
+            }
         }
+        if {$best eq ""} { set unit [string range $unit 0 [string last . [string trimright $unit .]]] }
     }
-    if {$best eq ""} { error "no register of [string trimright $unit .] on the clock net of $name" }
+    if {$best eq ""} { error "no register on the clock net of $name" }
     dict lappend added $best $name
     puts "New scan register $name follows $best on chain [dict get $on_chain $best]"
 }

@@ -1,5 +1,6 @@
 # Scan swap: every flip-flop with a scan twin becomes a scan flop, shift enable on scan_en.
-# The reset synchronizers' flops have an asynchronous reset and no twin, so they stay off the chains.
+# The reset synchronizers' flops stay off the chains: with scan_mode high nothing reads them, and the
+# first stage samples a pin with no relation to either clock.
 source flow/settings.tcl
 source flow/lib.tcl
 
@@ -14,7 +15,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential]} continue
     set twin [scan_twin [$master getName]]
-    if {$twin eq ""} {
+    if {$twin eq "" || [lindex [split [$inst getName] .] 0] in $reset_synchronizers} {
         lappend kept [$master getName]
         continue
     }

@@ -44,7 +44,7 @@ reason = "the interface decodes paddr[7:2] alone, and the widest register (SLOTM
 scheme = "reset"
 from = ["rst_n", "apb_presetn"]
 modes = ["func"]
-reason = "asynchronous assertion, release through u_rst_core and u_rst_apb"
+reason = "each reset pin enters only the two flops of its synchronizer, u_rst_core or u_rst_apb, which release it on its own clock"
 
 [[crossing]]
 scheme = "other"

@@ -1,6 +1,6 @@
 # Foshan-ADP hard macro, release 1.3: sign-off configuration of the denser derivative, the patched RTL laid out
 # anew in 138.24 x 207.36 um
-include = ["signoff/adp_dense.limits.toml", "signoff/adp.common.toml"]
+include = ["signoff/adp_dense.limits.toml", "signoff/adp.common.toml", "signoff/adp.mends.toml"]
 design = "build/eco/design.json"
 
 [[mode]]

@@ -1,6 +1,6 @@
 # Foshan-ADP hard macro, release 1.4: sign-off configuration of the faster speed grade, the patched RTL
 # synthesized and laid out anew at 833 ps in the released outline
-include = ["signoff/adp_fast.limits.toml", "signoff/adp.common.toml"]
+include = ["signoff/adp_fast.limits.toml", "signoff/adp.common.toml", "signoff/adp.mends.toml"]
 design = "build/fast/design.json"
 
 [[mode]]

@@ -307,6 +307,24 @@ def test_missing_apb_arc_fails(tmp_path):
     assert not table.exists()
 
 
+def test_missing_apb_arc_is_listed_with_one_side_listed(tmp_path):
+    new = variant(tmp_path / "new.lib", remove=[('pin("apb_pwrite")', "timing()")])
+    result, table = table_check(tmp_path, new, options=["--one-side-listed"])
+    assert result.returncode == 0, result.stdout
+    rows = [line.split() for line in table.read_text().splitlines() if line.startswith("SS  ")]
+    removed = [row for row in rows if row[1] == "apb_pwrite" and row[8] == "removed"]
+    assert len(removed) == 2, rows
+    assert all(row[7] == "-" and row[9] == "-" for row in removed)
+
+
+def test_missing_chain_arc_fails_with_one_side_listed(tmp_path):
+    new = variant(tmp_path / "new.lib", remove=[('pin("est_in_valid")', "timing()")])
+    result, table = table_check(tmp_path, new, options=["--one-side-listed"])
+    assert result.returncode == 1, result.stdout
+    assert f"SS est_in_valid hold_rising from clk rise_constraint: missing from {new}" in result.stdout
+    assert not table.exists()
+
+
 def test_table_without_driver_cannot_run(tmp_path):
     result, table = table_check(tmp_path, OLD, drivers=())
     assert result.returncode == 1, result.stdout

@@ -101,14 +101,21 @@ def test_scan_shift_fails_flop_off_the_chains(tmp_path):
 
 
 # Four-state reset
-def reset_netlist(reset_removed=False):
-    """Chain valid registers with a synchronous reset, apb_pready low in the APB reset."""
+def reset_netlist(reset_removed=False, synchronized=False):
+    """Chain valid registers with a synchronous reset, apb_pready low in the APB reset. Synchronized, the
+    core reset passes two flops first, so the chain outputs are known from the third clk edge."""
     cells = ["TIELOx1_ASAP7_75t_L tie (.L(apb_pslverr));", "INVx1_ASAP7_75t_L apb_reset (.A(apb_presetn), .Y(apb_d));",
              "SDFHx1_ASAP7_75t_L ready (.CLK(apb_pclk), .D(apb_d), .SE(scan_en), .SI(scan_in[7]), .QN(apb_pready));"]
     wires = ["apb_d"]
+    core_reset = "rst_n"
+    if synchronized:
+        cells += ["DFFHQNx1_ASAP7_75t_L sync_0 (.CLK(clk), .D(rst_n), .QN(sync_0_n));",
+                  "DFFHQNx1_ASAP7_75t_L sync_1 (.CLK(clk), .D(sync_0_n), .QN(core_rst_n));"]
+        wires += ["sync_0_n", "core_rst_n"]
+        core_reset = "core_rst_n"
     for index, (source, target) in enumerate([("est_in_valid", "est_out_valid"), ("pred_in_valid", "pred_out_valid"),
                                               ("pred_in_side[4]", "pred_out_side[4]")]):
-        reset = "1'b1" if reset_removed and index == 1 else "rst_n"
+        reset = "1'b1" if reset_removed and index == 1 else core_reset
         wires.append(f"d_{index}")
         cells += [f"NAND2xp5_ASAP7_75t_R gate_{index} (.A({reset}), .B({source}), .Y(d_{index}));",
                   f"SDFHx1_ASAP7_75t_L valid_{index} (.CLK(clk), .D(d_{index}), .SE(scan_en), .SI(scan_in[{index}]), "
@@ -129,6 +136,18 @@ def test_reset_fails_valid_register_without_reset(tmp_path):
     assert result.returncode == 1, result.stdout
     assert "pred_out_valid: unknown in" in result.stdout
     assert "est_out_valid: known" in result.stdout
+    assert result.stdout.splitlines()[-1] == "FAIL reset_x"
+
+
+def test_reset_synchronized_known_from_the_third_edge(tmp_path):
+    netlist_path = write(tmp_path / "synchronized.v", reset_netlist(synchronized=True))
+    result = check("reset_x", "--simulator", simulator(), "--work", tmp_path, "--netlist", netlist_path,
+                   "--clk-edge", "3")
+    assert result.returncode == 0, result.stdout
+    assert "est_out_valid: known from clk edge 3" in result.stdout
+    result = check("reset_x", "--simulator", simulator(), "--work", tmp_path, "--netlist", netlist_path)
+    assert result.returncode == 1, result.stdout
+    assert "est_out_valid: unknown in 2 samples" in result.stdout
     assert result.stdout.splitlines()[-1] == "FAIL reset_x"
 
 

@@ -443,11 +443,12 @@ class Moved:
     """Arcs of the table's pins that differ between two releases' models, at the specification's driver
     and load and over the old release's table points."""
 
-    def __init__(self, patterns, drivers, load_ff, max_ff=None):
+    def __init__(self, patterns, drivers, load_ff, max_ff=None, one_side=False):
         self.patterns = patterns
         self.drivers = drivers
         self.load_ff = load_ff
         self.max_ff = max_ff
+        self.one_side = one_side
         self.rows = []
         self.counts = {}
         self.slews = {}
@@ -482,8 +483,16 @@ class Moved:
     def add(self, corner, key, old, new):
         self.counts.setdefault(corner, [0, 0])
         if key not in old.arcs or key not in new.arcs:
-            path = new.path if key in old.arcs else old.path
-            return [f"{corner} {describe(key)}: missing from {path}"]
+            if not self.one_side:
+                path = new.path if key in old.arcs else old.path
+                return [f"{corner} {describe(key)}: missing from {path}"]
+            # An arc that only one release's models hold is listed with no value on the other side
+            before = self.value(corner, old, key) if key in old.arcs else None
+            after = self.value(corner, new, key) if key in new.arcs else None
+            self.counts[corner][0] += 1
+            self.counts[corner][1] += 1
+            self.rows.append((corner, key, before, after, None))
+            return []
         if sorted(old.arcs[key].variables) != sorted(new.arcs[key].variables):
             return [f"{corner} {describe(key)}: table over {', '.join(old.arcs[key].variables)} in {old.path}, "
                     f"over {', '.join(new.arcs[key].variables)} in {new.path}"]
@@ -531,7 +540,7 @@ class Moved:
                         if round(ff, 6) > self.max_ff:
                             findings.append(f"{corner} {name}: {attribute} differs by {ff:.4f} fF, "
                                             f"over {self.max_ff:g} fF")
-        changes = [row[3] - row[2] for row in self.rows if row[0] == corner]
+        changes = [row[3] - row[2] for row in self.rows if row[0] == corner and None not in row[2:4]]
         spread = f", from {min(changes):+.2f} to {max(changes):+.2f} ps at the driver and load" if changes else ""
         pins = "off the chain ports" if self.patterns == ["*"] else f"of {', '.join(self.patterns)}"
         print(f"{corner}: {moved} of {compared} arcs {pins} moved{spread}")
@@ -572,8 +581,13 @@ class Moved:
                 condition = condition.replace(early, "").strip()
             arc = " ".join([timing_type] + [word for word in (sense, condition) if word])
             kind += f"/{number}" if number > 1 else ""
+            if before is None or after is None:
+                values = ("-" if before is None else f"{before:.2f}", "-" if after is None else f"{after:.2f}",
+                          "added" if before is None else "removed", "-")
+            else:
+                values = (f"{before:.2f}", f"{after:.2f}", f"{after - before:+.2f}", f"{largest:+.2f}")
             rows.append((corner, pin, arc.replace(" ", "_"), related.replace(" ", ",") or "-", delays, kind,
-                         f"{before:.2f}", f"{after:.2f}", f"{after - before:+.2f}", f"{largest:+.2f}"))
+                         *values))
         widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
         for row in [header] + rows:
             lines.append("  ".join(word.ljust(width) for word, width in zip(row, widths)).rstrip())
@@ -595,6 +609,8 @@ def main():
     parser.add_argument("--driver-lib", nargs="+", action="append", default=[], metavar=("NAME", "LIB"),
                         help="a corner and the cell libraries that hold its driving cell")
     parser.add_argument("--load-ff", type=float, help="the specification's load on each output")
+    parser.add_argument("--one-side-listed", action="store_true", help="list the table's arcs that only one "
+                        "release's models hold, with no value on the other side, instead of failing on them")
     try:
         arguments = parser.parse_args()
         if arguments.table and (not arguments.driver or arguments.load_ff is None):
@@ -625,7 +641,8 @@ def main():
                 drivers[corner] = Driver(arguments.driver, libraries[corner])
             except (Unreadable, OSError, UnicodeDecodeError, EOFError) as error:
                 findings.append(f"{corner}: can't run: {error}")
-        table = Moved(arguments.table_ports, drivers, arguments.load_ff, arguments.max_ff)
+        table = Moved(arguments.table_ports, drivers, arguments.load_ff, arguments.max_ff,
+                      arguments.one_side_listed)
     libraries = {}
     for corner, old_path, new_path in arguments.corner:
         if table is not None and corner not in table.drivers:

@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 """Four-state reset run of an adp netlist: no control output may be unknown once reset has acted.
 
-usage: reset_x.py --simulator COMMAND --netlist V [--work DIR]
+usage: reset_x.py --simulator COMMAND --netlist V [--clk-edge N] [--pclk-edge N] [--work DIR]
 
 The bench starts from unknown register states, pulls rst_n and apb_presetn low with both clocks
 running, and releases them 32 clk cycles later. The chain outputs (est_out_valid, pred_out_valid and
-the slot-valid bit pred_out_side[4]) must be known from the first rising clk edge after the fall, and
-apb_pready and apb_pslverr from the first rising apb_pclk edge, to the end of the run.
+the slot-valid bit pred_out_side[4]) must be known from rising clk edge N after the fall (--clk-edge,
+1 by default), and apb_pready and apb_pslverr from rising apb_pclk edge N (--pclk-edge, 1 by default),
+to the end of the run. A design whose resets assert through their synchronizers needs the later edges
+that its interface gives.
 """
 import argparse
 import os
@@ -26,6 +28,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--clk-edge", type=int, default=1)
+    parser.add_argument("--pclk-edge", type=int, default=1)
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "reset_x"))
     args = parser.parse_args()
     work = os.path.abspath(args.work)
@@ -53,16 +57,17 @@ def main():
         return 1
 
     findings = 0
+    edges = {"clk": args.clk_edge, "apb_pclk": args.pclk_edge}
     for index, (name, clock) in enumerate(OUTPUTS):
         unknown = [words for words in record
-                   if int(words[0 if clock == "clk" else 1]) >= 1 and words[3 + index] not in ("0", "1")]
+                   if int(words[0 if clock == "clk" else 1]) >= edges[clock] and words[3 + index] not in ("0", "1")]
         if unknown:
             first = unknown[0]
             print(f"{name}: unknown in {len(unknown)} samples, first after {first[0]} clk and {first[1]} "
                   f"apb_pclk edges since the resets fell ({first[2]} phase)")
             findings += 1
         else:
-            print(f"{name}: known from the first {clock} edge after the resets fell")
+            print(f"{name}: known from {clock} edge {edges[clock]} after the resets fell")
     print(f"{'FAIL' if findings else 'PASS'} reset_x")
     return 1 if findings else 0
 
