@@ -63,10 +63,10 @@ Timing of a flush
 -----------------
 
 With no transfer in flight, a write of 1 to FLUSH is copied at the next ``apb_pclk`` edge. The request reaches the
-core through its two-flop synchronizer and is taken at the third ``clk`` edge after that, and the acknowledge comes
-back through the APB side's synchronizer two to three ``apb_pclk`` cycles later. FLUSH then reads 0 from about the
-fifth APB cycle after the write. With a transfer in flight the copy waits until that handshake has ended, which
-adds up to about five APB cycles.
+core through its two-flop synchronizer and is taken one ``clk`` edge after it arrives, and the acknowledge comes
+back through the APB side's synchronizer, which lets the request fall. FLUSH reads 0 from then on. With a transfer
+in flight the copy waits until that handshake has ended. Foshan-ADP interface, History flush, gives the bounds in
+both cases.
 
 The flush applies to the first user whose bin matching starts after the take. Bin matching is not seen at the
 ports, so the interface states the outcome in port terms. Bin matching of a user starts after its last estimate
@@ -98,7 +98,7 @@ flush together with a carrier change           each marks every user stale at th
                                                matching after the flush
 write of 0                                     a transfer as for any write; a flush that is waiting or in flight
                                                is not cancelled
-flush written during a core reset              the write completes at once. The reload's word was copied 2 to 3
+flush written during a core reset              the write completes at once. The reload's word was copied 2 to 5
                                                APB cycles after the reset began and waits for the core, so the
                                                flush goes with the transfer after the reload, about 30 ``clk``
                                                cycles after the core is ready again, and before any user can

@@ -395,9 +395,12 @@ row can show that.
 Resets and synchronizers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each copy has a core reset (``rst_n``) and an APB reset (``apb_presetn``). Each asserts asynchronously and is
-released through its own two-flop synchronizer, so the top may drive them from any domain as long as they are
-free of glitches. In functional use the block bounds each reset's paths from its pin by one period of that clock
+Each copy has a core reset (``rst_n``) and an APB reset (``apb_presetn``). Each pin is sampled by its own two-flop
+synchronizer, so the reset both asserts and releases at a rising edge of its clock, and the top may drive the pins
+from any domain as long as they are free of glitches and each low pulse spans at least two rising edges of its
+clock. Releases 1.0 to 1.4 assert each reset at once from the pin,
+which can tear a chain beat at the first edge (Foshan-ADP interface, Resets, gives the rule of release 1.5). In
+functional use the block bounds each reset's paths from its pin by one period of that clock
 (941 ps and 5 ns) and cuts hold on them, so the top owes them no timing. With ``scan_mode`` high the resets come
 straight from the pins, past the synchronizers, and in capture they are test inputs of their own clocks with the
 budgets of every other pin (Scan test).
@@ -411,10 +414,13 @@ budgets of every other pin (Scan test).
      - Carries
    * - ``u_rst_core``
      - ``clk``
-     - Release of ``rst_n``
+     - Assertion and release of ``rst_n``
    * - ``u_rst_apb``
      - ``apb_pclk``
-     - Release of ``apb_presetn``
+     - Assertion and release of ``apb_presetn``
+   * - ``u_cfg.u_core_side.u_sync_apb_reset``
+     - ``clk``
+     - The APB reset out of ``u_rst_apb``, which resets the core's side of the status return
    * - ``u_cfg.u_core_side.u_sync_request``
      - ``clk``
      - Request of a configuration transfer, which qualifies the held word of CARRIER, SLOTMAP, STEP and K (28
@@ -447,17 +453,20 @@ which affects the whole row east of it.
      - What the row sees
      - What the top does
    * - ``rst_n`` low
-     - The copy's chain outputs are low from the first rising ``clk`` edge, and beats that reach it are lost.
+     - The copy's chain outputs are low from the third rising ``clk`` edge after the fall, and beats that enter
+       from the first edge on are lost. Beats that entered before the fall leave intact.
        Copies further east see no estimates and no offered slots, and predictions filled further west are lost.
        Users of later copies that lose beats are dropped as broken when their next beat arrives.
      - Nothing
    * - ``rst_n`` high
      - Chain inputs are sampled again from the third rising ``clk`` edge. The copy fetches every register from its
        APB side and takes no user until that transfer has landed (at most 20 ``apb_pclk`` cycles plus 10 ``clk``
-       cycles). Its carrier's next user that starts after that is taken.
+       cycles, counted from the later release when an APB reset overlaps). Its carrier's next user that starts
+       after that is taken.
      - Nothing, because the copy reloads its registers itself
    * - ``apb_presetn`` low
-     - The registers return to their reset values, and accesses wait with ``apb_pready`` low. The core runs on.
+     - From the second rising ``apb_pclk`` edge after the fall, accesses wait with ``apb_pready`` low, and from
+       the third the registers are at their reset values. The core runs on.
      - Nothing, since accesses wait by themselves
    * - ``apb_presetn`` high
      - Accesses complete from the third rising ``apb_pclk`` edge. The reset values reach the core, so SLOTMAP 0
@@ -896,10 +905,9 @@ since the launching clock's last edge lies at least one period before the other 
 
 With ``scan_mode`` high, ``rst_n`` and ``apb_presetn`` drive their domains' resets directly, past the
 synchronizers. The top may hold them high during a pattern or let the patterns drive them. The four flip-flops of
-``u_rst_core`` and ``u_rst_apb`` are set from the pins and clocked as in functional use, but their outputs are not
-used while ``scan_mode`` is high, and they are on no chain, since no scan flip-flop of the kit has an
-asynchronous set or clear. The capture constraints therefore do not check their recovery and removal, and scan
-test does not cover them.
+``u_rst_core`` and ``u_rst_apb`` sample the pins and are clocked as in functional use, but their outputs are not
+used while ``scan_mode`` is high, so they are on no chain. The capture constraints therefore do not check their
+setup and hold, and scan test does not cover them.
 
 In capture each clock gate follows its functional enable, which its latch takes while the clock is low and holds
 while it is high, so a gated branch gets the capture edge only when its enable, as loaded by the shift, is high.

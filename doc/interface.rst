@@ -12,9 +12,9 @@ Ports
 port                    dir    width  edge   clock and use
 ======================  =====  =====  =====  ====================================================
 ``clk``                 in     1      north  core clock, 941 ps
-``rst_n``               in     1      north  core reset, active low, asynchronous assertion
+``rst_n``               in     1      north  core reset, active low, synchronized on ``clk``
 ``apb_pclk``            in     1      north  APB clock, 5 ns, asynchronous to ``clk``
-``apb_presetn``         in     1      north  APB reset, active low, asynchronous assertion
+``apb_presetn``         in     1      north  APB reset, active low, synchronized on ``apb_pclk``
 ``apb_paddr``           in     8      north  APB address (``apb_pclk``)
 ``apb_psel``            in     1      north  APB select
 ``apb_penable``         in     1      north  APB enable
@@ -90,7 +90,12 @@ no grid free when a user opens                  the user is dropped and counted 
 a beat pair would overwrite a result word       the user is dropped and counted as an overrun, as above
 that is not yet drained
 carrier ID written while a user is open         the tap keeps the old carrier until the user completes or is
-                                                dropped, and takes the new ID before it looks at the next beat
+                                                dropped, and takes the new ID before it looks at the next beat,
+                                                so a first beat of the new carrier in the very next cycle opens
+                                                a user
+first beat in the cycle right after the         the user opens two cycles later. If its next own beat comes in
+previous user's last beat                       the very next cycle, which breaks the row's rate rule, the user
+                                                is dropped and counted as broken
 ==============================================  ============================================================
 
 A broken or dropped user leaves no trace in the results, the bin history or the prediction chain. Its own beats
@@ -179,41 +184,54 @@ write of a K outside 1 to K_MAX. A read of CARRIER, SLOTMAP, STEP or KBINS retur
 read right after a write returns the new value although the core may not have taken it yet. CONTROL is the
 exception: a write of 0 to FLUSH does nothing, the other bits are ignored and read 0, and FLUSH shows whether a
 request is still on its way (see History flush below). The STATUS counts saturate at 0xFFFF. They are counted in
-the core and copied to the APB side continuously, so a read shows a count at most 40 APB cycles old.
+the core and copied to the APB side continuously, so a read shows a count at most 40 APB cycles old. During a core
+reset STATUS may keep the counts that it showed before. The cleared counts show within 40 ``apb_pclk`` cycles after
+``rst_n`` rises. After an APB reset STATUS reads 0 until the core's counts arrive, within 40 ``apb_pclk`` cycles of
+the release.
 
-Written values reach the core by a request and acknowledge handshake that takes about 4 APB cycles and 4 core
-cycles. Every legal write starts a transfer, which copies all registers at once. Writes never wait for it: a write
-during a transfer, or in the cycle of the copy, is sent by the next one. The core uses them as follows.
+Written values reach the core by a request and acknowledge handshake. Every legal write starts a transfer, which
+copies all registers at once. Writes never wait for it: a write during a transfer, or in the cycle of the copy, is
+sent by the next one. From the access phase of a write, the core has taken the value within 1 ``apb_pclk`` cycle
+plus 4 ``clk`` cycles when no transfer is in flight, and within 8 ``apb_pclk`` cycles plus 12 ``clk`` cycles behind
+a transfer. The core uses the values as follows.
 
 ==========  ===========================================================================
 register    taken by the core
 ==========  ===========================================================================
 CARRIER     by the tap between users (not while a user is open)
 SLOTMAP     at once
-STEP, K     by the transform engine when it starts a user's first pass
+STEP, K     for a user, when the core has held them from before its last estimate beat entered until
+            its first result beat left; a change between these two points may or may not apply to it
 FLUSH       by the predictor when the next user reaches bin matching
 ==========  ===========================================================================
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer in its own clock domain.
+Each reset pin is sampled by a two-flop synchronizer on its own clock, so the reset both asserts and releases at
+a rising edge of that clock. The pin may change at any time. If it changes within a setup time of an edge, that
+edge may or may not count as the first. A reset is seen when the pin stays low over at least two rising edges of
+its clock, and a shorter pulse may be missed.
 
 ============================  ===================================================================================
 event                         what is seen
 ============================  ===================================================================================
-``rst_n`` low (core reset)    every chain output is low (valid, data and sideband) from the first rising
-                              ``clk`` edge after ``rst_n`` falls, and chain inputs are ignored; open and waiting users, results not yet
-                              drained and the overrun and broken counts are lost; every user's stored bins are
-                              treated as new, and a flush that the core has taken but not yet used is dropped;
-                              the APB side runs on and keeps its registers, and writes complete
+``rst_n`` low (core reset)    from the third rising ``clk`` edge after ``rst_n`` falls, every chain output is low
+                              (valid, data and sideband) and chain inputs are ignored. A chain beat that enters
+                              at the first or second edge is lost, and one that entered before the fall leaves
+                              intact. Open and waiting users, results not yet drained and the overrun and broken
+                              counts are lost; every user's stored bins are treated as new, and a flush that the
+                              core has taken but not yet used is dropped; the APB side runs on and keeps its
+                              registers, and writes complete
 ``rst_n`` high again          chain inputs are sampled again from the third rising ``clk`` edge after ``rst_n``
                               rises. The core then asks the APB side to send every register, and takes no user
                               until that transfer has landed (at most 20 ``apb_pclk`` cycles plus 10 ``clk``
-                              cycles); an own first beat before then is ignored, and so are the rest of that user's
-                              beats
-``apb_presetn`` low           every APB register returns to its reset value and FLUSH to 0, so a flush not yet
-                              copied for the core is lost; ``apb_pready`` stays low; the core runs on
+                              cycles, counted from the later release when an APB reset overlaps); an own first
+                              beat before then is ignored, and so are the rest of that user's beats
+``apb_presetn`` low           from the second rising ``apb_pclk`` edge after ``apb_presetn`` falls, ``apb_pready``
+                              is low and an access waits; from the third, every APB register is at its reset
+                              value and FLUSH reads 0, so a flush not yet copied for the core is lost; the core
+                              runs on
 ``apb_presetn`` high again    from the third rising ``apb_pclk`` edge after it rises, accesses complete; the APB side
                               sends every register to the core once, so the core takes the reset values as the
                               table above says (SLOTMAP at once, CARRIER at the next user), with FLUSH as 0
@@ -232,11 +250,13 @@ History flush
 From release 1.1, software can mark the stored bins of all 32 users stale without a reset or a carrier change, for
 example after an antenna recalibration, by writing 1 to CONTROL.FLUSH. The core takes the request with the next
 configuration transfer and marks the bins stale, exactly as a carrier change does, when the next user reaches bin
-matching. FLUSH reads 1 from the write until the core has taken the request, which is about five APB cycles when no
-transfer is in flight. Bin matching is not seen at the ports, but it starts after a user's last estimate beat has
-entered and ends before its first result beat leaves. So every user whose last estimate beat enters after FLUSH
-has read 0 starts with all its bins cleared, and a flush written after a user's first result beat has left
-``pred_out`` does not change that user's results. Between these two bounds either outcome can occur.
+matching. FLUSH reads 1 from the write until the core has taken the request. The first read of 0 comes within 6
+``apb_pclk`` cycles plus 4 ``clk`` cycles of the write's access phase when no transfer is in flight, and within 13
+``apb_pclk`` cycles plus 12 ``clk`` cycles behind a transfer. Bin matching is not seen at the ports, but it starts
+after a user's last estimate beat has entered and ends before its first result beat leaves. So every user whose last
+estimate beat enters after FLUSH has read 0 starts with all its bins cleared, and a flush written after a user's
+first result beat has left ``pred_out`` does not change that user's results. Between these two bounds either outcome
+can occur.
 
 =============================================  ===================================================================
 case                                           outcome
@@ -273,16 +293,21 @@ Where requests meet
 ============================================  =========================================================================
 case                                          outcome
 ============================================  =========================================================================
-a tap write and a drain read on one grid      the tap writes a word only after the drain has read it; otherwise the
-word                                          user is dropped as an overrun (the drain's read is not disturbed)
+an estimate beat pair against a result word   the pair of word w is taken if beat A of word w of the earlier
+that is not yet drained                       results has left ``pred_out`` before the pair's second beat
+                                              enters ``est_in``. For w of 2 or more, the user is dropped as an
+                                              overrun if beat A of word w - 2 has not left ``pred_out`` by two
+                                              cycles after that beat enters. Between the two, either outcome can
+                                              occur. The drain's reads are not disturbed
 two users complete while the engine is busy   the second finds no grid and is dropped as an overrun
 an APB write during a configuration transfer  completes at once; its value goes with the next transfer
 an APB write during a core reset              completes at once; the core takes it with the reload if the write
-                                              came before the reload's copy (2 to 3 APB cycles after ``rst_n``
+                                              came before the reload's copy (2 to 5 APB cycles after ``rst_n``
                                               falls), else with the transfer after the reload, about 30 ``clk``
                                               cycles after the core is ready again
-a configuration change in mid-user            CARRIER: not before the open user ends; STEP and K: from the next user
-                                              that the engine starts; SLOTMAP: from the next empty beat
+a configuration change in mid-user            CARRIER: not before the open user ends; STEP and K: from the first user
+                                              that holds them as the APB table gives; SLOTMAP: from the next empty
+                                              beat
 a chain beat during a core reset              lost: not passed on and not taken
 a valid beat at the prediction input          passed on; the copy never fills it
 slot map cleared in mid-drain                 the drain stops, keeps its place, and goes on when slots return

@@ -308,14 +308,17 @@ register was written since the last transfer. Status (the two drop counts) retur
 repeated continuously. From release 1.1 a flush request rides in bit 28 of the held word, and the core keeps it
 until the predictor's next bin matching marks every user stale (Foshan-ADP history flush).
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer. Behind it, logic uses
-synchronous reset, since ASAP7's scan flops have no reset pin. A reset alone does this:
+Each reset pin is sampled by a two-flop synchronizer on its own clock, so the reset asserts and releases at a clock
+edge and every register sees it from the same edge. Behind it, logic uses synchronous reset, since ASAP7's scan
+flops have no reset pin. A reset alone does this:
 
 - Core reset: chains stop (registers cleared, so no slot is offered to later copies), grids empty, engine, sorter
   and predictor idle, valid flags and counts cleared. The core then raises its reload request, which the APB side
   answers with a transfer of every register, and the tap takes no user until that transfer has landed.
 - APB reset: registers to their reset values, ``apb_pready`` low while the synchronized reset is asserted, then one
-  transfer of every register. The core runs on.
+  transfer of every register. The core runs on, but its side of the status return rests, reset by the APB reset
+  through two more flops on ``clk``, so that the status handshake starts afresh on both sides. A core reset leaves
+  the status handshake running, and the held status word stays as it is from the request until the acknowledge.
 
 Clock gates stop the engine, the selector, the predictor, the reconstruction table and the APB registers while
 they are idle. In ``shift``, ``scan_en`` opens every gate and ``scan_mode`` takes the resets from the pins. Core
