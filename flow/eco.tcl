@@ -36,6 +36,56 @@ foreach {name master} $eco_resize {
     replace_cell $name $master
     puts "ECO: $name resized to $master"
 }
+
+# Gates of constant nets with eco_constant_loads loads or more, at twice the drive, for the same reason. A net is
+# constant when tie cells drive it or every input of its driver is constant.
+if {$eco_constant_loads > 0} {
+    set constant {}
+    set frontier {}
+    foreach inst [$block getInsts] {
+        if {![string match TIE* [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL"} { dict set constant [$net getName] $inst; lappend frontier $net }
+        }
+    }
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set inst [$load getInst]
+                if {[[$inst getMaster] isSequential] || [[$inst getMaster] getType] ne "CORE"} continue
+                set output ""
+                set held 1
+                foreach iterm [$inst getITerms] {
+                    set pin_net [$iterm getNet]
+                    if {[$iterm isOutputSignal]} {
+                        set output $pin_net
+                    } elseif {[$iterm isInputSignal] && ($pin_net eq "NULL" || ![dict exists $constant [$pin_net getName]])} {
+                        set held 0
+                    }
+                }
+                if {!$held || $output eq "" || $output eq "NULL" || [dict exists $constant [$output getName]]} continue
+                dict set constant [$output getName] $inst
+                lappend next $output
+            }
+        }
+        set frontier $next
+    }
+    set upsized 0
+    dict for {name driver} $constant {
+        set master [[$driver getMaster] getName]
+        if {[string match TIE* $master]} continue
+        set loads [expr {[llength [[$block findNet $name] getITerms]] - 1}]
+        if {$loads < $eco_constant_loads || ![regsub {x1_} $master {x2_} stronger]} continue
+        if {[[ord::get_db] findMaster $stronger] eq "NULL"} continue
+        replace_cell [$driver getName] $stronger
+        puts "ECO: [$driver getName] on constant net $name ($loads loads) resized to $stronger"
+        incr upsized
+    }
+    puts "ECO: [dict size $constant] constant nets, $upsized drivers resized"
+}
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_utilization
 detailed_placement

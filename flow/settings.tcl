@@ -154,6 +154,7 @@ set route_top_layer M7
 set eco_setup_margin 0.0
 set eco_hold_margin 5
 set eco_resize {}
+set eco_constant_loads 0
 
 # Fill
 set fill_cells {}

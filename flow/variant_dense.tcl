@@ -22,6 +22,7 @@ set gp_density 0.62
 set repair_max_utilization 85
 
 # Routed repair and the ECO
-# A twiddle of FFT stage 3 that tie cells hold constant drives 26 pins; sign-off read 325 ps of slew on them
-# at SS, over the 320 ps limit, so its gate drives twice as strongly
-set eco_resize {u_engine.u_fft.stages[3].u_stage.constant.u_twiddle._225_ AO331x2_ASAP7_75t_R}
+# The twiddles of FFT stage 3 that tie cells hold constant drive up to 20 pins each, and sign-off read up to
+# 337 ps of slew on them at SS, over the 320 ps limit. Every gate of a constant net with 12 loads or more drives
+# twice as strongly.
+set eco_constant_loads 12
