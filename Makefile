@@ -607,13 +607,13 @@ ci:
 VARIANTS := dense fast
 dense_NETLIST := $(ECO_FLOW)/1_synth.v
 dense_DESIGN := $(ECO_OUT)/design.json
-dense_MARK := make dense-views (flow/views.tcl), denser derivative of release 1.3, 138.24 x 207.36 um
+dense_MARK := make dense-views (flow/views.tcl), denser derivative, release 1.5, 138.24 x 207.36 um
 fast_NETLIST := build/fast/flow/1_synth.v
 fast_DESIGN := build/fast/design.json
 VARIANT_CHECKS := floorplan clock scan reset flat inside slvt pins obstruction paths models-func models-shift \
                   models-capture capture
 fast_EXTRA_CHECKS := fast-check-lef
-fast_MARK := make fast-views (flow/views.tcl), faster speed grade of release 1.4, 833 ps, 158.976 x 238.41 um
+fast_MARK := make fast-views (flow/views.tcl), faster speed grade, release 1.5, 833 ps, 158.976 x 238.41 um
 
 # The speed grade's design description: the patched copy's, with clk at the speed grade's period, at which the
 # bench and the workload for power run

@@ -749,6 +749,65 @@ input setup checks grew by up to 222.5 ps, the late arcs into ``apb_pslverr`` by
 into ``apb_pslverr`` and ``apb_prdata`` became up to 0.09 ps shorter over the table, and every hold check is lower
 (run 30).
 
+Changes in release 1.5
+^^^^^^^^^^^^^^^^^^^^^^
+
+The mends of release 1.5 change the current layout by an ECO of 72 cells. Its new clock sinks move the chain
+registers' clock arrival, so the chain-port arcs move by up to 0.77 ps from release 1.1's, and the pins'
+capacitance by up to 0.03 fF on the chain pins and 0.54 fF on ``apb_pwdata[1]``. The ECO rebuilt part of the APB
+decode, so most APB arcs moved. ``views/adp_moved_arcs.txt`` lists them against release 1.1's models, as above,
+with the arcs that only one release holds marked added or removed. By class, at the driver and load:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 16 16 24
+
+   * - Arcs
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - For the top
+   * - APB input setup
+     - -112.39 to +0.88
+     - -75.76 to +0.57
+     - -54.81 to +0.39
+     - Time again
+   * - APB input hold
+     - -14.96 to +8.44
+     - -10.25 to +5.59
+     - -7.61 to +4.05
+     - Time again: up to 8.44 ps more hold at ``apb_pwdata[4]``
+   * - ``apb_pclk`` to ``apb_prdata``, early
+     - -1.33 to +1.24
+     - -0.78 to +1.56
+     - -0.53 to +1.62
+     - Time again
+   * - Inputs to ``apb_prdata``, early
+     - -22.26 to +3.67
+     - -16.40 to +2.30
+     - -12.16 to +1.64
+     - Time again: less hold slack at the receivers
+   * - Inputs to ``apb_pslverr``, early
+     - -35.52 to +62.80
+     - -21.36 to +38.74
+     - -14.75 to +25.34
+     - Time again: less hold slack at the receivers
+   * - Late delays into ``apb_prdata`` and ``apb_pslverr``
+     - -112.35 to +9.04
+     - -75.32 to +4.09
+     - -54.10 to +2.67
+     - Time again
+   * - ``rst_n`` and ``apb_presetn``
+     - setup added
+     - setup added
+     - setup added
+     - Each pin now meets a D pin, bounded as before by one period
+
+The negative-unate arcs from ``apb_paddr[2]`` to ``apb_pslverr`` are gone. ``apb_pslverr`` is positive unate in that
+bit, and the decode that the ECO rebuilt lets the model see it. A top that closed against the models of releases 1.1 to 1.2.1 must time
+every APB path again with release 1.5's at each corner it signs off, and look at hold first. The chain timing of
+the row stands, within the 4 ps of setup and 5 ps of hold margin that the top keeps at a copy's pins.
+
 Scan test
 ---------
 
