@@ -59,9 +59,10 @@ set_output_delay {*}[at_mean_arrival apb_pclk] -min 0 $pclk_out
 
 # Reset synchronizers
 # With scan_mode high the bypass takes each reset from its pin and nothing reads their four flip-flops:
-# the path classes check shows that no path leaves them but into each other. Their first flops sample the
-# pins as data here, and what they take is never used, so hold from the pins doesn't apply to them.
-set_false_path -hold -from [get_ports {rst_n apb_presetn}] -to [get_pins {u_rst_core.stages*/D u_rst_apb.stages*/D}]
+# the path classes check shows that no path leaves them but into each other. The first flops sample the
+# pins as data here, and what they take is never used, so their setup and hold checks are disabled in
+# capture. A false path would serve sign-off but not the models, whose writer drops it.
+set_disable_timing -from CLK -to D [get_cells {u_rst_core.stages[0]* u_rst_apb.stages[0]*}]
 
 # Crossings between clk and apb_pclk
 # A path from one clock to the other is launched at that clock's last edge, a shift edge or an earlier

@@ -965,8 +965,8 @@ since the launching clock's last edge lies at least one period before the other 
 With ``scan_mode`` high, ``rst_n`` and ``apb_presetn`` drive their domains' resets directly, past the
 synchronizers. The top may hold them high during a pattern or let the patterns drive them. The four flip-flops of
 ``u_rst_core`` and ``u_rst_apb`` sample the pins and are clocked as in functional use, but their outputs are not
-used while ``scan_mode`` is high, so they are on no chain. The capture constraints therefore do not check their
-setup and hold, and scan test does not cover them.
+used while ``scan_mode`` is high, so they are on no chain. The capture constraints therefore do not check the
+setup and hold of the two first flops, which sample the pins, and scan test does not cover the four.
 
 In capture each clock gate follows its functional enable, which its latch takes while the clock is low and holds
 while it is high, so a gated branch gets the capture edge only when its enable, as loaded by the shift, is high.
