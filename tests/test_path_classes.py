@@ -132,11 +132,11 @@ def macro(long_sorter=False, without_sorter=False, tied_scan_input=False, withou
     out = design.flop("u_est.out_valid", middle)
     design.cell(BUFFER, "output_valid", A=out, Y="est_out_valid")
 
-    # Reset synchronizer, and the bypass that takes the pin with scan_mode high
-    design.cell("DFFASRHQNx1_ASAP7_75t_L", "u_rst_core.stages0", CLK="clk", D="1'b1", RESETN="1'b1", SETN="rst_n",
-                QN="reset_q")
-    design.cell("DFFASRHQNx1_ASAP7_75t_L", "u_rst_core.stages1", CLK="clk", D="reset_q", RESETN="1'b1",
-                SETN="rst_n", QN="reset_sync")
+    # Reset synchronizer, whose flops sample the pin on the clock, and the bypass that takes the pin with scan_mode
+    # high
+    design.cell("INVx1_ASAP7_75t_R", "u_rst_core.pin_low", A="rst_n", Y="reset_asserted")
+    design.cell("DFFHQNx1_ASAP7_75t_L", "u_rst_core.stages[0]", CLK="clk", D="reset_asserted", QN="reset_q")
+    design.cell("DFFHQNx1_ASAP7_75t_L", "u_rst_core.stages[1]", CLK="clk", D="reset_q", QN="reset_sync")
     design.cell("INVx1_ASAP7_75t_R", "u_rst_core.not_scan", A="scan_mode", Y="functional")
     pin = "rst_n" if bare_reset_bypass else design.buffers("reset_pin", "rst_n", 4)
     design.cell("OA22x2_ASAP7_75t_R", "u_rst_core.bypass", A1="functional", A2=pin, B1="scan_mode",
