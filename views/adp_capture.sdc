@@ -889,10 +889,8 @@ set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin
 set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_predict.u_nlms.u_mac.low[17]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
 set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb.carrier[0]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[7]}]
 set_output_delay 3000.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb.carrier[0]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[7]}]
-set_disable_timing -from {CLK} -to {SETN} [get_cells {u_rst_apb.stages[0]$_DFF_PN1_}]
-set_disable_timing -from {CLK} -to {SETN} [get_cells {u_rst_apb.stages[1]$_DFF_PN1_}]
-set_disable_timing -from {CLK} -to {SETN} [get_cells {u_rst_core.stages[0]$_DFF_PN1_}]
-set_disable_timing -from {CLK} -to {SETN} [get_cells {u_rst_core.stages[1]$_DFF_PN1_}]
+set_disable_timing -from {CLK} -to {D} [get_cells {u_rst_apb.stages[0]$_DFF_P_}]
+set_disable_timing -from {CLK} -to {D} [get_cells {u_rst_core.stages[0]$_DFF_P_}]
 set_false_path -hold\
     -from [get_clocks {apb_pclk}]\
     -to [get_clocks {clk}]
