@@ -6,12 +6,49 @@ strongest bins, runs a fourth-order NLMS predictor on each, and transforms the p
 west-to-east prediction chain. It is one ASAP7 hard macro at 1.0625 GHz (941 ps) with eight SRAM macros, and
 eight copies stand abutted in a row of the baseband SoC.
 
-![Routed layout of one copy, release 1.0 (run 017, the same layout as run 015); release 1.1 adds 29 cells to it, and releases 1.2 and 1.2.1 keep release 1.1's layout](doc/layout.png)
+![Routed layout of one copy, release 1.0 (run 017, the same layout as run 015); release 1.1 adds 29 cells to it, releases 1.2 and 1.2.1 keep release 1.1's layout, and release 1.5's ECO adds 72 cells and removes 21](doc/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), what is seen at the ports and registers is in
 [doc/interface.rst](doc/interface.rst), the row's duties in [doc/integration.rst](doc/integration.rst), the
 history flush of release 1.1 in [doc/flush.rst](doc/flush.rst) and the design review in
 [doc/design_review.rst](doc/design_review.rst).
+
+## Release 1.5
+
+Release 1.5 mends four defects of the function that releases 1.1 to 1.4 carry, in all three configurations whose
+views are handed off as current: the current layout (views/), the denser derivative (views/dense) and the speed
+grade (views/fast).
+
+- Transform rounding: a difference of -65,535 in stages 4 and 5 now halves to -32,768, as the model does; it came
+  out as +32,767.
+- Carrier change: a user whose first beat comes in the cycle after the previous user's last beat is now taken; it
+  was lost and not counted.
+- Status return: a core reset now leaves the held status word as it is until the APB side's acknowledge, so the
+  crossing's waiver holds as written.
+- Reset assertion: each reset pin is now sampled on its own clock, so every register sees the reset from the same
+  edge. Chain outputs are low from the third `clk` edge after `rst_n` falls, and `apb_pready` from the second
+  `apb_pclk` edge after `apb_presetn` falls (Foshan-ADP interface, Resets).
+
+The RTL and testbench changes are eco/mends.patch, which make applies after the flush patch; the bench's
+`corners`, `config` and `core_reset` runs and two checks bound inside the design each fail with their mend undone
+(run 40). The current layout takes the mends as an ECO on release 1.0's routed layout: 72 cells added, 21 removed,
+outline, pins, LEF, power grid above M7, cell places and clock tree kept. The derivative and the speed grade are
+laid out anew in their own outlines and floorplans. Releases 1.0 to 1.4 do not carry the mends and stay as
+released at their commits; release 1.0's views in views/release-1.0 are rebuilt byte for byte. No ECO script or
+patch became unused: the ECO stage's resize by name (`eco_resize` in flow/eco.tcl), which the derivative used at
+release 1.3's commit 455688f, is empty for every configuration, and a rule on constant nets now does that work.
+
+| figure | current layout | derivative | speed grade |
+|---|---|---|---|
+| clock | 941 ps | 941 ps | 833 ps |
+| setup at SS | +20.3 ps | +18.5 ps | +15.5 ps |
+| hold, thinnest | +8.3 ps (`scan_en`, shift, FF) | +4.4 ps (`pred_in_data[28]`, FF) | +9.2 ps (FF) |
+| power at TT | 66.2 mW | 65.9 mW | 74.0 mW |
+| IR drop, VDD | 1.61% | 1.60% | 1.81% |
+| die | 37,901 um^2 | 28,665 um^2 | 37,901 um^2 |
+
+Figures from the sign-off runs of run 40. A top that closed against earlier models times every APB path again
+with release 1.5's (integration notes, Changes in release 1.5); the chain timing stands within 0.77 ps.
 
 ## Release 1.4
 
@@ -441,6 +478,10 @@ Release 1.4, the faster speed grade, is declared at commit 9ee3418: its clean-ch
 sign-off for all four configurations, with the lock judged in each, and every own check (Release 1.4, above).
 Releases 1.0, 1.1, 1.2.1, 1.3 and 1.4 are signed off in full; release 1.2 is not.
 
+Release 1.5, the four mends in the current layout, the derivative and the speed grade, is signed off
+configuration by configuration in run 40 (SIGNOFF PASS for each, every own check passing); its clean-checkout
+release run is the next step, and until then release 1.5 is not declared.
+
 Sign-off notes that stand: the DRC deck ran on 77 of the die's 384 windows, as the command draws them (three
 further draws on release 1.0's layout passed too, 169 windows in all, run 018, and the same three seeds passed
 on the current layout, run 029); asap7 has
@@ -481,6 +522,8 @@ Open and listed:
   X in the list (run 27), but it held the resets high and is no substitute for the top's pattern generator.
 - Release 1.2: the capture constraints disable recovery and removal at the four reset synchronizer flip-flops,
   which nothing reads while `scan_mode` is high; with them, capture would miss removal by 56 ps at SS (run 21).
+  From release 1.5 they disable the setup and hold checks of the two first flops, which sample the reset pins as
+  data in capture; with them, capture missed hold by 30 ps at SS (run 40).
 - Release 1.2: the thinnest hold of the block is now `scan_en` into `u_cfg.u_apb_side.hold[28]/SE` in shift,
   +8.3 ps at FF, since release 1.2 times `scan_en`.
 - The seams between abutted copies' layouts are checked only by the top's DRC of the row.
@@ -503,6 +546,19 @@ Open and listed:
 - Release 1.4: the chain-port registers spread by 20.7 ps of the 30 ps allowed (release 1.2.1: 11.4 ps).
 - Release 1.4: power (74.1 mW) and drop (1.81%) are estimates, since the memories' views are typical only. The
   row draws about 592 mW, so a top's grid built for release 1.2.1 must be made stronger (integration notes).
+- Release 1.5: the derivative's thinnest hold is `pred_in_data[28]` into its chain register at FF, +4.4 ps
+  (release 1.3: +6.7 ps in shift at TT).
+- Release 1.5: the models' check against release 1.1's allows 1 ps on chain-port arcs and 1 fF on any pin's
+  capacitance, where release 1.2.1 held 0.01 ps and 0.001 fF on an unchanged layout; the ECO moved them by up to
+  0.77 ps and 0.54 fF. APB arcs moved widely, with early arcs into `apb_pslverr` up to 35.5 ps shorter at SS, so a
+  top must time its APB paths again (integration notes, Changes in release 1.5).
+- Release 1.5: a reset pulse must span two rising edges of its clock to be seen, and a first beat right after the
+  previous user's last beat opens its user two cycles later, so an own beat in the very next cycle, outside the
+  row's rate rule, breaks that user (Foshan-ADP interface).
+- Release 1.5, found by reading the RTL: an APB reset drops a configuration request without its acknowledge and
+  reloads the held configuration word one `apb_pclk` cycle later. The core stops taking the word within three
+  `clk` cycles of the drop (2.8 ns), before that cycle ends (5 ns), so the word is stable whenever it is taken,
+  but there the held word's waiver rests on the ratio of the clocks rather than on the handshake.
 
 ## Building and testing
 
