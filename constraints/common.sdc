@@ -18,8 +18,8 @@ foreach macro {fakeram_256x128 fakeram7_256x256 fakeram7_256x32 fakeregfile_32x4
 }
 
 # Resets
-# rst_n asserts at once at its two-flop synchronizer, which releases it on clk: bound the wire from the
-# pin to one period of clk after the pin's own delay
+# rst_n enters its two-flop synchronizer on clk, at the flops' set pins in release 1.0 and at the first
+# flop's D pin from release 1.5: bound the wire from the pin to one period of clk after the pin's own delay
 set_max_delay -ignore_clock_latency [expr {$reset_lead + $clk_period}] -from [get_ports rst_n]
 # The pin has no phase relation to clk, so hold and removal don't apply to it
 set_false_path -hold -from [get_ports rst_n]

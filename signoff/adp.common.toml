@@ -39,7 +39,7 @@ names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "ap
 reason = "the interface decodes paddr[7:2] alone, and the widest register (SLOTMAP) takes pwdata[15:0]"
 
 # Resets
-# Each reset asserts at once and is released by its two-flop synchronizer (adp_reset_sync)
+# Each reset pin enters its two-flop synchronizer (adp_reset_sync), which releases the reset on its own clock
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_presetn"]

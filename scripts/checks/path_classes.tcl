@@ -57,8 +57,9 @@ if {$::env(PATHS_MODE) eq "shift"} {
 }
 
 # Reset synchronizers in capture
-# Their recovery and removal are not checked in capture, since with scan_mode high nothing reads them. Every
-# path that leaves their flip-flops must therefore end at one of them.
+# Their checks against the pins (recovery and removal of set flops, or setup and hold of the first flops that
+# sample the pins) are not made in capture, since with scan_mode high nothing reads them. Every path that leaves
+# their flip-flops must therefore end at one of them.
 if {$::env(PATHS_MODE) eq "capture"} {
     set flops [get_cells -quiet {u_rst_core.stages* u_rst_apb.stages*}]
     puts $out "synchronizer_flops [llength $flops]"
