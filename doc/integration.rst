@@ -806,7 +806,10 @@ with the arcs that only one release holds marked added or removed. By class, at 
 The negative-unate arcs from ``apb_paddr[2]`` to ``apb_pslverr`` are gone. ``apb_pslverr`` is positive unate in that
 bit, and the decode that the ECO rebuilt lets the model see it. A top that closed against the models of releases 1.1 to 1.2.1 must time
 every APB path again with release 1.5's at each corner it signs off, and look at hold first. The chain timing of
-the row stands, within the 4 ps of setup and 5 ps of hold margin that the top keeps at a copy's pins.
+the row stands, within the 4 ps of setup and 5 ps of hold margin that the top keeps at a copy's pins. Release
+1.5's models agree with flat timing within 0.96 ps in every mode and at every corner, and the extraction study on
+run 41's sign-off parasitics gives the same derate (0.91 and 1.06) and margins (4 ps and 5 ps) as before, the
+largest gaps being 3.58 ps on setup and 4.68 ps on hold.
 
 Scan test
 ---------
@@ -1124,13 +1127,13 @@ The derivative's own drop is 1.60% of VDD and 1.35% of VSS, at the delay line (r
 1.61% and 1.38%. The top's share of the 3% (IR drop, above) therefore stands, but the row now draws its 528 mW over
 1,105.92 um instead of 1,271.81 um, about 15% more current per um of row, which the top's own grid must carry.
 
-The derivative's models agree with flat timing of its routed netlist within 0.69 ps in every mode and at every
-corner (run 33). They rest on the router's extraction, as release 1.2.1's do, and the study of that gap was run
-again on them against sign-off's parasitics (``make dense-extraction-study``, run 33). The derate of 0.91 early and
-1.06 late and the margins of 4 ps of setup and 5 ps of hold at a copy's chain and APB inputs still cover it (the
-largest gaps are 3.74 ps on setup and 2.93 ps on hold). In the test modes the gaps are larger than release 1.2.1's:
-the top allows 5 ps more setup and 8 ps more hold at the scan inputs (3.81 and 7.17 ps), and 7 ps more hold at
-``rst_n`` and ``apb_presetn`` in capture (6.49 ps).
+The derivative's models agree with flat timing of its routed netlist within 0.85 ps in every mode and at every
+corner (run 41). They rest on the router's extraction, as the current layout's do, and the study of that gap was
+run again on them against sign-off's parasitics (``make dense-extraction-study``, on run 41's build). The top sets
+the models' cell derate to 0.91 early and 1.07 late (the late ratio is 1.011, at ``apb_prdata[27]``), and the
+margins of 4 ps of setup and 5 ps of hold at a copy's chain and APB inputs cover the gaps (2.70 ps on setup and
+3.47 ps on hold). In the test modes the gaps are larger: the top allows 5 ps more setup and 10 ps more hold at the
+scan inputs (1.70 and 9.77 ps), and 8 ps more hold at ``rst_n`` and ``apb_presetn`` in capture (7.89 ps).
 
 What a top built for release 1.2.1 must change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1189,22 +1192,25 @@ the SS parasitics of that run's sign-off. Every model of the three modes at SS, 
 parasitics and compared with the committed one:
 
 ========================================  =============  ===========  ================================
-figure                                    release 1.2.1  speed grade  largest gap, speed grade
+figure                                    current        speed grade  largest gap, speed grade
+                                          layout
 ========================================  =============  ===========  ================================
-cell derate of the models, early          0.91           0.91         ratio 0.967, ``apb_prdata[0]``
-cell derate of the models, late           1.06           1.07         ratio 1.018, ``est_out_side[6]``
-setup margin at the chain and APB inputs  4 ps           4 ps         3.59 ps, ``pred_in_data[17]``
-hold margin at every input                5 ps           7 ps         6.32 ps, ``apb_paddr[4]``
-setup margin at the scan inputs           5 ps           5 ps         4.65 ps, ``scan_in[6]``
-hold gap at the scan inputs                                           2.17 ps, ``scan_in[5]``
-hold gap at the resets in capture                                     4.48 ps, ``rst_n``
+cell derate of the models, early          0.91           0.91         ratio 0.973, ``est_out_data[17]``
+cell derate of the models, late           1.06           1.07         ratio 1.004, ``est_out_data[39]``
+setup margin at the chain and APB inputs  4 ps           5 ps         4.16 ps, ``est_in_data[52]``
+hold margin at every input                5 ps           7 ps         3.78 ps, ``apb_pwrite``
+setup margin at the scan inputs           5 ps           6 ps         5.03 ps, ``scan_in[3]``
+hold gap at the scan inputs                                           4.49 ps, ``scan_in[2]``
+hold gap at the resets in capture                                     3.76 ps, ``apb_presetn``
 ========================================  =============  ===========  ================================
 
-The top sets these derates on the speed grade's models in place of its own 0.95 and 1.05, and allows the margins
-as more uncertainty on the paths that end at a copy's input pins, in every mode. The 7 ps of hold cover the scan
-inputs and the resets too. Each gap is largest at SS, and the three modes give the same figures on the chain and
-APB pins. The APB hold gap grew from release 1.2.1's 4.6 ps to 6.32 ps, so a top closes the APB inputs' hold with
-2 ps more margin than before.
+The figures are release 1.5's, from the study on run 41's build and sign-off parasitics. The top sets these
+derates on the speed grade's models in place of its own 0.95 and 1.05, and allows the margins as more uncertainty
+on the paths that end at a copy's input pins, in every mode. The 7 ps of hold cover the scan inputs and the resets
+too. Each gap is largest at SS, and the three modes give the same figures on the chain and APB pins. Release 1.4's
+study gave 4 ps of setup margin at the inputs and 5 ps at the scan inputs, so a top closed against release 1.4
+allows 1 ps more setup at each. The derate of 1.07 and the 7 ps of hold stay from release 1.4, which they still
+cover (ratio 1.004, gap 3.78 ps).
 
 What a top built for release 1.2.1 must change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1216,8 +1222,9 @@ What a top built for release 1.2.1 must change
   power is what their views and the specification state), so the row draws about 592 mW instead of 528 mW. The
   copy's own drop is 1.81% on the worse rail, which leaves the top 1.19% of the 3%. A top grid built to release
   1.2.1's share (1.44% and 1.66% at 528 mW) must be made stronger to hold 1.19% at 1.12 times the current.
-- Derate and margins: the late derate of the models becomes 1.07 (release 1.2.1: 1.06), and the hold margin at a
-  copy's chain and APB inputs 7 ps (release 1.2.1: 5 ps). Timing models below gives the figures.
+- Derate and margins: the late derate of the models becomes 1.07 (current layout: 1.06), the hold margin at a
+  copy's chain and APB inputs 7 ps (5 ps), and the setup margins 5 ps at those inputs (4 ps) and 6 ps at the scan
+  inputs (5 ps). Timing models below gives the figures.
 
 What stays: the outline, pins, layers, tracks, M7 reserve, LEF, row pitch, seams and the chain's three cycles of
 latency.

@@ -38,3 +38,4 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 038,release-1.4-first,6_final,4.70,0.00,9.33,0,0,19854,"make signoff SIGNOFF_FLAGS=--release on a clean clone of 67c183f beside the locked files, in two lanes: SIGNOFF PASS for release 1.0, the current layout and the derivative; the speed grade passed 29 checks and failed only record (no rows in runs/signoff.csv); every own check and the four equivalence steps pass; all released views rebuilt byte for byte after the stitching change; make exits 2 after 171 minutes; the speed grade's figures then recorded by sign-off with --record (PASS)"
 039,release-1.4,6_final,4.70,0.00,9.33,0,0,19854,"make signoff SIGNOFF_FLAGS=--release on a clean clone of 9ee3418 beside the locked files, in two lanes: SIGNOFF PASS for release 1.0, the current layout, the derivative and the speed grade (func, shift, capture), the lock judged in all four and the speed grade's record judged; every own check and the four equivalence steps pass; make exits 0 after 172 minutes; release 1.4 declared, signed off in full"
 040,release-1.5-mends,6_final,8.16,0.00,9.53,0,0,19951,"release 1.5: the four mends (transform rounding, carrier change, status return across a core reset, reset assertion through the synchronizers) as an ECO on release 1.0's layout for the current layout (72 cells added, 21 removed) and new runs of the derivative and the speed grade; the derivative's constant twiddle nets resized by a rule; SIGNOFF PASS for each (current layout setup +20.3 ps, derivative +18.5 ps with hold +4.4 ps, speed grade +15.5 ps); every own check passes; figures of this row from the speed grade's flow"
+041,release-1.5,6_final,8.16,0.00,9.53,0,0,19951,"make signoff SIGNOFF_FLAGS=--release on a clean clone of 64d7537 beside the locked files, in two lanes: SIGNOFF PASS for release 1.0, the current layout, the derivative and the speed grade (func, shift, capture), the lock and the record judged in each; release 1.0's views byte for byte; every own check and the four equivalence steps pass; make exits 0 after 74 minutes; release 1.5 declared, signed off in full; figures of this row from the speed grade's flow"

@@ -47,8 +47,19 @@ release 1.3's commit 455688f, is empty for every configuration, and a rule on co
 | IR drop, VDD | 1.61% | 1.60% | 1.81% |
 | die | 37,901 um^2 | 28,665 um^2 | 37,901 um^2 |
 
-Figures from the sign-off runs of run 40. A top that closed against earlier models times every APB path again
-with release 1.5's (integration notes, Changes in release 1.5); the chain timing stands within 0.77 ps.
+Release 1.5 is commit 64d7537 and is signed off in full. Its release run (run 41) was `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of that commit with an empty build folder, beside the locked files, so
+that the lock was judged in all four configurations. It gave SIGNOFF PASS for release 1.0 (adp, 30 passed, its
+views rebuilt byte for byte), the current layout (adp_eco, 31 passed, with the frozen check and the ECO's goals),
+the derivative (adp_dense, 30 passed) and the speed grade (adp_fast, 30 passed), each with the record judged. Every
+own check of the four, the four equivalence steps and the tests passed, no own row stands in signoff/pending, and
+`make` exited 0 after 74 minutes. The figures above are run 40's, which run 41 rebuilt and equalled. Later commits
+change only documents and run records.
+
+A top that closed against earlier models times every APB path again with release 1.5's (integration notes,
+Changes in release 1.5); the chain timing stands within 0.77 ps. The speed grade's models now ask 5 ps of setup
+margin at the chain and APB inputs and 6 ps at the scan inputs, and the derivative's a late derate of 1.07 and
+10 ps of hold margin at the scan inputs (integration notes, from the extraction studies on run 41's build).
 
 ## Release 1.4
 
@@ -447,7 +458,9 @@ runs 16 and 17 in runs/, and timing by path class in run 16's:
 
 ## Status
 
-Releases 1.0, 1.1, 1.2.1, 1.3 and 1.4 are signed off in full and release 1.2 is not, as below.
+Releases 1.0, 1.1, 1.2.1, 1.3, 1.4 and 1.5 are signed off in full and release 1.2 is not, as below. Release 1.5
+carries the mends of the transform's rounding, the carrier change, the status return and the reset assertion;
+releases 1.0 to 1.4 do not.
 
 RTL freeze is declared: the frozen RTL is that of commit 971a784, unchanged through run 17, and the outline is
 fixed at 158.976 x 238.410 um, derived as the Foshan-ADP plan and specification shows (RTL freeze and outline),
@@ -478,9 +491,10 @@ Release 1.4, the faster speed grade, is declared at commit 9ee3418: its clean-ch
 sign-off for all four configurations, with the lock judged in each, and every own check (Release 1.4, above).
 Releases 1.0, 1.1, 1.2.1, 1.3 and 1.4 are signed off in full; release 1.2 is not.
 
-Release 1.5, the four mends in the current layout, the derivative and the speed grade, is signed off
-configuration by configuration in run 40 (SIGNOFF PASS for each, every own check passing); its clean-checkout
-release run is the next step, and until then release 1.5 is not declared.
+Release 1.5, the four mends in the current layout, the derivative and the speed grade, is declared at commit
+64d7537: its clean-checkout release run 41 passed sign-off for all four configurations, with the lock judged in
+each, and every own check (Release 1.5, above). Releases 1.0, 1.1, 1.2.1, 1.3, 1.4 and 1.5 are signed off in full;
+release 1.2 is not. Releases 1.0 to 1.4 do not carry the mends.
 
 Sign-off notes that stand: the DRC deck ran on 77 of the die's 384 windows, as the command draws them (three
 further draws on release 1.0's layout passed too, 169 windows in all, run 018, and the same three seeds passed
@@ -575,7 +589,8 @@ with a line `N passed, N failed`. The ECO's own layout is not built in CI; `make
 files run side by side, one pytest each, and the derivative's steps run beside release 1.0's. A dry run of CI on a
 clean clone of commit 0a63ecc passed 16 of 16 in 17 minutes beside a release run, within the 20-minute aim. From release 1.4 the speed grade's design description, lock, synthesis and placement, equivalence, early
 sign-off and floorplan check run in a chain of their own beside those. CI on a clean clone of commit e5c4fb8, the
-first with that chain, passed with an empty HOME in 1,253 s (21 minutes), a minute over the aim.
+first with that chain, passed with an empty HOME in 1,253 s (21 minutes), a minute over the aim. CI on a clean
+clone of 64d7537 (release 1.5), with an empty HOME and beside the release run, passed 23 of 23 in 767 s.
 
 Other targets: `make synth`, `make place`, `make cts` (the clock stage), `make route`, `make final`, `make gds`,
 `make views` (into build/views), `make handoff` (copies the committed views into views/), `make picture`,
@@ -593,7 +608,7 @@ run signoff/adp_dense.toml`, the `dense-check-*` targets and `make dense-equiv`)
 (`make fast-signoff`, with `make fast-check-lef` and `make fast-equiv`). Each lane runs one sign-off at a time
 with the committed thread counts. `make signoff` prints both logs when the lanes have ended, fails if any part
 fails, names at the end of each lane each own check that failed and whether signoff/pending lists it, and takes
-about three hours on the machine's 15 cores (171 minutes in run 38). `make signoff SIGNOFF_FLAGS=--release`
+between one and three hours on the machine's 15 cores (171 minutes in run 38, 74 in run 41). `make signoff SIGNOFF_FLAGS=--release`
 applies sign-off's release bars, under which nothing may be open.
 
 The ECO's targets: `make eco-source` (the patched copy in build/eco/src), `make eco-patch` (the patch written
