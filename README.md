@@ -54,7 +54,7 @@ views rebuilt byte for byte), the current layout (adp_eco, 31 passed, with the f
 the derivative (adp_dense, 30 passed) and the speed grade (adp_fast, 30 passed), each with the record judged. Every
 own check of the four, the four equivalence steps and the tests passed, no own row stands in signoff/pending, and
 `make` exited 0 after 74 minutes. The figures above are run 40's, which run 41 rebuilt and equalled. Later commits
-change only documents and run records.
+change only documents and run records, one of them the testbench's README inside eco/mends.patch.
 
 A top that closed against earlier models times every APB path again with release 1.5's (integration notes,
 Changes in release 1.5); the chain timing stands within 0.77 ps. The speed grade's models now ask 5 ps of setup
