@@ -588,6 +588,13 @@ eco-extraction-study: $(ECO_VIEW_FILES) $(ECO_STUDY_MODELS)
 	    $(foreach mode,shift capture,--pair $(mode) $(call UPPER,$(corner)) $(ECO_VIEWS)/adp_$(mode)_$(corner).lib \
 	    $(ECO_SIGNOFF_VIEWS)/adp_$(mode)_$(corner).lib))
 
+# Study, not a check: the clk periods at which a held word of the configuration transfer or the status return can
+# change as it is taken, on the current RTL's two sides (doc/integration.rst, Resets and synchronizers)
+.PHONY: cfg-ratio-study
+cfg-ratio-study: $(ECO_OUT)/design.json
+	$(PYTHON) scripts/cfg_ratio_study.py --simulator '$(STUDY_SIMULATE)' --jobs $(STUDY_JOBS) \
+	    --rtl $(ECO_SRC)/rtl --out build/studies/cfg_ratio
+
 # The checks fail on bad inputs
 test-checks:
 	$(PYTHON) tests/test_checks.py
