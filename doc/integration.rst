@@ -320,7 +320,8 @@ midway between a pin's early and late arrival.
    * - Period, functional mode
      - 941 ps
      - 5 ns
-     - The block is signed off at these and not faster. In shift mode both run at 10 ns.
+     - The block is signed off at these and not faster. The longest ``clk`` period at which it may be used
+       is in the interface's port table (Foshan-ADP interface, Ports). In shift mode both run at 10 ns.
    * - Pin capacitance (SS model)
      - 14.1 fF
      - 6.1 fF
@@ -439,8 +440,12 @@ budgets of every other pin (Scan test).
      - Its acknowledge
 
 The held words cross without synchronizers and are bounded to one ``clk`` period (941 ps) in both directions,
-with hold cut, so each word settles before its qualifier arrives. The Liberty models hold no arc between the two
-clocks, and the top declares ``clk`` and ``apb_pclk`` asynchronous to each other.
+with hold cut, so each word settles before its qualifier arrives. The configuration word is held until the
+acknowledge, and where a reset cuts the handshake short, for one ``apb_pclk`` cycle after the request drops; the
+longest ``clk`` period that the interface allows keeps the core's take of the word within that cycle. It also
+has the core's side of the status return drop its request in an APB reset before the APB side leaves it. The
+Liberty models hold no arc between the two clocks, and the top declares ``clk`` and ``apb_pclk`` asynchronous to
+each other.
 
 Either reset can be asserted alone while the other domain runs on. Note that a copy in core reset cuts both chains,
 which affects the whole row east of it.

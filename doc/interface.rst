@@ -11,7 +11,9 @@ Ports
 ======================  =====  =====  =====  ====================================================
 port                    dir    width  edge   clock and use
 ======================  =====  =====  =====  ====================================================
-``clk``                 in     1      north  core clock, 941 ps
+``clk``                 in     1      north  core clock, 941 ps; its period may be at most
+                                             (``apb_pclk`` period - 1 ns) / 3, which is 1.33 ns
+                                             with ``apb_pclk`` at 5 ns
 ``rst_n``               in     1      north  core reset, active low, synchronized on ``clk``
 ``apb_pclk``            in     1      north  APB clock, 5 ns, asynchronous to ``clk``
 ``apb_presetn``         in     1      north  APB reset, active low, synchronized on ``apb_pclk``

@@ -59,11 +59,14 @@ from = ["u_cfg.u_apb_side.request*", "u_cfg.u_apb_side.status_acknowledge*", "u_
         "u_cfg.u_core_side.reload*", "u_cfg.u_core_side.status_request*"]
 reason = "four-phase request and acknowledge of the configuration transfer and the status return, two flops each"
 
-# Held words: stable from their copy until the acknowledge, taken on the other side behind a synchronized request
+# Held words: copied before the request rises, taken on the other side behind a synchronized request. The
+# configuration word stays until the acknowledge, or where a reset cuts the handshake short until one apb_pclk
+# cycle after the request drops; the longest clk period of the interface (Foshan-ADP interface, Ports) puts the
+# core's take inside that cycle
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg.u_apb_side.hold*"]
-reason = "configuration word, copied before the request rises and held until the acknowledge; the core takes it when u_sync_request shows the request"
+reason = "configuration word, copied before the request rises and held until the acknowledge, or where a reset cuts the handshake short for one apb_pclk cycle after the request drops, which covers the core's take at the clk periods that the interface allows; the core takes it when u_sync_request shows the request"
 
 [[crossing]]
 scheme = "qualified"

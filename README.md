@@ -569,10 +569,11 @@ Open and listed:
 - Release 1.5: a reset pulse must span two rising edges of its clock to be seen, and a first beat right after the
   previous user's last beat opens its user two cycles later, so an own beat in the very next cycle, outside the
   row's rate rule, breaks that user (Foshan-ADP interface).
-- Release 1.5, found by reading the RTL: an APB reset drops a configuration request without its acknowledge and
-  reloads the held configuration word one `apb_pclk` cycle later. The core stops taking the word within three
-  `clk` cycles of the drop (2.8 ns), before that cycle ends (5 ns), so the word is stable whenever it is taken,
-  but there the held word's waiver rests on the ratio of the clocks rather than on the handshake.
+- Every release: a core or APB reset that cuts a configuration transfer short leaves the held word standing for
+  only one `apb_pclk` cycle after the request drops, so the core's take of it falls inside that cycle only at a
+  `clk` period up to (`apb_pclk` period - 1 ns) / 3, 1.33 ns with `apb_pclk` at 5 ns. The interface states that
+  limit (Foshan-ADP interface, Ports) and the held word's waiver gives it as its reason; nothing in the block
+  detects a slower `clk` (run 42).
 
 ## Building and testing
 
@@ -625,7 +626,10 @@ dense-extraction-study SIGNOFF_SPEF=FILE`. The speed grade's targets (release 1.
 `fast-` in place of `dense-`, with `make fast-synth` and `make fast-check-lef` besides. `make eco-capture-masks` writes the
 capture masks (part of `make eco-views`). `make eco-extraction-study SIGNOFF_SPEF=FILE` writes every model of the
 current layout again on the SPEF of a sign-off timing run and compares them with the committed ones, which gives
-the derate and margins of the integration notes (run 30); it is no check and no part of `make signoff`.
+the derate and margins of the integration notes (run 30); it is no check and no part of `make signoff`. `make
+cfg-ratio-study` runs the configuration transfer's and the status return's two sides of the current RTL over a
+sweep of `clk` periods with random writes and resets, and prints the periods at which a held word changes as it
+is taken (run 42); it is no check either, and stops on any run without its result.
 
 ## Tools
 
@@ -645,7 +649,7 @@ and versions of the synthesis, layout, equivalence and simulation tools are in [
 | constraints/ | SDC for the `func`, `shift` and `capture` modes |
 | flow/ | one Tcl script per layout stage, the flush ECO's three, and the derivative's settings (variant_dense.tcl) |
 | tools/ | tool commands, the synthesis script and versions |
-| scripts/ | the project's own checks, generators and the extraction study |
+| scripts/ | the project's own checks, generators, the extraction study and the clock-ratio study (scripts/studies holds its bench) |
 | signoff/ | sign-off configurations of release 1.0 (adp.toml), of the current layout, the flush ECO (adp_eco.toml, with the capture mode from release 1.2), and of the denser derivative (adp_dense.toml), their shared settings, and the specification's limits for the macro and the derivative |
 | eco/ | the flush ECO's patch of the RTL, model and testbench, and how make applies it |
 | views/ | the hand-off views of release 1.2.1: LEF abstract, Liberty of each mode at SS, TT and FF, SDC of each mode, capture masks and the table of arcs moved from release 1.1; release 1.0's views in views/release-1.0, release 1.1's functional models in views/release-1.1, and the derivative's views in views/dense |
