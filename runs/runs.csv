@@ -40,3 +40,4 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 040,release-1.5-mends,6_final,8.16,0.00,9.53,0,0,19951,"release 1.5: the four mends (transform rounding, carrier change, status return across a core reset, reset assertion through the synchronizers) as an ECO on release 1.0's layout for the current layout (72 cells added, 21 removed) and new runs of the derivative and the speed grade; the derivative's constant twiddle nets resized by a rule; SIGNOFF PASS for each (current layout setup +20.3 ps, derivative +18.5 ps with hold +4.4 ps, speed grade +15.5 ps); every own check passes; figures of this row from the speed grade's flow"
 041,release-1.5,6_final,8.16,0.00,9.53,0,0,19951,"make signoff SIGNOFF_FLAGS=--release on a clean clone of 64d7537 beside the locked files, in two lanes: SIGNOFF PASS for release 1.0, the current layout, the derivative and the speed grade (func, shift, capture), the lock and the record judged in each; release 1.0's views byte for byte; every own check and the four equivalence steps pass; make exits 0 after 74 minutes; release 1.5 declared, signed off in full; figures of this row from the speed grade's flow"
 042,clk-period-limit,study,,,,,,,"the longest clk period of the configuration transfer, derived from the RTL with the synchronizer's metastable cycle counted: a reset that cuts the handshake short leaves the held word one apb_pclk cycle after the request drops, so 3T + 941 ps <= P binds (1,353 ps); the interface states (P - 1 ns) / 3, 1.33 ns at 5 ns; make cfg-ratio-study (5,360 RTL runs) finds the first misses at the derived bounds and none at or below 1,343 ps; no layout or view changed"
+043,release-1.5.1,6_final,8.16,0.00,9.53,0,0,19951,"make signoff SIGNOFF_FLAGS=--release on a clean clone of b6c53ac beside the locked files, in two lanes: SIGNOFF PASS for release 1.0, the current layout, the derivative and the speed grade (func, shift, capture), the lock, rebuilt and record judged in each, with the held configuration word's new waiver reason; every own check and the four equivalence steps pass; make exits 0 after 101 minutes; release 1.5.1 declared, signed off in full; figures of this row from the speed grade's flow"

@@ -13,6 +13,26 @@ The specification is [doc/plan.rst](doc/plan.rst), what is seen at the ports and
 history flush of release 1.1 in [doc/flush.rst](doc/flush.rst) and the design review in
 [doc/design_review.rst](doc/design_review.rst).
 
+## Release 1.5.1
+
+Release 1.5.1 states the longest `clk` period at which the block may be used, on release 1.5's RTL, layouts and
+views, which stay as they are: (`apb_pclk` period - 1 ns) / 3, which is 1.33 ns with `apb_pclk` at 5 ns
+(Foshan-ADP interface, Ports). A core or APB reset can cut a configuration transfer short, and the APB side then
+copies its registers into the held word again one `apb_pclk` cycle after it drops the request; the core takes the
+word before that only at such periods. The limit is derived from the handshake with the synchronizer's metastable
+cycle counted, and the clock-ratio study (`make cfg-ratio-study`) finds the first misses at the derived bounds and
+none at or below 1,343 ps (run 42). Every release's configuration transfer is the same, so the limit holds for all
+of them; the signed-off periods (941 ps, and 833 ps for the speed grade) lie well inside it. The held
+configuration word's waiver in the common sign-off configuration gives that reason: held until the acknowledge,
+or where a reset cuts the handshake short for one `apb_pclk` cycle after the request drops.
+
+Release 1.5.1 is commit b6c53ac and is signed off in full. Its release run (run 43) was `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of that commit with an empty build folder, beside the locked files. It
+gave SIGNOFF PASS for release 1.0 (adp, 30 passed), the current layout (adp_eco, 31 passed), the derivative
+(adp_dense, 30 passed) and the speed grade (adp_fast, 30 passed), with lock, rebuilt and record judged in each;
+every own check, the four equivalence steps and the tests passed, and `make` exited 0 after 101 minutes. Its
+figures equal release 1.5's, below. Later commits change only documents and run records.
+
 ## Release 1.5
 
 Release 1.5 mends four defects of the function that releases 1.1 to 1.4 carry, in all three configurations whose
@@ -53,8 +73,8 @@ that the lock was judged in all four configurations. It gave SIGNOFF PASS for re
 views rebuilt byte for byte), the current layout (adp_eco, 31 passed, with the frozen check and the ECO's goals),
 the derivative (adp_dense, 30 passed) and the speed grade (adp_fast, 30 passed), each with the record judged. Every
 own check of the four, the four equivalence steps and the tests passed, no own row stands in signoff/pending, and
-`make` exited 0 after 74 minutes. The figures above are run 40's, which run 41 rebuilt and equalled. Later commits
-change only documents and run records, one of them the testbench's README inside eco/mends.patch.
+`make` exited 0 after 74 minutes. The figures above are run 40's, which run 41 rebuilt and equalled. Release
+1.5.1, above, keeps its RTL, layouts and views.
 
 A top that closed against earlier models times every APB path again with release 1.5's (integration notes,
 Changes in release 1.5); the chain timing stands within 0.77 ps. The speed grade's models now ask 5 ps of setup
@@ -458,9 +478,10 @@ runs 16 and 17 in runs/, and timing by path class in run 16's:
 
 ## Status
 
-Releases 1.0, 1.1, 1.2.1, 1.3, 1.4 and 1.5 are signed off in full and release 1.2 is not, as below. Release 1.5
-carries the mends of the transform's rounding, the carrier change, the status return and the reset assertion;
-releases 1.0 to 1.4 do not.
+Releases 1.0, 1.1, 1.2.1, 1.3, 1.4, 1.5 and 1.5.1 are signed off in full and release 1.2 is not, as below.
+Releases 1.5 and 1.5.1 carry the mends of the transform's rounding, the carrier change, the status return and the
+reset assertion; releases 1.0 to 1.4 do not. From release 1.5.1 the interface states the longest `clk` period,
+which holds for every release (Release 1.5.1, above).
 
 RTL freeze is declared: the frozen RTL is that of commit 971a784, unchanged through run 17, and the outline is
 fixed at 158.976 x 238.410 um, derived as the Foshan-ADP plan and specification shows (RTL freeze and outline),
@@ -495,6 +516,11 @@ Release 1.5, the four mends in the current layout, the derivative and the speed 
 64d7537: its clean-checkout release run 41 passed sign-off for all four configurations, with the lock judged in
 each, and every own check (Release 1.5, above). Releases 1.0, 1.1, 1.2.1, 1.3, 1.4 and 1.5 are signed off in full;
 release 1.2 is not. Releases 1.0 to 1.4 do not carry the mends.
+
+Release 1.5.1, the longest `clk` period stated on release 1.5's layouts, is declared at commit b6c53ac: its
+clean-checkout release run 43 passed sign-off for all four configurations, with lock, rebuilt and record judged
+in each, and every own check (Release 1.5.1, above). Releases 1.0, 1.1, 1.2.1, 1.3, 1.4, 1.5 and 1.5.1 are signed
+off in full; release 1.2 is not.
 
 Sign-off notes that stand: the DRC deck ran on 77 of the die's 384 windows, as the command draws them (three
 further draws on release 1.0's layout passed too, 169 windows in all, run 018, and the same three seeds passed
@@ -591,7 +617,8 @@ files run side by side, one pytest each, and the derivative's steps run beside r
 clean clone of commit 0a63ecc passed 16 of 16 in 17 minutes beside a release run, within the 20-minute aim. From release 1.4 the speed grade's design description, lock, synthesis and placement, equivalence, early
 sign-off and floorplan check run in a chain of their own beside those. CI on a clean clone of commit e5c4fb8, the
 first with that chain, passed with an empty HOME in 1,253 s (21 minutes), a minute over the aim. CI on a clean
-clone of 64d7537 (release 1.5), with an empty HOME and beside the release run, passed 23 of 23 in 767 s.
+clone of 64d7537 (release 1.5), with an empty HOME and beside the release run, passed 23 of 23 in 767 s; CI on a
+clean clone of b6c53ac (release 1.5.1), likewise, passed 23 of 23 in 828 s.
 
 Other targets: `make synth`, `make place`, `make cts` (the clock stage), `make route`, `make final`, `make gds`,
 `make views` (into build/views), `make handoff` (copies the committed views into views/), `make picture`,
